@@ -92,3 +92,10 @@ min = 2048
 figure = "reconciliation_lag_cycles"
 value = "bench_recon_cycles - bench_hash_cycles"
 max = 0
+
+# OUTLINE
+# Frozen at RTL freeze: a 2,534 um square die around a 1,814.4 um square core, which the routed cells and the SRAMs fill to 56%.
+
+[[goal]]
+figure = "die_area_um2"
+max = 6421156
