@@ -180,6 +180,122 @@ foreach wide $rects {
 result [expr {$close == 0}] topmetal2 [format "%d TopMetal2 rectangles, %d pairs closer than %.0f um along more than %.0f um%s" \
   [llength $rects] $close $wide_spacing $wide_run [expr {$close ? ", first $first" : ""}]]
 
+# SIGNAL LAYERS
+# Signals are routed on Metal1 to Metal5. A signal pad's own pin and its
+# bond pad reach TopMetal2, so on TopMetal1 and TopMetal2 a signal net may
+# only own pin shapes of a pad cell or a bond pad, and ports that lie on
+# a bond pad.
+set signal_top Metal5
+set top_layers {TopMetal1 TopMetal2}
+set tech [[ord::get_db] getTech]
+set top_level [[$tech findLayer $signal_top] getRoutingLevel]
+proc above_signal_top {layer} {
+  global top_level
+  return [expr {[$layer getRoutingLevel] > $top_level || ([$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] > $top_level)}]
+}
+proc pad_like {inst} {
+  set master [$inst getMaster]
+  return [expr {[string match PAD* [$master getType]] || [string match bondpad* [$master getName]]}]
+}
+set high_wires 0
+set high_pins 0
+set stray_ports 0
+set first_high ""
+set nets_checked 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  incr nets_checked
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      set layer ""
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_RECT]} {
+        set layer [$decoder getLayer]
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getVia] getTopLayer]
+      }
+      if {$layer ne "" && [above_signal_top $layer]} {
+        incr high_wires
+        if {$first_high eq ""} {
+          set first_high "[$net getName] on [$layer getName]"
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[above_signal_top [$box getTechLayer]]} {
+        incr high_wires
+        if {$first_high eq ""} {
+          set first_high "[$net getName] on [[$box getTechLayer] getName] (special wire)"
+        }
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[pad_like $inst]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in $top_layers} {
+          incr high_pins
+          if {$first_high eq ""} {
+            set first_high "[$inst getName]/[[$iterm getMTerm] getName] on [$layer getName]"
+          }
+        }
+      }
+    }
+  }
+}
+set bond_boxes {}
+foreach inst [$block getInsts] {
+  if {[pad_like $inst]} {
+    lappend bond_boxes [$inst getBBox]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $top_layers} {
+        continue
+      }
+      set inside 0
+      foreach pad $bond_boxes {
+        if {[$box xMin] >= [$pad xMin] && [$box xMax] <= [$pad xMax] && [$box yMin] >= [$pad yMin] && [$box yMax] <= [$pad yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        incr stray_ports
+        if {$first_high eq ""} {
+          set first_high "port [$bterm getName] on [[$box getTechLayer] getName] outside every pad"
+        }
+      }
+    }
+  }
+}
+result [expr {$nets_checked > 0 && $high_wires + $high_pins + $stray_ports == 0}] signal_layers \
+  [format "%d signal and clock nets, %d wires or vias above %s, %d pins of other cells and %d ports outside a pad on %s%s" \
+  $nets_checked $high_wires $signal_top $high_pins $stray_ports [join $top_layers " or "] \
+  [expr {$first_high ne "" ? ", first $first_high" : ""}]]
+
 # CLOCK SLEW
 # A clock slew limit in the SDC is judged at every clock pin, for each
 # mode that sets one and at each corner, one session apiece.
