@@ -10,6 +10,8 @@ MACRO = (90, 110, 150)
 PAD = (150, 150, 150)
 BLOCKAGE = (80, 60, 40)
 REGION = (255, 0, 255)
+OUTLINE = (235, 235, 235)
+SLOT = (255, 255, 255)
 PALETTE = [
     (230, 85, 75), (245, 160, 60), (240, 220, 80), (130, 200, 90), (70, 190, 170), (90, 160, 240),
     (170, 120, 230), (235, 120, 190), (200, 200, 200), (160, 110, 70), (120, 230, 230), (255, 255, 255),
@@ -59,12 +61,32 @@ def main(listing, path):
             colour = units.setdefault(unit, PALETTE[len(units) % len(PALETTE)])
             fill(record[1:5], colour)
 
-    # Fences are drawn as outlines over the cells.
+    def outline(box, colour, dash=0):
+        x1, y1, x2, y2 = (float(value) for value in box)
+        step = dash / scale if dash else 0
+        for edge in ((x1, y1, x2, y1), (x1, y2, x2, y2), (x1, y1, x1, y2), (x2, y1, x2, y2)):
+            if not step:
+                fill((edge[0], edge[1], edge[2] + 1 / scale, edge[3] + 1 / scale), colour)
+                continue
+            length = max(edge[2] - edge[0], edge[3] - edge[1])
+            start = 0.0
+            while start < length:
+                end = min(start + step, length)
+                if edge[0] == edge[2]:
+                    piece = (edge[0], edge[1] + start, edge[0] + 2 / scale, edge[1] + end)
+                else:
+                    piece = (edge[0] + start, edge[1], edge[0] + end, edge[1] + 2 / scale)
+                fill(piece, colour)
+                start += 2 * step
+
+    # Macros, fences and the array slot are drawn as outlines over the cells.
     for record in records:
-        if record[0] == "region":
-            x1, y1, x2, y2 = (float(value) for value in record[1:5])
-            for edge in ((x1, y1, x2, y1), (x1, y2, x2, y2), (x1, y1, x1, y2), (x2, y1, x2, y2)):
-                fill((edge[0], edge[1], edge[2] + 1 / scale, edge[3] + 1 / scale), REGION)
+        if record[0] == "macro":
+            outline(record[1:5], OUTLINE)
+        elif record[0] == "region":
+            outline(record[1:5], REGION)
+        elif record[0] == "slot":
+            outline(record[1:5], SLOT, dash=6)
 
     png(path, pixels)
     for unit, colour in sorted(units.items()):
