@@ -102,6 +102,57 @@ set share [expr {$free_area > 0 ? $decap_area / $free_area : 0.0}]
 result [expr {$share >= $decap_share}] decap [format "%.0f um2 of decap in %.0f um2 free (core %.0f - macros %.0f - cells %.0f), %.1f%%, at least %.0f%%" \
   $decap_area $free_area $core_area $macro_area $logic_area [expr {100 * $share}] [expr {100 * $decap_share}]]
 
+# EMPTY SITES
+# Every site of every row holds a cell: logic, decap, filler, tap, or a
+# macro or pad over the row.
+set row_cover [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend row_cover [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set empty_sites 0
+set first_empty ""
+set rows_checked 0
+foreach row [$block getRows] {
+  incr rows_checked
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set spans [expr {[dict exists $row_cover [$box yMin]] ? [dict get $row_cover [$box yMin]] : {}}]
+  foreach other $blocks {
+    if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      lappend spans [list [$other xMin] [$other xMax]]
+    }
+  }
+  set x [$box xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {$x1 <= $x} {
+      continue
+    }
+    if {$x0 > $x && $x < [$box xMax]} {
+      incr empty_sites [expr {(min($x0, [$box xMax]) - $x) / $site}]
+      if {$first_empty eq ""} {
+        set first_empty [format "row %s at x %.2f um" [$row getName] [to_um $x]]
+      }
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if {$x < [$box xMax]} {
+    incr empty_sites [expr {([$box xMax] - $x) / $site}]
+    if {$first_empty eq ""} {
+      set first_empty [format "row %s at x %.2f um" [$row getName] [to_um $x]]
+    }
+  }
+}
+result [expr {$rows_checked > 0 && $empty_sites == 0}] empty_sites [format "%d rows, %d empty sites%s" \
+  $rows_checked $empty_sites [expr {$first_empty ne "" ? ", first $first_empty" : ""}]]
+
 # UTILIZATION
 # Reported here and judged by the floorplan check.
 result 1 utilization [format "cells %.0f um2 and macros %.0f um2 over a core of %.1f x %.1f um, %.1f%%" \
