@@ -2,11 +2,11 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set views_dir $build_dir/views
 set step $::env(VIEWS_STEP)
-if {$step ni {layout slow fast check}} {
+if {$step ni {layout slow fast check netlist}} {
   utl::error FLW 310 "Unknown views step $step."
 }
 
-if {$step ne "check"} {
+if {$step in {layout slow fast}} {
   file mkdir $views_dir
   read_db $build_dir/final.odb
   set block [ord::get_db_block]
@@ -170,12 +170,14 @@ if {$step in {slow fast}} {
 # The written views are read the way a customer reads them: the netlist is
 # linked to the kit's cells, the parasitics and constraints are put on it,
 # and the abstract, timing models and pinout must show the same ports.
+set netlist_file [expr {$step eq "netlist" ? "saury_qkd_pg.v" : "saury_qkd.v"}]
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $io_dir/lef/sg13g2_io.lef
-set netlist [open $views_dir/saury_qkd.v]
-set macros [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} [read $netlist]]]
+set netlist [open $views_dir/$netlist_file]
+set netlist_text [read $netlist]
 close $netlist
+set macros [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} $netlist_text]]
 foreach macro $macros {
   read_lef $sram_dir/lef/$macro.lef
 }
@@ -184,8 +186,86 @@ read_liberty $io_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $macros {
   read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
 }
-read_verilog $views_dir/saury_qkd.v
+read_verilog $views_dir/$netlist_file
 link_design saury_qkd
+set failures 0
+
+# SUPPLY NETLIST
+# The LVS netlist must carry the supply ports and every spare cluster, each
+# with its gates, flops and muxes tied off. The Liberty cells have no supply
+# pins, so linking it warns once for each supply connection.
+if {$step eq "netlist"} {
+  set csv [open $views_dir/pinout.csv]
+  gets $csv
+  set listed {}
+  while {[gets $csv line] > 0} {
+    lappend listed [lindex [split $line ,] 5]
+  }
+  close $csv
+  set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
+  if {$ports ne [lsort -unique $listed]} {
+    puts "FAIL supply netlist ports differ from the pinout's nets"
+    incr failures
+  }
+
+  set clusters [dict create]
+  foreach cell [get_cells spare_*] {
+    if {[regexp {^spare_(\d+)_} [get_full_name $cell] -> cluster]} {
+      dict lappend clusters $cluster [get_property [get_lib_cells -of_objects $cell] name]
+    }
+  }
+  set netlist [open $views_dir/saury_qkd.v]
+  set plain_spares [llength [lsort -unique [regexp -all -inline {\mspare_\d+_\w+(?=\s*\()} [read $netlist]]]]
+  close $netlist
+  set spares [llength [get_cells spare_*]]
+  if {[dict size $clusters] == 0 || $spares != $plain_spares} {
+    puts "FAIL supply netlist holds $spares spare cells in [dict size $clusters] clusters, the netlist $plain_spares"
+    incr failures
+  }
+  dict for {cluster masters} $clusters {
+    foreach {kind pattern} {gates {^sg13g2_(inv|nand|nor)} flops {^sg13g2_s?df} muxes {^sg13g2_mux}} {
+      if {[lsearch -regexp $masters $pattern] < 0} {
+        puts "FAIL spare cluster $cluster has no $kind"
+        incr failures
+      }
+    }
+  }
+
+  set loose 0
+  foreach pin [get_pins -of_objects [get_cells spare_*] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+    if {[llength $drivers] != 1 ||
+        ![string match sg13g2_tie* [get_property [get_lib_cells -of_objects [get_cells -of_objects $drivers]] name]]} {
+      incr loose
+    }
+  }
+  if {$loose} {
+    puts "FAIL $loose spare cell inputs are not tied off"
+    incr failures
+  }
+
+  # The fast parasitics and the shift constraints go on this netlist, since
+  # a second mode read into the other session left shift with no path timed.
+  read_spef $views_dir/saury_qkd_fast.spef
+  read_sdc $views_dir/shift.sdc
+  report_parasitic_annotation
+  report_worst_slack -max
+  report_worst_slack -min
+  foreach limit {max min} {
+    if {[sta::worst_slack_cmd $limit] > 1e29} {
+      puts "FAIL shift constraints leave no path timed for $limit delay"
+      incr failures
+    }
+  }
+
+  if {$failures} {
+    utl::error FLW 316 "$failures supply netlist checks failed."
+  }
+  puts "netlist read back: [llength $ports] ports, $spares spare cells in [dict size $clusters] clusters, shift timed"
+  exit
+}
+
 read_spef $views_dir/saury_qkd_slow.spef
 read_sdc $views_dir/func.sdc
 report_parasitic_annotation
@@ -193,7 +273,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
-set failures 0
 
 read_lef $views_dir/saury_qkd.lef
 set abstract [[ord::get_db] findMaster saury_qkd]
