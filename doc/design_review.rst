@@ -102,3 +102,9 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Only ``PERM_SELECT``, which names its first block, changes the selection. A permutation that is not ready holds pass 2 back but never changes it. Writes to a selected permutation are dropped.
      - ``perm_rewrite``
+   * - C7
+     - After RTL freeze, one register stage was put on the command bus at the index tables' entry (setup -0.457 ns from the decoder to table 0's address register in run eco-2). A second reading of the change against the requirements and the specification found that the stated latencies were one cycle short (a ``PERM_SELECT`` taken two cycles before pass 2 now misses the block, and pass 2 starts three cycles after ``TABLE_COMMIT``), that a table packet's ``DROPPED`` report can now follow the next packet's, that the last pass-1 packet is always the peer's ``SYNDROME``, and that the new register ran on the ungated clock.
+     - minor
+     - The interface note gives three cycles and the host rule (``PERM_SELECT`` before the peer's pass-1 ``SYNDROME``, more than 100 cycles ahead of pass 2). The event order between packets is free, and no report is lost because the tables keep four. The register is clock-gated by ``cmd_valid``.
+     - ``perm_timing``, ``perm_rewrite``
+

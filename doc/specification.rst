@@ -283,7 +283,7 @@ Units
      -
    * - ``index_tables``
      - core
-     - four table wrappers, 64-bit write assembly, ready flags and selection
+     - command register, four table wrappers, 64-bit write assembly, ready flags and selection
      - 4 x 512x64
    * - ``syndrome_ram``
      - core

@@ -36,6 +36,51 @@ module index_tables
   output logic [47:0] tbl_rdata
 );
 
+  // COMMAND REGISTER
+  // The command bus comes from the host decoder on the far side of the die,
+  // so every command and the host stream reset act here one cycle after the
+  // other units see them. The order among table packets is unchanged.
+  logic        cmd_valid_q;
+  logic        cmd_head_q;
+  logic        cmd_last_q;
+  logic [3:0]  cmd_type_q;
+  logic [3:0]  cmd_aux_q;
+  logic [7:0]  cmd_block_q;
+  logic [9:0]  cmd_index_q;
+  logic [15:0] cmd_data_q;
+  logic        cmd_drop_q;
+  logic        host_stream_rst_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_valid_q       <= 1'b0;
+      host_stream_rst_q <= 1'b0;
+    end else begin
+      cmd_valid_q       <= cmd_valid;
+      host_stream_rst_q <= host_stream_rst;
+    end
+  end
+
+  logic cmd_clk;
+
+  qkd_clock_gate u_cmd_gate (
+    .clk         (clk),
+    .enable      (cmd_valid),
+    .scan_enable (scan_enable),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    cmd_head_q  <= cmd_head;
+    cmd_last_q  <= cmd_last;
+    cmd_type_q  <= cmd_type;
+    cmd_aux_q   <= cmd_aux;
+    cmd_block_q <= cmd_block;
+    cmd_index_q <= cmd_index;
+    cmd_data_q  <= cmd_data;
+    cmd_drop_q  <= cmd_drop;
+  end
+
   localparam logic [1:0] SEL_ALTERNATE = 2'd0;
   localparam logic [1:0] SEL_A_ONLY    = 2'd1;
   localparam logic [1:0] SEL_B_ONLY    = 2'd2;
@@ -88,13 +133,13 @@ module index_tables
   logic        drop_push;
   logic [3:0]  drop_reason;
 
-  assign is_write   = cmd_valid && !cmd_drop && cmd_type == PKT_TABLE_WRITE;
-  assign is_commit  = cmd_valid && !cmd_drop && cmd_head && cmd_type == PKT_TABLE_COMMIT;
-  assign is_select  = cmd_valid && !cmd_drop && cmd_head && cmd_type == PKT_PERM_SELECT;
-  assign start_word = is_write && !cmd_head && cmd_index == 10'd1;
-  assign entry_word = is_write && !cmd_head && wr_active && cmd_index >= 10'd2;
-  assign entry_slot = cmd_index[1:0] ^ 2'd2;
-  assign wr_end     = {1'b0, cmd_data[9:0]} + {4'd0, wr_count};
+  assign is_write   = cmd_valid_q && !cmd_drop_q && cmd_type_q == PKT_TABLE_WRITE;
+  assign is_commit  = cmd_valid_q && !cmd_drop_q && cmd_head_q && cmd_type_q == PKT_TABLE_COMMIT;
+  assign is_select  = cmd_valid_q && !cmd_drop_q && cmd_head_q && cmd_type_q == PKT_PERM_SELECT;
+  assign start_word = is_write && !cmd_head_q && cmd_index_q == 10'd1;
+  assign entry_word = is_write && !cmd_head_q && wr_active && cmd_index_q >= 10'd2;
+  assign entry_slot = cmd_index_q[1:0] ^ 2'd2;
+  assign wr_end     = {1'b0, cmd_data_q[9:0]} + {4'd0, wr_count};
   assign table_we   = entry_word && entry_slot == 2'd3;
 
   // Checks wait for the start word, so that a count the decoder drops is never reported twice.
@@ -102,14 +147,14 @@ module index_tables
     drop_push   = 1'b0;
     drop_reason = DROP_MALFORMED;
     if (start_word) begin
-      if (cmd_aux > 4'd1 || cmd_data > 16'd1023 || wr_end > 11'd1024) begin
+      if (cmd_aux_q > 4'd1 || cmd_data_q > 16'd1023 || wr_end > 11'd1024) begin
         drop_push = 1'b1;
-      end else if (in_use[cmd_aux[0]]) begin
+      end else if (in_use[cmd_aux_q[0]]) begin
         drop_push   = 1'b1;
         drop_reason = DROP_IN_USE;
       end
     end
-    if ((is_commit && cmd_aux > 4'd1) || (is_select && cmd_aux > 4'd2)) begin
+    if ((is_commit && cmd_aux_q > 4'd1) || (is_select && cmd_aux_q > 4'd2)) begin
       drop_push = 1'b1;
     end
   end
@@ -135,35 +180,35 @@ module index_tables
           pend_valid <= 1'b0;
         end
       end
-      if (is_select && cmd_aux <= 4'd2) begin
+      if (is_select && cmd_aux_q <= 4'd2) begin
         pend_valid <= 1'b1;
-        pend_sel   <= cmd_aux[1:0];
-        pend_block <= cmd_block;
+        pend_sel   <= cmd_aux_q[1:0];
+        pend_block <= cmd_block_q;
       end
-      if (is_commit && cmd_aux <= 4'd1) begin
-        ready[cmd_aux[0]] <= 1'b1;
+      if (is_commit && cmd_aux_q <= 4'd1) begin
+        ready[cmd_aux_q[0]] <= 1'b1;
       end
 
       // table write packet
-      if (is_write && cmd_head) begin
+      if (is_write && cmd_head_q) begin
         wr_active <= 1'b0;
-        wr_perm   <= cmd_aux[0];
+        wr_perm   <= cmd_aux_q[0];
       end
-      if (is_write && !cmd_head && cmd_index == 10'd0) begin
-        wr_count <= cmd_data[6:0];
+      if (is_write && !cmd_head_q && cmd_index_q == 10'd0) begin
+        wr_count <= cmd_data_q[6:0];
       end
       if (start_word && !drop_push) begin
         wr_active        <= 1'b1;
-        wr_addr          <= cmd_data[9:0];
-        ready[cmd_aux[0]] <= 1'b0;
+        wr_addr          <= cmd_data_q[9:0];
+        ready[cmd_aux_q[0]] <= 1'b0;
       end
       if (table_we) begin
         wr_addr <= wr_addr + 10'd1;
       end
-      if (is_write && cmd_last) begin
+      if (is_write && cmd_last_q) begin
         wr_active <= 1'b0;
       end
-      if (host_stream_rst || (cmd_valid && cmd_drop)) begin
+      if (host_stream_rst_q || (cmd_valid_q && cmd_drop_q)) begin
         wr_active <= 1'b0;
       end
     end
@@ -182,7 +227,7 @@ module index_tables
   always_ff @(posedge asm_clk) begin
     for (int e = 0; e < 4; e++) begin
       if (entry_slot == e[1:0]) begin
-        wr_word[12*e +: 12] <= cmd_data[11:0];
+        wr_word[12*e +: 12] <= cmd_data_q[11:0];
       end
     end
   end
@@ -260,7 +305,7 @@ module index_tables
 
   always_ff @(posedge clk) begin
     if (ev_push) begin
-      ev_fifo[ev_wr] <= {drop_reason == DROP_IN_USE, cmd_type, cmd_block};
+      ev_fifo[ev_wr] <= {drop_reason == DROP_IN_USE, cmd_type_q, cmd_block_q};
     end
   end
 
