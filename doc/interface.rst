@@ -302,7 +302,9 @@ drains that FIFO at one word every two core cycles, so it fills only if the
 core clock stops, or if the host leaves the host output unread while events
 wait: the decoder takes no word while an event that an earlier packet raised
 has not yet entered the 4-entry event queue, so that no ``DROPPED`` report is
-ever lost.
+ever lost. The index tables raise theirs one cycle later than the other
+units and keep up to four in a queue of their own, so the ``DROPPED`` report
+of a table packet can follow that of the packet after it.
 
 Host output packets
 ~~~~~~~~~~~~~~~~~~~
@@ -514,6 +516,12 @@ when the peer sent them together with its parities. ``LENGTH`` may follow
 the chip's ``TAG`` at once, before the peer's tag. A ``SYNDROME`` packet is
 sent for every pass, with a count of 0 when no block differs.
 
+The chip judges these rules from its own side: its packet counts as sent in
+the core cycle in which the last word enters the host output queue, and a
+peer packet or ``LENGTH`` that arrives before that is dropped
+(``UNEXPECTED``). A host that keeps the forwarding rule never meets this,
+since it receives the chip's packet later.
+
 The chip reconciles one block at a time, in block order, and hashes blocks in
 the order in which they left reconciliation. A block enters the hash only
 when its tags match and its ``m`` has arrived, and then only after every
@@ -555,6 +563,21 @@ A block's permutation comes from the selection alone. If that permutation is
 not ready when pass 2 is due, reconciliation waits for ``TABLE_COMMIT``. A
 ready flag never changes which permutation a block uses.
 
+The index tables sit on the far side of the die from the packet decoder, so
+they take every command, and the host stream reset, through a register of
+their own. ``TABLE_WRITE``, ``TABLE_COMMIT`` and ``PERM_SELECT`` therefore act
+one core cycle after the other units see the same packet, while their order
+among themselves is unchanged. A block's selection is fixed in the cycle in
+which its pass 2 starts. A ``PERM_SELECT`` whose header the decoder takes
+three or more cycles before that applies to the block, and a later one
+applies from the next block that starts pass 2. Pass 2 starts only after the
+pass-1 sweep, more than 100 core cycles after the block's last pass-1 packet
+from the peer, its ``SYNDROME``. A host that sends ``PERM_SELECT`` for block
+``b`` before the peer's pass-1 ``SYNDROME`` of ``b`` therefore always gets the
+new selection from ``b`` on, and the chip and its peer agree. The same margin
+covers ``TABLE_COMMIT``: pass 2 starts in the third cycle after the decoder
+takes it at the earliest.
+
 Seed
 ~~~~
 
@@ -588,6 +611,12 @@ Where requests meet
    * - index tables
      - ``TABLE_WRITE`` against the gather
      - cannot meet: a permutation that the gather can use is in use, and the write is dropped
+   * - index tables
+     - ``PERM_SELECT`` for block ``b`` against the start of pass 2 of ``b``
+     - the selection applies to ``b`` when the decoder takes the packet at least three cycles before pass 2 starts, else from the next block. A host that sends it before the peer's pass-1 ``SYNDROME`` of ``b`` always meets the first case
+   * - index tables
+     - ``TABLE_COMMIT`` against a block waiting for that permutation
+     - pass 2 starts three cycles after the decoder takes the packet at the earliest. The wait is left out of ``recon_cycles``
    * - seed RAM
      - ``SEED_WRITE`` against the hash's reads
      - cannot meet: writes are taken only while the hash is stopped

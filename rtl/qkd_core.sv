@@ -302,6 +302,7 @@ module qkd_core #(
   logic [7:0]  push_block;
   logic [11:0] push_len;
   logic [31:0] push_tag;
+  logic        tag_sent;
 
   recon u_recon (
     .clk             (core_clk),
@@ -355,7 +356,8 @@ module qkd_core #(
     .buf_push        (buf_push),
     .push_block      (push_block),
     .push_len        (push_len),
-    .push_tag        (push_tag)
+    .push_tag        (push_tag),
+    .tag_sent        (tag_sent)
   );
 
   index_tables u_index_tables (
@@ -448,6 +450,7 @@ module qkd_core #(
     .push_block      (push_block),
     .push_len        (push_len),
     .push_tag        (push_tag),
+    .tag_sent        (tag_sent),
     .buf_b_re        (buf_b_re),
     .buf_b_addr      (buf_b_addr),
     .buf_b_rdata     (buf_b_rdata),

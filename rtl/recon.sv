@@ -66,6 +66,7 @@ module recon
   output logic [8:0]  buf_a_addr,
   output logic [31:0] buf_a_wdata,
   output logic        buf_push,
+  output logic        tag_sent,     // own TAG packet handed to the host output
   output logic [7:0]  push_block,
   output logic [11:0] push_len,
   output logic [31:0] push_tag
@@ -955,6 +956,7 @@ module recon
   );
 
   assign buf_push   = state == ST_PUSH && !host_stream_rst;
+  assign tag_sent   = state == ST_TAG_SEND && pkt_sent;
   assign push_block = current_block;
   assign push_len   = l2;
   assign push_tag   = tag;

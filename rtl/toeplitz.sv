@@ -36,6 +36,7 @@ module toeplitz
   input  logic [7:0]  push_block,
   input  logic [11:0] push_len,
   input  logic [31:0] push_tag,
+  input  logic        tag_sent,
 
   // HASH BUFFER PORT B
   output logic        buf_b_re,
@@ -65,6 +66,8 @@ module toeplitz
   logic [3:0]  slot_used;
   logic [3:0]  slot_dead;
   logic [3:0]  slot_tag_rx;
+  logic [3:0]  slot_tag_open;
+  logic [1:0]  last_push;
   logic [3:0]  slot_tag_ok;
   logic [3:0]  slot_m_rx;
   logic [3:0]  slot_event;   // terminal event not yet handed to the event port
@@ -248,11 +251,13 @@ module toeplitz
   end
 
   // Acceptance
-  assign tag_unexpected    = !match_found || slot_tag_rx[match_slot];
+  // The peer's TAG and the host's LENGTH of a block count only once the
+  // chip's own TAG of that block has been handed to the host output.
+  assign tag_unexpected    = !match_found || !slot_tag_open[match_slot] || slot_tag_rx[match_slot];
   assign tag_equal         = {cmd_data, half_word} == slot_tag[match_slot];
   assign length_bad        = cmd_data != 16'd0 &&
                              (cmd_data[2:0] != 3'd0 || cmd_data < 16'd256 || cmd_data > 16'd2048);
-  assign length_unexpected = !match_found || slot_m_rx[match_slot];
+  assign length_unexpected = !match_found || !slot_tag_open[match_slot] || slot_m_rx[match_slot];
   assign length_void       = cmd_data == 16'd0 || cmd_data > {4'd0, slot_len[match_slot]};
 
   assign tag_accept     = packet_end && is_tag && !tag_unexpected;
@@ -446,6 +451,22 @@ module toeplitz
         if (take_slot && slot_event_id == 2'(s)) begin
           slot_event[s] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // OWN TAG SENT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_tag_open <= '0;
+      last_push     <= '0;
+    end else begin
+      if (buf_push) begin
+        last_push           <= tail;
+        slot_tag_open[tail] <= 1'b0;
+      end
+      if (tag_sent) begin
+        slot_tag_open[last_push] <= 1'b1;
       end
     end
   end
