@@ -91,8 +91,9 @@
       "+test=peer_order",
       "+test=perm_rewrite",
       "+test=backpressure",
-      "+test=verify_fail",
-      "+test=core_reset"
+      "+test=verify_fail,core_reset",
+      "+test=exchange,pipeline_three_stale_events,discard_ring,perm_timing",
+      "+test=exchange_tag_after_send"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,7 +56,12 @@ module saury_qkd_tb;
   localparam int S_PERM_REWRITE = 7;
   localparam int S_BACKPRESSURE = 8;
   localparam int S_VERIFY_FAIL  = 9;
-  localparam int S_CORE_RESET   = 10;
+  localparam int S_CORE_RESET     = 10;
+  localparam int S_DISCARD_RING   = 11;
+  localparam int S_PERM_TIMING    = 12;
+  localparam int S_EXCHANGE       = 13;
+  localparam int S_TAG_AFTER_SEND = 14;
+  localparam int S_STALE_EVENTS   = 15;
 
   localparam int DET_OFF     = 0;
   localparam int DET_RUN     = 1;
@@ -135,10 +140,13 @@ module saury_qkd_tb;
   int      errors = 0;
   realtime stop_time = 0.0;
   realtime watchdog_ns = 2.0e6;
+  realtime phase_start = 0.0;
+  event    phase_stop;
   realtime last_output_time = 0.0;
   bit      scan_phase = 1'b0;
   int      host_edges = 0;
   int      release_edge = 0;
+  int      hold_edge = 0;           // last host cycle with the output held
   int      reset_samples = 0;
   int      key_epoch = 0;
   int      abandon_cause = 0;  // cause that an ABANDONED event may carry now
@@ -175,6 +183,8 @@ module saury_qkd_tb;
   int      starve_from = 1 << 30;
   int      starve_to = 1 << 30;
   int      abandoned_det_block = NONE;
+  int      watch_slot = 1 << 30;
+  realtime watch_time = -1.0;           // when the line holding watch_slot was driven
 
   // HOST INPUT
   logic [15:0] control_words [$];
@@ -203,6 +213,7 @@ module saury_qkd_tb;
   logic [7:0]  key_pending_data = 8'd0;
   int          ready_high_samples = 0;
   bit          out_random = 1'b0;
+  bit          out_hold = 1'b0;
   bit          key_random = 1'b0;
   bit          key_hold = 1'b0;
 
@@ -227,6 +238,7 @@ module saury_qkd_tb;
   int      drop_block [$];
   bit      drop_optional [$];
   int      drop_seen [$];
+  int      table_in_use_drops = 0;
 
   // KEY PORT
   logic [7:0] key_log [$];
@@ -262,6 +274,10 @@ module saury_qkd_tb;
   int      parity_hold_block = NONE;  // the peer answers its PARITY pass 1 late, or never
   int      length_hold_block = NONE;  // its LENGTH waits for the next host reset
   bit      parity_held = 1'b0;
+  bit      commit_b_later = 1'b0;
+  bit      b_committed = 1'b0;
+  bit      early_tag_due = 1'b0;
+  int      early_tag_drop = NONE;     // index of the expected drop of an early peer TAG
 
   // CLOCKS
   initial begin
@@ -505,7 +521,7 @@ module saury_qkd_tb;
       if (packet_position == packet.size()) packet_sent();
     end
     in_transfer = 1'b0;
-    host_out_ready = out_random ? (next_random() % 4 != 0) : 1'b1;
+    host_out_ready = out_hold ? 1'b0 : out_random ? (next_random() % 4 != 0) : 1'b1;
     key_ready = key_hold ? 1'b0 : key_random ? 1'(next_random() % 2) : 1'b1;
     if (!rst_host_n || !rst_core_n) begin
       host_in_valid = 1'b0;
@@ -530,7 +546,9 @@ module saury_qkd_tb;
     if (reset_samples >= 2 && (host_in_ready || host_out_valid || key_valid))
       fail($sformatf("ready %0b, out valid %0b, key valid %0b while the host or core domain is in reset",
                      host_in_ready, host_out_valid, key_valid));
-    if (!in_reset && host_edges - release_edge > 8 && !host_in_ready)
+    // The input may fill while the host leaves the output unread.
+    if (out_hold) hold_edge = host_edges;
+    if (!in_reset && host_edges - release_edge > 8 && host_edges - hold_edge > 8 && !host_in_ready)
       fail($sformatf("host_in_ready low %0d host cycles after the last reset", host_edges - release_edge));
 
     if (!in_reset && out_pending && (!host_out_valid || host_out_data != out_pending_data))
@@ -652,6 +670,8 @@ module saury_qkd_tb;
       fail($sformatf("second PARITY pass %0d of block %0d", pass, number));
     if (pass == 2 && !block_syndrome1[number])
       fail($sformatf("PARITY pass 2 of block %0d before its SYNDROME pass 1", number));
+    if (scenario == S_PERM_TIMING && pass == 2 && number == 1 && !b_committed)
+      fail("PARITY pass 2 of block 1 before B was committed");
     if (pass == 1 && number > segment_first && number < segment_first + segment_blocks
         && !block_abandoned[number - 1] && !block_syndrome2[number - 1])
       fail($sformatf("PARITY pass 1 of block %0d before the SYNDROME pass 2 of block %0d", number, number - 1));
@@ -739,10 +759,32 @@ module saury_qkd_tb;
       send_peer_syndrome(number, 1, 1);
       expect_drop(MALFORMED, T_SYNDROME, number, 1'b0);
     end
+    // B only from block 2, sent just ahead of the block's last pass-1 peer packet. A becomes
+    // free when pass 2 of block 2 starts, and single-word writes to A run across that point.
+    if (scenario == S_PERM_TIMING && number == 2 && pass == 1) begin
+      send_simple(T_PERM_SELECT, 4'd2, 2);
+      send_peer_syndrome(number, pass, 0);
+      for (int i = 0; i < 60; i++) send_tables(0, 8192, 0, 1);
+      expect_drop(IN_USE, T_TABLE_WRITE, 0, 1'b1);
+      return;
+    end
     send_peer_syndrome(number, pass, 0);
+    // The output is held from here, and four one-word drops fill the output FIFO, so that the
+    // chip's TAG packet cannot leave the chip.
+    if (scenario == S_EXCHANGE && pass == 2) begin
+      out_hold = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        open_packet(4'd15, 4'd0, 8'h60 + i);
+        close_packet();
+        expect_drop(MALFORMED, 15, 8'h60 + i, 1'b0);
+      end
+      early_tag_due = 1'b1;
+    end
   endfunction
 
   function automatic void answer_tag(int number);
+    if (scenario == S_EXCHANGE) return;
+    if (scenario == S_TAG_AFTER_SEND) out_hold = 1'b1;
     send_peer_tag(number);
     if (number == length_hold_block) begin
       block_tag_sent[number] = 1'b1;
@@ -850,6 +892,7 @@ module saury_qkd_tb;
 
   function automatic void receive_drop(int reason, int kind, int number, logic [15:0] detail);
     $display("%0.1f ns: DROPPED type %0d block %0d reason %0d", $realtime, kind, number, reason);
+    if (reason == IN_USE && kind == T_TABLE_WRITE) table_in_use_drops = table_in_use_drops + 1;
     if (detail[7:0] != 8'd0) fail($sformatf("DROPPED detail %04h with low byte set", detail));
     foreach (drop_reason[i]) begin
       if (drop_reason[i] == reason && drop_type[i] == kind && (drop_block[i] == NONE || drop_block[i] == number)
@@ -911,6 +954,7 @@ module saury_qkd_tb;
     if (line[12]) begin
       det_slots = det_slots + 4;
       det_end_time = $realtime;
+      if (det_slots > watch_slot && watch_time < 0.0) watch_time = $realtime;
     end
     if (det_line == det_lines + extra_lines) det_done = 1'b1;
   endfunction
@@ -938,14 +982,14 @@ module saury_qkd_tb;
   initial begin
     forever begin
       #1000.0;
-      if (stop_time != 0.0 && $realtime >= stop_time) finish_run();
-      if ($realtime > watchdog_ns) begin
+      if (stop_time != 0.0 && $realtime >= stop_time) -> phase_stop;
+      if ($realtime - phase_start > watchdog_ns) begin
         fail($sformatf("watchdog: %0.0f ns passed", watchdog_ns));
-        finish_run();
+        -> phase_stop;
       end
       if (!scan_phase && $realtime - last_output_time > 400000.0) begin
         fail("watchdog: no host output word for 400 us");
-        finish_run();
+        -> phase_stop;
       end
     end
   end
@@ -1065,7 +1109,7 @@ module saury_qkd_tb;
     end
     send_simple(T_TABLE_COMMIT, 4'd0, 0);
     for (int w = 0; w < 1024; w = w + 64) send_tables(1, 4096, w, 64);
-    send_simple(T_TABLE_COMMIT, 4'd1, 0);
+    if (!commit_b_later) send_simple(T_TABLE_COMMIT, 4'd1, 0);
     wait_sent();
   endtask
 
@@ -1527,6 +1571,173 @@ module saury_qkd_tb;
     scan_phase = 1'b0;
   endtask
 
+  // PERMUTATION TIMING
+  // B is written but not committed at the start, so block 1 waits for its commit at pass 2.
+  task automatic run_perm_timing();
+    commit_b_later = 1'b1;
+    setup_chip();
+    start_segment(0);
+
+    // A commit with permutation 3 is malformed and must not make B ready. The wait covers the
+    // gather, so that a pass 2 started by it would show.
+    while (!block_syndrome1[1]) @(posedge host_clk);
+    wait_sent();
+    det_pause = 1'b1;
+    #3000.0;
+    send_simple(T_TABLE_COMMIT, 4'd3, 0);
+    expect_drop(MALFORMED, T_TABLE_COMMIT, 0, 1'b0);
+    wait_sent();
+    #15000.0;
+    $display("%0.1f ns: block 1 waits for B, TABLE_COMMIT sent", $realtime);
+    b_committed = 1'b1;
+    send_simple(T_TABLE_COMMIT, 4'd1, 0);
+    wait_sent();
+    det_pause = 1'b0;
+
+    // A' replaces A once pass 2 of block 2 has started, and alternate returns from block 4
+    while (!block_parity2[2]) @(posedge host_clk);
+    wait_sent();
+    #2000.0;
+    $display("%0.1f ns: %0d of 60 writes to A dropped as IN_USE around the pass-2 start of block 2",
+             $realtime, table_in_use_drops);
+    if (table_in_use_drops == 0 || table_in_use_drops == 60)
+      fail($sformatf("%0d of 60 writes to A dropped, so none ran across the pass-2 start of block 2",
+                     table_in_use_drops));
+    for (int w = 0; w < 1024; w = w + 64) send_tables(0, 8192, w, 64);
+    send_simple(T_TABLE_COMMIT, 4'd0, 0);
+    send_simple(T_PERM_SELECT, 4'd0, 4);
+    wait_settled(0, 1'b1);
+  endtask
+
+  // PEER TAG AHEAD OF THE CHIP'S OWN
+  task automatic run_exchange();
+    int waited;
+    bit taken;
+    setup_chip();
+    start_segment(0);
+    while (!early_tag_due) @(posedge host_clk);
+    wait_sent();
+    #6000.0;
+    if (block_tag[0]) fail("TAG of block 0 left while the host output was held");
+    $display("%0.1f ns: peer TAG of block 0 sent with the chip's TAG held", $realtime);
+    send_peer_tag(0);
+    early_tag_drop = drop_reason.size();
+    expect_drop(UNEXPECTED, T_TAG, 0, 1'b0);
+    wait_sent();
+    #1000.0;
+    out_hold = 1'b0;
+
+    // The host sends the tag again only once the chip has reported the early one as dropped.
+    while (!block_tag[0]) @(posedge host_clk);
+    waited = 0;
+    while (drop_seen[early_tag_drop] == 0 && waited < 250) begin
+      @(posedge host_clk);
+      waited++;
+    end
+    taken = drop_seen[early_tag_drop] == 0;
+    if (taken) drop_seen[early_tag_drop] = -1;
+    else send_peer_tag(0);
+    send_length(0, int'(record(0, R_M)));
+    block_tag_sent[0] = 1'b1;
+    wait_settled(0, 1'b1);
+    if (taken) begin
+      fail("peer TAG of block 0, sent before the chip's TAG left, was taken without a DROPPED event");
+      drop_optional[early_tag_drop] = 1'b1;
+    end
+  endtask
+
+  // HOST RESET WITH AN OUTCOME EVENT HELD IN THE CHIP
+  task automatic run_tag_after_send();
+    int waited;
+    setup_chip();
+    start_segment(0);
+    while (!block_tag_sent[0]) @(posedge host_clk);
+    wait_sent();
+    while (block_bytes[0] < key_length(0)) @(posedge host_clk);
+    #2000.0;
+    if (block_final(0)) fail("block 0 ended while the host output was held");
+    $display("%0.1f ns: key of block 0 out whole, its HASH_DONE held in the chip", $realtime);
+    abandon_cause = 2;
+    pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
+    out_hold = 1'b0;
+    host_cycles(20);
+    send_length(0, int'(record(0, R_M)));
+    expect_drop(UNEXPECTED, T_LENGTH, 0, 1'b1);
+    waited = 0;
+    while (!block_final(0) && waited < 2000) begin
+      @(posedge host_clk);
+      waited++;
+    end
+    if (!block_final(0)) begin
+      fail("block 0 has no outcome after the host reset: neither HASH_DONE nor ABANDONED");
+      block_lost[0] = 1'b1;
+    end
+  endtask
+
+  // HOST RESET AT THE END OF A BLOCK
+  function automatic void clear_block(int b);
+    block_parity1[b] = 1'b0;
+    block_syndrome1[b] = 1'b0;
+    block_parity2[b] = 1'b0;
+    block_syndrome2[b] = 1'b0;
+    block_tag[b] = 1'b0;
+    block_tag_sent[b] = 1'b0;
+    block_recon_done[b] = 1'b0;
+    block_hash_done[b] = 1'b0;
+    block_failed[b] = 1'b0;
+    block_discarded[b] = 1'b0;
+    block_abandoned[b] = 1'b0;
+    block_end_epoch[b] = 0;
+  endfunction
+
+  // Block 0 waits for the peer's PARITY pass 1 while block 1 is sifted, and the host reset
+  // reaches the core at a different core cycle around the end of block 1 in each round.
+  // RESET_LEAD puts rst_host_n low so that the core sees the stream reset in the cycle in which
+  // the sifter writes the last line of block 1. It was measured on the RTL: that line is written
+  // 65 ns after the detector cycle that completes the block, and the stream reset reaches the
+  // core 22 ns after the pin falls.
+  task automatic run_stale_events();
+    localparam realtime RESET_LEAD = 43.5;
+    realtime reset_time;
+    setup_chip();
+    parity_hold_block = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int b = 0; b < 16; b++) clear_block(b);
+      parity_held = 1'b0;
+      watch_slot = slot_of_kept(0, 8192);
+      watch_time = -1.0;
+      start_segment(0);
+
+      // The host output is held, and six one-word drops and an early peer SYNDROME of block 0 are
+      // sent, so that events wait in the chip when the reset comes.
+      while (det_slots < watch_slot - 256 || !parity_held) @(posedge host_clk);
+      out_hold = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        open_packet(4'd15, 4'd0, 8'h70 + i);
+        close_packet();
+        expect_drop(MALFORMED, 15, 8'h70 + i, 1'b1);
+      end
+      send_peer_syndrome(0, 1, 0);
+      expect_drop(UNEXPECTED, T_SYNDROME, 0, 1'b1);
+      while (watch_time < 0.0) @(posedge det_clk);
+      reset_time = watch_time + RESET_LEAD + (round - 3) * core_period;
+      if (reset_time < $realtime) begin
+        fail($sformatf("host reset of round %0d due at %0.1f ns, already passed", round, reset_time));
+        reset_time = $realtime;
+      end
+      #(reset_time - $realtime);
+      $display("%0.1f ns: host reset %0d core cycles from the end of block 1, last line at %0.1f ns",
+               $realtime, round - 3, watch_time);
+      abandon_cause = 2;
+      pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
+      out_hold = 1'b0;
+      #10000.0;
+      for (int b = 0; b < 2; b++)
+        if (!block_abandoned[b]) fail($sformatf("block %0d not abandoned by the host reset in round %0d", b, round));
+      if (block_parity1[1]) fail($sformatf("PARITY pass 1 of block 1 after the host reset in round %0d", round));
+    end
+  endtask
+
   // RESULTS
   function automatic void check_keys();
     int position;
@@ -1578,20 +1789,22 @@ module saury_qkd_tb;
     end
   endfunction
 
-  task automatic finish_run();
+  function automatic void phase_results(int phase_errors);
     realtime full_load_end;
     if (!scan_phase) begin
       check_keys();
       check_blocks();
       foreach (drop_reason[i])
-        if (!drop_optional[i] && drop_seen[i] == 0)
+        if (!drop_optional[i] && drop_seen[i] <= 0)
           fail($sformatf("no DROPPED event with reason %0d for type %0d, block %0d", drop_reason[i], drop_type[i], drop_block[i]));
       if (rx_busy) fail($sformatf("host output packet of type %0d unfinished", rx_header[15:12]));
       if (scenario == S_SEED_CHANGE && seed_stopped_block != int'(param[10])) fail("no SEED_STOPPED for the seed change");
       if (scenario == S_BACKPRESSURE && mask_drops == 0) fail("the detector FIFO never overflowed");
     end
-    $display("%0d key bytes, %0d slots dropped, %0d detector cycles held for bases, %0d errors",
-             key_log.size(), mask_drops, det_stalls, errors);
+    // A passing test prints no error count, so that the first line naming errors is a failure.
+    $display("%0d key bytes, %0d slots dropped, %0d detector cycles held for bases%s",
+             key_log.size(), mask_drops, det_stalls,
+             (errors > phase_errors) ? $sformatf(", %0d errors", errors - phase_errors) : "");
     // a run in which every block fails verification has no hash figures
     if (scenario == S_WORKLOAD || scenario == S_HIGH_ERROR) begin
       if (max_hash_cycles > 0) $display("FIGURE hash_cycles %0d", max_hash_cycles);
@@ -1605,31 +1818,91 @@ module saury_qkd_tb;
       $display("FIGURE full_load_start_ns %0.0f", first_key_time);
       $display("FIGURE full_load_end_ns %0.0f", full_load_end);
     end
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
-  endtask
+  endfunction
 
-  // MAIN
-  initial begin
-    string folder;
-    real period;
-    for (int i = 0; i < 64; i++) param[i] = 32'd0;
+  // PHASES
+  // Tests can be chained in one simulation (+test=NAME,NAME), each from a reset of all three
+  // domains, because sign-off takes at most twelve bench runs.
+  function automatic void clear_run_state();
+    stop_time = 0.0;
+    scan_phase = 1'b0;
+    reset_samples = 0;
+    key_epoch = 0;
+    abandon_cause = 0;
+    segments_run = 0;
+    for (int s = 0; s < 2; s++) begin
+      segment_run_first[s] = 0;
+      segment_run_file[s] = 0;
+    end
+    det_mode = DET_OFF;
+    det_line = 0;
+    det_lines = 0;
+    det_slots = 0;
+    det_stalls = 0;
+    extra_lines = 0;
+    det_guard = 1'b1;
+    det_pause = 1'b0;
+    det_done = 1'b0;
+    basis_enable = 1'b0;
+    mask_open = 1'b0;
+    mask_words = 0;
+    chip_kept = 0;
+    mask_drops = 0;
+    lenient_from = 1 << 30;
+    tail_dropped = 1'b0;
+    det_stop_at = 1 << 30;
+    starve_from = 1 << 30;
+    starve_to = 1 << 30;
+    abandoned_det_block = NONE;
+    watch_slot = 1 << 30;
+    watch_time = -1.0;
+    control_words.delete();
+    control_lengths.delete();
+    urgent_words.delete();
+    urgent_lengths.delete();
+    packet.delete();
+    packet_position = 0;
+    packet_kind = KIND_CONTROL;
+    control_hold = 1'b0;
+    in_transfer = 1'b0;
+    basis_headers = 0;
+    rx_body.delete();
+    rx_busy = 1'b0;
+    out_pending = 1'b0;
+    key_pending = 1'b0;
+    out_random = 1'b0;
+    out_hold = 1'b0;
+    key_random = 1'b0;
+    key_hold = 1'b0;
+    started_count = 0;
+    starts_expected = 0;
+    started_block = NONE;
+    expected_start = 0;
+    hash_columns = 0;
+    seed_stopped_count = 0;
+    seed_stopped_block = NONE;
+    seed_change_block = NONE;
+    max_hash_cycles = 0;
+    max_recon_cycles = 0;
+    min_hashed_m = 1 << 30;
+    last_hashed_block = NONE;
+    first_key_time = -1.0;
+    last_recon_time = 0.0;
+    last_hash_time = 0.0;
+    drop_reason.delete();
+    drop_type.delete();
+    drop_block.delete();
+    drop_optional.delete();
+    drop_seen.delete();
+    table_in_use_drops = 0;
+    key_log.delete();
+    key_log_epoch.delete();
+    online_keys = 1'b1;
+    online_block = 0;
     for (int i = 0; i < 16; i++) begin
-      block_parity1[i] = 1'b0;
-      block_syndrome1[i] = 1'b0;
-      block_parity2[i] = 1'b0;
-      block_syndrome2[i] = 1'b0;
-      block_tag[i] = 1'b0;
-      block_tag_sent[i] = 1'b0;
-      block_recon_done[i] = 1'b0;
-      block_hash_done[i] = 1'b0;
-      block_failed[i] = 1'b0;
-      block_discarded[i] = 1'b0;
-      block_abandoned[i] = 1'b0;
+      clear_block(i);
       block_void[i] = 1'b0;
       block_lost[i] = 1'b0;
-      block_end_epoch[i] = 0;
       block_bytes[i] = 0;
       key_matched[i] = 0;
       block_recon_cycles[i] = 0;
@@ -1637,36 +1910,53 @@ module saury_qkd_tb;
       block_key_end[i] = 0.0;
     end
     for (int i = 0; i < 1024; i++) extra_det[i] = 13'd0;
-    segment_run_first[0] = 0;
-    segment_run_first[1] = 0;
-    segment_run_file[0] = 0;
-    segment_run_file[1] = 0;
+    for (int i = 0; i < 64; i++) param[i] = 32'd0;
+    special_block = NONE;
+    a_only_block = NONE;
+    rewrite_block = NONE;
+    parity_hold_block = NONE;
+    length_hold_block = NONE;
+    parity_held = 1'b0;
+    commit_b_later = 1'b0;
+    b_committed = 1'b0;
+    early_tag_due = 1'b0;
+    early_tag_drop = NONE;
+  endfunction
 
-    if ($value$plusargs("test=%s", test_name)) begin end
-    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
-    if ($value$plusargs("period_ns=%f", period)) core_period = period;
-    core_half = core_period / 2.0;
-    case (test_name)
-      "workload":     scenario = S_WORKLOAD;
-      "high_error":   scenario = S_HIGH_ERROR;
-      "seed_change":  scenario = S_SEED_CHANGE;
-      "det_reset":    scenario = S_DET_RESET;
-      "host_reset":   scenario = S_HOST_RESET;
-      "all_resets":   scenario = S_ALL_RESETS;
-      "peer_order":   scenario = S_PEER_ORDER;
-      "perm_rewrite": scenario = S_PERM_REWRITE;
-      "backpressure": scenario = S_BACKPRESSURE;
-      "verify_fail":  scenario = S_VERIFY_FAIL;
-      "core_reset": begin
-        scenario = S_CORE_RESET;
-        if (case_name == test_name) case_name = "all_resets";
-      end
-      default: begin
-        $display("unknown test %s", test_name);
-        $display("BENCH FAIL");
-        $finish;
-      end
+  function automatic bit choose_scenario(string name);
+    case (name)
+      "workload":                    scenario = S_WORKLOAD;
+      "high_error":                  scenario = S_HIGH_ERROR;
+      "seed_change":                 scenario = S_SEED_CHANGE;
+      "det_reset":                   scenario = S_DET_RESET;
+      "host_reset":                  scenario = S_HOST_RESET;
+      "all_resets":                  scenario = S_ALL_RESETS;
+      "peer_order":                  scenario = S_PEER_ORDER;
+      "perm_rewrite":                scenario = S_PERM_REWRITE;
+      "backpressure":                scenario = S_BACKPRESSURE;
+      "verify_fail":                 scenario = S_VERIFY_FAIL;
+      "core_reset":                  scenario = S_CORE_RESET;
+      "discard_ring":                scenario = S_DISCARD_RING;
+      "perm_timing":                 scenario = S_PERM_TIMING;
+      "exchange":                    scenario = S_EXCHANGE;
+      "exchange_tag_after_send":     scenario = S_TAG_AFTER_SEND;
+      "pipeline_three_stale_events": scenario = S_STALE_EVENTS;
+      default: return 1'b0;
     endcase
+    return 1'b1;
+  endfunction
+
+  task automatic run_phase(string name, string case_given, bit first);
+    string folder;
+    int phase_errors;
+    phase_errors = errors;
+    clear_run_state();
+    test_name = name;
+    if (!choose_scenario(name)) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    case_name = (case_given != "") ? case_given : (scenario == S_CORE_RESET) ? "all_resets" : name;
     random_state = 32'h2545_f491 + 7919 * scenario;
 
     folder = {"tests/cases/", case_name, "/"};
@@ -1681,9 +1971,8 @@ module saury_qkd_tb;
     $readmemh({folder, "tables.hex"}, tables);
     $readmemh({folder, "seed.hex"}, seeds);
     if (param[0] == 32'd0 || param[1] == 32'd0) begin
-      $display("no case in %s", folder);
-      $display("BENCH FAIL");
-      $finish;
+      fail($sformatf("no case in %s", folder));
+      return;
     end
     $display("test %s, case %s: %0d segments, blocks %0d and %0d, core period %0.3f ns",
              test_name, case_name, param[0], param[1], param[2], core_period);
@@ -1695,7 +1984,8 @@ module saury_qkd_tb;
     rewrite_block = int'(param[13]);
 
     // resets fall after time 0 so that every asynchronous reset sees an edge
-    #0.5;
+    phase_start = $realtime;
+    if (first) #0.5;
     rst_core_n = 1'b0;
     rst_det_n = 1'b0;
     rst_host_n = 1'b0;
@@ -1707,15 +1997,56 @@ module saury_qkd_tb;
     release_edge = host_edges;
     last_output_time = $realtime;
 
-    case (scenario)
-      S_DET_RESET:  run_det_reset();
-      S_HOST_RESET: run_host_reset();
-      S_ALL_RESETS: run_resets_with_core(1'b1);
-      S_CORE_RESET: run_resets_with_core(1'b0);
-      default:      run_plain();
-    endcase
-    #3000.0;
-    finish_run();
+    fork
+      begin
+        case (scenario)
+          S_DET_RESET:      run_det_reset();
+          S_HOST_RESET:     run_host_reset();
+          S_ALL_RESETS:     run_resets_with_core(1'b1);
+          S_CORE_RESET:     run_resets_with_core(1'b0);
+          S_PERM_TIMING:    run_perm_timing();
+          S_EXCHANGE:       run_exchange();
+          S_TAG_AFTER_SEND: run_tag_after_send();
+          S_STALE_EVENTS:   run_stale_events();
+          default:          run_plain();
+        endcase
+        #3000.0;
+      end
+      @(phase_stop);
+    join_any
+    disable fork;
+    phase_results(phase_errors);
+  endtask
+
+  // MAIN
+  initial begin
+    string given;
+    string case_given;
+    string names [$];
+    real period;
+    int start;
+    int earlier_errors;
+
+    if (!$value$plusargs("test=%s", given)) given = "workload";
+    if (!$value$plusargs("case=%s", case_given)) case_given = "";
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    core_half = core_period / 2.0;
+    start = 0;
+    for (int i = 0; i <= given.len(); i++)
+      if (i == given.len() || given[i] == ",") begin
+        names.push_back(given.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (names[i]) begin
+      earlier_errors = errors;
+      run_phase(names[i], (names.size() == 1) ? case_given : "", i == 0);
+      if (names.size() > 1 && errors == earlier_errors) $display("PHASE %s: pass", names[i]);
+      if (names.size() > 1 && errors > earlier_errors) $display("PHASE %s: %0d errors", names[i], errors - earlier_errors);
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
   end
 
 endmodule
