@@ -2,13 +2,17 @@ CONFIG  := signoff/saury_qkd.toml
 THREADS ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test ci function cases check-cases model-test early signoff clean
+.PHONY: all test ci function cases check-cases model-test model early signoff clean
 
 all: place
 
 # FUNCTION
 model-test:
 	$(PYTHON) model/qkd_model.py --self-test
+
+# Murphi models of the reconciliation exchange and pipeline, outside CI.
+model:
+	MODEL_BUILD=$(abspath build/model) bash model/murphi/run.sh
 
 cases:
 	$(PYTHON) model/gen_cases.py

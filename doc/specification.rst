@@ -539,3 +539,289 @@ static drop is at most 2% per rail at 1.25 times full-load power, which is
 LEF's DC limits at 1.25 times. Full load is the testbench's sustained run.
 TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside
 them for over 50 um.
+
+Model check of the reconciliation exchange
+------------------------------------------
+
+We wrote two Murphi models of reconciliation after the RTL froze (commit
+``926165d``), from this document, the interface note and, where both are
+silent, the RTL of ``recon``, ``index_tables``, ``host_if``, ``toeplitz`` and
+``sifter``. They are checked with Rumur on two threads by
+``model/murphi/run.sh`` (``make model``), which is not part of CI. Each case
+sets a few constants of one model and names its expected verdict. A case
+that fails to compile, times out after 300 s or gives another verdict fails
+the run. An expected error must also carry its own message.
+
+* ``exchange.m`` holds the packets between chip, host and peer. The chip
+  sifts two blocks, recon takes one block at a time through both passes,
+  and the hash buffer has two slots. The host forwards each peer packet
+  only after the chip's own and may forward one packet early. One host, one
+  detector and one core reset can each strike at any point. The host also
+  sends one ``PERM_SELECT`` and rewrites one permutation. Commands reach
+  ``index_tables`` one step after the other units.
+* ``pipeline.m`` steps the core clock. It holds the bank-slot roles, the
+  recon queue, the recon event queue, the ready flags, the selection and
+  the write state of ``index_tables`` behind its entry register, and the
+  hash-buffer ring. Each input of a cycle (command word, peer packet,
+  sifter line, event pop, hash pop, host reset) is chosen freely.
+
+``exchange.m`` checks that no peer packet is taken before the chip has sent
+its own or taken again after it, that the chip and the peer use the same
+permutation and table content in pass 2, that the host keeps only keys the
+chip delivered, and that every state can still reach one where all blocks
+are settled. ``pipeline.m`` checks that each bank slot has exactly one role,
+that the gather reads a ready table which no write touches, and that no
+block sifted before a host reset is reconciled after it. Every state with no
+enabled rule is a deadlock.
+
+Cases
+~~~~~
+
+Two settings stand for the faults found below. ``TAG_AT_PUSH`` is the frozen
+RTL's ``TAG`` acceptance, which has since been fixed, and ``EVENTS_LOST`` the
+loss of events in a host reset, which stands. Cases that clear both check
+the rest of the exchange as if both faults were fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Settings
+     - Expected
+   * - ``exchange``
+     - RTL as it stands, all three resets
+     - pass
+   * - ``exchange_tag_at_push``
+     - as ``exchange``, ``TAG`` taken once the block is pushed (the frozen RTL)
+     - error, peer ``TAG`` taken before the chip sent its own
+   * - ``exchange_tag_after_send``
+     - ``TAG`` taken only after the chip's own, host reset only
+     - pass
+   * - ``exchange_events_kept``
+     - both faults fixed, host reset only, no settle proof
+     - pass
+   * - ``exchange_detector_reset``
+     - both faults fixed, detector reset only, no settle proof
+     - pass
+   * - ``exchange_core_reset``
+     - both faults fixed, core reset only
+     - pass
+   * - ``exchange_repeat``
+     - both faults fixed, no reset, one taken peer packet sent again
+     - pass
+   * - ``exchange_no_pass_check``
+     - as ``exchange_repeat``, recon ignores the pass field (deliberate fault)
+     - error, peer packet taken again
+   * - ``pipeline``
+     - two blocks, two events waiting at the start
+     - pass
+   * - ``pipeline_no_table_delay``
+     - no entry register in ``index_tables``
+     - pass
+   * - ``pipeline_three_stale_events``
+     - three blocks, three events waiting at the start
+     - pass
+   * - ``pipeline_no_in_use``
+     - ``index_tables`` takes every ``TABLE_WRITE`` (deliberate fault)
+     - error, gather reads a table under write
+
+A ``pass`` case that fails on a fault listed in ``model/murphi/known_faults``,
+with the error text given there, is reported as a known miss. It still
+counts as failed, so ``make model`` fails while a fault stands.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Data bits, syndromes and the verification tag. A tag is equal or not,
+  ``m`` is valid or void, and a permutation is a number and a version.
+* Syndrome-entry fold timing, sweeps, gather bank conflicts and key bytes.
+  The pass steps of ``pipeline.m`` take one cycle, and its host reset lasts
+  six core cycles instead of about 23.
+* Seeds, ``CONFIG``, ``BASIS`` and mask flow control. The key port is not
+  modelled, so a partly sent key is never abandoned.
+* Block numbers do not wrap within a run, so the modulo-256 compare is not
+  exercised.
+* The hash buffer has two slots in ``exchange.m``.
+* No case with both faults fixed has more than one reset. A run with all
+  three resets and events kept was stopped after more than 80 million
+  states, so resets that strike in the same run are checked only up to the
+  faults of ``exchange`` and ``exchange_tag_after_send``.
+* The settle proof (Rumur ``liveness``) runs in ``exchange_core_reset``,
+  ``exchange_repeat`` and the fault cases, but not in
+  ``exchange_events_kept`` or ``exchange_detector_reset``, where it does not
+  finish in 300 s. There only deadlock detection runs, so a cycle of states
+  that never settles would go unseen.
+* A taken peer packet is sent again only in ``exchange_repeat``, only once,
+  and only as the pass-1 packet of the type that pass 2 waits for.
+* ``PERM_SELECT`` names an open block or the next ``START`` number. A block
+  further ahead is not tried.
+
+Decisions where the documents are silent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models rely on these host rules. We propose them for the interface note.
+
+* The host sends ``PERM_SELECT`` for block N before it forwards the peer's
+  pass-1 ``SYNDROME`` of N, an early one included. A later one may take
+  effect from N + 1 on, and the host cannot tell which.
+* ``TABLE_WRITE``, ``TABLE_COMMIT`` and ``PERM_SELECT`` are not
+  acknowledged, and a ``DROPPED`` for ``TABLE_WRITE`` does not name the
+  permutation. The host therefore does not assert ``rst_host_n`` until
+  its table and selection packets have been taken. If it must, it loads
+  both tables again after a core reset.
+* After a host reset, the next ``START`` skips one number past the last
+  that the host sent, so that a ``STARTED`` from before the reset cannot
+  be taken as its answer.
+* After a host reset, a block whose matching peer ``TAG`` had been
+  forwarded, early or in order, is kept open, because the chip may have
+  passed its comparison. Its ``LENGTH`` is sent again with the same ``m``.
+  If the chip's own ``TAG`` had not been read, the host does not know
+  ``L2`` and sends ``m = 0``, so the block ends ``DISCARDED`` or
+  ``ABANDONED``. A ``DROPPED`` (``UNEXPECTED``) for such a block is not
+  answered. Every other block that was not settled is treated as abandoned.
+* A packet dropped as ``UNEXPECTED`` is sent again only if it was
+  forwarded early. A peer packet that reaches the host again after the
+  chip took it is dropped by the chip and not sent again. A ``LENGTH``
+  dropped for a block that has already failed verification or been
+  discarded is not sent again.
+* A key whose ``HASH_DONE`` a core reset has lost is dropped by the host.
+
+Results
+~~~~~~~
+
+.. list-table:: Run ``model-3`` (Rumur 2025.02.02, two threads)
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Verdict
+     - States
+     - Time (s)
+   * - ``exchange``
+     - pass
+     - error: deadlock (fault 2)
+     - 1,740,999
+     - 24
+   * - ``exchange_tag_at_push``
+     - error
+     - error: peer ``TAG`` taken before the chip sent its own
+     - 185,801
+     - 8
+   * - ``exchange_tag_after_send``
+     - pass
+     - error: deadlock (fault 2)
+     - 75,255
+     - 8
+   * - ``exchange_events_kept``
+     - pass
+     - pass
+     - 13,812,039
+     - 163
+   * - ``exchange_detector_reset``
+     - pass
+     - pass
+     - 8,016,893
+     - 101
+   * - ``exchange_core_reset``
+     - pass
+     - pass
+     - 1,964,714
+     - 62
+   * - ``exchange_repeat``
+     - pass
+     - pass
+     - 3,907,606
+     - 146
+   * - ``exchange_no_pass_check``
+     - error
+     - error: peer packet of an earlier step taken again
+     - 574
+     - 9
+   * - ``pipeline``
+     - pass
+     - pass
+     - 345,133
+     - 42
+   * - ``pipeline_no_table_delay``
+     - pass
+     - pass
+     - 72,045
+     - 8
+   * - ``pipeline_three_stale_events``
+     - pass
+     - error: block from before a host reset reconciled after it (fault 3)
+     - 160,656
+     - 17
+   * - ``pipeline_no_in_use``
+     - error
+     - error: gather reads a table that a write touches
+     - 11,110
+     - 2
+
+The run ends with ``model: 9 of 12 cases met their expectation, 3 failed (3
+known misses on RTL faults, 0 unexpected)`` and exits with status 1.
+
+States of an error case are those explored up to the error, and they vary
+from run to run with the thread schedule. Times include generating and
+compiling the verifier.
+
+Faults found
+~~~~~~~~~~~~
+
+The models found three faults in the frozen RTL. The first is fixed. The
+other two are listed as known misses, so ``make model`` fails while they
+stand, and the bench run ``exchange_tag_after_send`` stands in
+``signoff/pending``.
+
+1. ``toeplitz`` takes a peer ``TAG`` (and a ``LENGTH``) as soon as recon
+   has pushed the block into the hash buffer. This happens while recon is
+   still sending the chip's own ``TAG`` packet, and the interface note
+   requires ``UNEXPECTED`` for it. Only a host that forwards early can see
+   this, and the tag is still compared correctly. Fixed: recon now signals
+   when its ``TAG`` packet has been handed to the host output, and
+   ``toeplitz`` takes ``TAG`` and ``LENGTH`` only after that (bench run
+   ``exchange``, case ``exchange_tag_at_push`` keeps the old behaviour).
+2. ``rst_host_n`` clears the host interface's event queue and output FIFO,
+   so events that were queued before it are lost. These include
+   ``HASH_DONE``, ``VERIFY_FAILED``, ``DISCARDED`` and ``STARTED``. In the
+   trace of ``exchange_tag_after_send`` block 0 is verified and hashed, and
+   its ``HASH_DONE`` is lost in the reset. The host keeps the block open
+   and sends ``LENGTH`` again, the chip drops it, and block 0 never gets an
+   outcome. The bench run of the same name fails on the RTL. A fix needs a
+   decision on how outcomes cross a host reset, and is not made yet.
+3. A block that the sifter completes in the first cycle of a host reset
+   enters the recon queue. Recon abandons the blocks it holds and would
+   abandon this one on its next pass through ``ST_IDLE`` while the reset is
+   still high. The host interface takes no event during a reset, so when
+   the recon event queue (four entries) cannot hold every ``ABANDONED``
+   event, ``ST_ABANDON`` lasts past the reset. The queued block is then
+   reconciled after the reset without an ``ABANDONED`` event, although its
+   last mask words were lost. In the trace of
+   ``pipeline_three_stale_events`` block 0 is in pass 1, block 1 is queued,
+   block 2 completes in the reset's first cycle, and three events wait.
+   With two blocks, four waiting events give the same error (seen in a run
+   outside ``run.sh``), while two or three do not, so ``pipeline`` passes.
+   We have not shown on the bench that so many events can wait. The bench
+   run ``pipeline_three_stale_events`` sweeps the reset over the end of a
+   block and passes, but it held at most two events in the queue, so it
+   does not reach this case.
+
+The models found one more gap, in the protocol rather than the RTL. A host
+reset can drop a ``TABLE_COMMIT`` that is still in the input FIFO, and pass
+2 then waits for it forever. The host rule above avoids this.
+
+Modelling errors
+~~~~~~~~~~~~~~~~
+
+Two counterexamples of earlier runs were faults of the model, and both are
+fixed.
+
+* At a host reset, the model's host closed a block whose equal ``TAG`` it
+  had forwarded early, before it had read the chip's ``TAG``, while the chip
+  had taken the tag and kept the block. The chip then waited for ``LENGTH``
+  forever, which Rumur reported as a deadlock of the events-kept case. The
+  host now keeps such a block open with ``m = 0`` (see the decisions).
+* That deadlock also ended ``exchange_no_pass_check`` before its own fault.
+  Besides, no host in the model ever sent a packet of the wrong pass, so
+  the deliberate fault could not show. ``exchange_repeat`` now sends a
+  taken pass-1 packet again, and the chip's check names the step it took.
