@@ -53,11 +53,27 @@ proc read_libraries {} {
   }
 }
 
+# DATA PATH SLEW
+# Liberty allows 2.5 ns, and a weak cell then drives a long route (an
+# a21oi_2 into 337 fF at 1.65 ns in run eco-2). At the slow corner a
+# nand2_1 into 39 fF takes 0.47 ns behind a 0.33 ns input slew, 0.61 ns
+# behind 0.64 ns and 0.81 ns behind 1.26 ns, so every repair step holds data
+# pins to 0.6 ns, the SRAM input pins' own limit. The limit is the flow's,
+# not a sign-off constraint.
+set data_slew_limit 0.6               ;# ns, slow corner
+
+# After routing every change costs a reroute, and a resized cell in the full
+# array fence may find no room (DPL-0017 on a window flop with 336 cells
+# resized at 0.6 ns, run route-3). The ECO repairs stages over 1 ns, where
+# the delay of the next cell grows fastest.
+set eco_slew_limit 1.0                ;# ns, slow corner
+
 proc load_stage {odb} {
-  global platform_dir project_root
+  global platform_dir project_root data_slew_limit
   read_db $odb
   read_libraries
   read_sdc $project_root/constraints/func.sdc
+  set_max_transition $data_slew_limit [current_design]
   source $platform_dir/setRC.tcl
 }
 
@@ -128,9 +144,10 @@ proc snap {value step} {
 }
 
 # Buffers and inverters that the tools add join no group, so the legalizer
-# moves them out of the array's exclusive region. Those that only pass
-# signals between array cells, directly or through each other, join the
-# array's group.
+# moves them out of the array's exclusive region. Those that drive only
+# array cells, directly or through each other, join the array's group,
+# wherever their input comes from. A fanout tree from the toeplitz control
+# into the array then stays in the slot with its loads.
 proc array_group_join {} {
   set block [ord::get_db_block]
   set group [$block findGroup array]
@@ -157,7 +174,7 @@ proc array_group_join {} {
     set outside 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
         continue
       }
       if {[llength [$net getBTerms]]} {
@@ -165,7 +182,7 @@ proc array_group_join {} {
         break
       }
       foreach pin [$net getITerms] {
-        if {[$pin getInst] ne $inst} {
+        if {[$pin getInst] ne $inst && [[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} {
           lappend neighbours [$pin getInst]
         }
       }
@@ -175,7 +192,7 @@ proc array_group_join {} {
     }
   }
 
-  # Drop every candidate that touches a cell outside the group and the
+  # Drop every candidate that drives a cell outside the group and the
   # candidates, until none is dropped.
   set dropped 1
   while {$dropped} {
@@ -197,3 +214,39 @@ proc array_group_join {} {
   utl::info FLW 140 "[dict size $candidates] buffers and inverters joined the array group."
   return [dict size $candidates]
 }
+
+# Hold repair puts its delay cells beside the driver, so each one drives the
+# whole route to its sink (up to 315 fF in run eco-2). A new delay cell with
+# a single load is moved beside that load, and the driver keeps the route.
+proc hold_cells_to_sinks {before} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load_inst [[lindex $loads 0] getInst]
+    if {[[$load_inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$load_inst getLocation] x y
+    $inst setLocation $x $y
+    incr moved
+  }
+  utl::info FLW 141 "$moved hold cells moved beside their sinks."
+  return $moved
+}
+

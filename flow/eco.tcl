@@ -79,8 +79,12 @@ foreach corner $corners {
     read_liberty $lib
   }
 }
+set slew_sdc [open $build_dir/eco_data_slew.sdc w]
+puts $slew_sdc "set_max_transition $eco_slew_limit \[current_design\]"
+close $slew_sdc
 foreach mode $modes {
   read_sdc -mode $mode $project_root/constraints/$mode.sdc
+  read_sdc -mode $mode $build_dir/eco_data_slew.sdc
 }
 foreach mode $modes {
   foreach corner $corners {
@@ -208,9 +212,10 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 est::set_parasitics_src placement
 global_route -start_incremental
 
-# Slew and capacitance keep 20% in hand for the same reason as setup below
-# (six flop outputs ended 14% over their 300 fF after the first ECO).
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Capacitance keeps 20% in hand for the same reason as setup below (six
+# flop outputs ended 14% over their 300 fF after the first ECO). Slew is
+# held to the ECO's own data limit, well inside Liberty's.
+repair_design -slew_margin 0 -cap_margin 20 -verbose
 
 # MACRO PIN BUFFERS
 # repair_design judges a wire by the places of its pins, but the route to
@@ -264,7 +269,7 @@ foreach name [lsort -unique [regexp -all -inline -line {^\S+(?=\s.*\(VIOLATED\))
   incr pin_buffers
 }
 utl::info FLW 406 "$pin_buffers buffers at macro pins."
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 0 -cap_margin 20 -verbose
 
 # A changed net is estimated from placement, while its route may detour
 # round the macros (route-2: 458 um between pins, 1,701 um routed), and the
@@ -272,7 +277,15 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # read -0.745 ns. Setup repair therefore aims at a margin of 1 ns on the
 # worst path only, by sizing and buffering.
 repair_timing -setup -setup_margin 1.0 -repair_tns 0 -skip_gate_cloning -skip_buffer_removal -verbose
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_timing -hold -hold_margin 0.03 -verbose
+hold_cells_to_sinks $before_hold
+
+# Loads that hold repair and sizing lengthened are split once more.
+repair_design -slew_margin 0 -cap_margin 20 -verbose
 lappend summary {*}[timing_summary estimated]
 
 # FENCES
@@ -304,11 +317,17 @@ foreach inst [$block getInsts] {
 }
 
 # LEGALIZATION
-# Unchanged cells are LOCKED, so only new and resized cells move.
+# Unchanged cells are LOCKED, so only new and resized cells move. Decap
+# cells stay free as well: in the array's fence the gap fill left no room
+# for a cell that grew (DPL-0017 on array flops, run route-3), and a decap
+# carries no signal, so moving it touches no route.
 set locked {}
 set free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    continue
+  }
   if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "PLACED"
       && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -442,6 +461,11 @@ lappend summary "antenna violations after the ECO: $antenna_nets nets, $new_ante
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+
+# A wire that OpenRCX orders into more than one tree loses its parasitics
+# (the spare tie net spare_59_gates_L_LO_0 in runs signoff-2 and eco-2).
+source $flow_dir/net_repair.tcl
+lappend summary $net_repair_summary
 write_db $build_dir/eco.odb
 
 # REPORTS

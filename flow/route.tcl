@@ -184,7 +184,12 @@ lappend summary {*}[timing_summary "global route"]
 # second repair_design here legalizes after every batch in the fenced
 # array and takes over twenty minutes, so only timing is repaired.
 repair_timing -setup -repair_tns 100 -verbose
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_timing -hold -hold_margin 0.04 -verbose
+hold_cells_to_sinks $before_hold
 array_group_join
 global_route -start_incremental
 detailed_placement
@@ -195,7 +200,12 @@ estimate_parasitics -global_routing
 # second round. Its faster cells then break hold at SRAM inputs again, so
 # hold is repaired once more.
 repair_timing -setup -verbose
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_timing -hold -hold_margin 0.04 -verbose
+hold_cells_to_sinks $before_hold
 array_group_join
 global_route -start_incremental
 detailed_placement

@@ -154,22 +154,54 @@ if {"NULL" in [list $syndrome $buffer $seed]} {
   }
   set slot_bottom [[$buffer getBBox] yMax]
   set slot_top [[$seed getBBox] yMin]
+  proc in_slot {inst bottom top} {
+    set box [$inst getBBox]
+    return [expr {[$box yMin] >= $bottom && [$box yMax] <= $top}]
+  }
+
+  # A repair, fanout or hold cell of the array may stand outside the slot
+  # only where one of its nets leaves the slot (key words from the hash
+  # buffer, seed words from the seed RAM's capture flops), since it serves
+  # that net's outside part there. Antenna diodes are not counted as the
+  # net's cells.
   set strays 0
+  set serving 0
   foreach inst [expr {[info exists ::env(CHECK_UNPLACED)] ? {} : $cells}] {
-    if {[string first u_core/u_toeplitz/u_array/ [$inst getName]] != 0} {
+    if {[string first u_core/u_toeplitz/u_array/ [$inst getName]] != 0 || [in_slot $inst $slot_bottom $slot_top]} {
       continue
     }
-    set box [$inst getBBox]
-    if {[$box yMin] < $slot_bottom || [$box yMax] > $slot_top} {
-      if {$strays < 5} {
-        lappend misses "array cell [$inst getName] lies outside the slot between hash buffer and seed RAM"
+    set leaves 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
       }
-      incr strays
+      if {[llength [$net getBTerms]]} {
+        set leaves 1
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [[$other_inst getMaster] getName] eq "sg13g2_antennanp"} {
+          continue
+        }
+        if {[[$other_inst getMaster] isBlock] || ![in_slot $other_inst $slot_bottom $slot_top]} {
+          set leaves 1
+        }
+      }
     }
+    if {$leaves} {
+      incr serving
+      continue
+    }
+    if {$strays < 5} {
+      lappend misses "array cell [$inst getName] lies outside the slot between hash buffer and seed RAM, and none of its nets leaves the slot"
+    }
+    incr strays
   }
   if {$strays > 5} {
     lappend misses "[expr {$strays - 5}] more array cells lie outside the slot"
   }
+  puts "cells of the array outside the slot, on nets that leave it: $serving"
 }
 
 # PADS
