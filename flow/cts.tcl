@@ -89,19 +89,222 @@ detailed_placement
 # halved, each half behind a buffer halfway to its centre.
 set clock_slew_target 0.14            ;# ns at the slow corner, placement estimate
 set clock_leaf_span 60.0              ;# um
+set clock_grid_step 20.0              ;# um
+
+# A macro's or pad's pin is taken from its shapes, because the instance
+# centre of an index table lies about as far from its top edge as from
+# the pin edge.
+# A netlist edit refuses to start while some net's parasitics are stale
+# (EST-0104, seen in the fifth splitting pass of run route-3). Nothing has
+# changed by then, so the edit runs again after a fresh estimate.
+proc estimated {args} {
+  if {[catch {uplevel 1 $args} result options]} {
+    if {![string match *EST-0104* $result]} {
+      return -options $options $result
+    }
+    estimate_parasitics -placement
+    return [uplevel 1 $args]
+  }
+  return $result
+}
 
 proc pin_location {pin} {
-  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[$iterm getBBox] dx] > 0} {
+      set box [$iterm getBBox]
+    }
+  }
   return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc clock_split_pass {target span} {
+# SPLIT LOCATIONS
+# A halfway point that falls inside a macro is legalized back to the
+# driver's side of it every pass, so halving a wire that runs round a macro
+# never converges (0.435 ns at index table 1's A_CLK after 626 um of
+# detour). The wire's path round the macro bodies is therefore found on a
+# coarse grid of the core, and the buffer goes to a cell of it outside
+# every halo and outside the array's fence (unless all loads lie in it).
+proc clock_grid_build {} {
+  global clock_grid clock_grid_step macro_halo
+  array unset clock_grid
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set clock_grid(x0) [to_um [$core xMin]]
+  set clock_grid(y0) [to_um [$core yMin]]
+  set clock_grid(nx) [expr {int(([to_um [$core xMax]] - $clock_grid(x0)) / $clock_grid_step)}]
+  set clock_grid(ny) [expr {int(([to_um [$core yMax]] - $clock_grid(y0)) / $clock_grid_step)}]
+
+  # Kind 1 is a macro body, 2 a halo and 3 the array's fence
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list 1 [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+      lappend boxes [list 2 [expr {[to_um [$box xMin]] - $macro_halo}] [expr {[to_um [$box yMin]] - $macro_halo}] \
+        [expr {[to_um [$box xMax]] + $macro_halo}] [expr {[to_um [$box yMax]] + $macro_halo}]]
+    }
+  }
+  set group [$block findGroup array]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend boxes [list 3 [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box kind x0 y0 x1 y1
+    set ix0 [expr {max(0, int(ceil(($x0 - $clock_grid(x0)) / $clock_grid_step - 0.5)))}]
+    set ix1 [expr {min($clock_grid(nx) - 1, int(floor(($x1 - $clock_grid(x0)) / $clock_grid_step - 0.5)))}]
+    set iy0 [expr {max(0, int(ceil(($y0 - $clock_grid(y0)) / $clock_grid_step - 0.5)))}]
+    set iy1 [expr {min($clock_grid(ny) - 1, int(floor(($y1 - $clock_grid(y0)) / $clock_grid_step - 0.5)))}]
+    for {set iy $iy0} {$iy <= $iy1} {incr iy} {
+      for {set ix $ix0} {$ix <= $ix1} {incr ix} {
+        if {![info exists clock_grid($ix,$iy)] || $kind < $clock_grid($ix,$iy)} {
+          set clock_grid($ix,$iy) $kind
+        }
+      }
+    }
+  }
+}
+
+proc clock_grid_free {ix iy fence_ok} {
+  global clock_grid
+  if {$ix < 0 || $iy < 0 || $ix >= $clock_grid(nx) || $iy >= $clock_grid(ny)} {
+    return 0
+  }
+  if {![info exists clock_grid($ix,$iy)]} {
+    return 1
+  }
+  return [expr {$clock_grid($ix,$iy) == 3 && $fence_ok}]
+}
+
+proc clock_grid_routable {ix iy} {
+  global clock_grid
+  if {$ix < 0 || $iy < 0 || $ix >= $clock_grid(nx) || $iy >= $clock_grid(ny)} {
+    return 0
+  }
+  return [expr {![info exists clock_grid($ix,$iy)] || $clock_grid($ix,$iy) != 1}]
+}
+
+proc clock_grid_point {cell} {
+  global clock_grid clock_grid_step
+  lassign $cell ix iy
+  return [list [expr {$clock_grid(x0) + ($ix + 0.5) * $clock_grid_step}] [expr {$clock_grid(y0) + ($iy + 0.5) * $clock_grid_step}]]
+}
+
+# Free cell nearest to a point, searched in growing rings
+proc clock_grid_nearest {x y fence_ok} {
+  global clock_grid clock_grid_step
+  set cx [expr {min($clock_grid(nx) - 1, max(0, int(($x - $clock_grid(x0)) / $clock_grid_step)))}]
+  set cy [expr {min($clock_grid(ny) - 1, max(0, int(($y - $clock_grid(y0)) / $clock_grid_step)))}]
+  set limit [expr {max($clock_grid(nx), $clock_grid(ny))}]
+  for {set ring 0} {$ring < $limit} {incr ring} {
+    set best ""
+    set best_distance 0.0
+    for {set dy -$ring} {$dy <= $ring} {incr dy} {
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        if {max(abs($dx), abs($dy)) != $ring || ![clock_grid_free [expr {$cx + $dx}] [expr {$cy + $dy}] $fence_ok]} {
+          continue
+        }
+        lassign [clock_grid_point [list [expr {$cx + $dx}] [expr {$cy + $dy}]]] px py
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return [list $cx $cy]
+}
+
+# Shortest grid path round the macro bodies, breadth first
+proc clock_grid_path {from to} {
+  array set parent [list [join $from ,] ""]
+  set frontier [list $from]
+  set found 0
+  while {[llength $frontier] && !$found} {
+    set next {}
+    foreach cell $frontier {
+      lassign $cell ix iy
+      foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+        set nx [expr {$ix + $dx}]
+        set ny [expr {$iy + $dy}]
+        if {[info exists parent($nx,$ny)] || ![clock_grid_routable $nx $ny]} {
+          continue
+        }
+        set parent($nx,$ny) $cell
+        if {[list $nx $ny] eq $to} {
+          set found 1
+          break
+        }
+        lappend next [list $nx $ny]
+      }
+      if {$found} {
+        break
+      }
+    }
+    set frontier $next
+  }
+  if {!$found} {
+    return [list $from $to]
+  }
+  set path [list $to]
+  set cell $to
+  while {$parent([join $cell ,]) ne ""} {
+    set cell $parent([join $cell ,])
+    lappend path $cell
+  }
+  return [lreverse $path]
+}
+
+# A split buffer goes halfway between the driver and its loads. Only where
+# that point lies in a macro or its halo does it go to the free cell
+# nearest the middle of the path round the macro instead. Elsewhere the
+# halfway point is kept, because moving trunk buffers off the straight
+# line added up to ten repeaters to one branch of the core clock and
+# 1.5 ns of hold violation.
+proc clock_split_location {driver_x driver_y x y fence_ok} {
+  global clock_grid clock_grid_step
+  set half_x [expr {($driver_x + $x) / 2}]
+  set half_y [expr {($driver_y + $y) / 2}]
+  set half_ix [expr {int(floor(($half_x - $clock_grid(x0)) / $clock_grid_step))}]
+  set half_iy [expr {int(floor(($half_y - $clock_grid(y0)) / $clock_grid_step))}]
+  if {![info exists clock_grid($half_ix,$half_iy)] || $clock_grid($half_ix,$half_iy) == 3} {
+    return [list $half_x $half_y]
+  }
+  set path [clock_grid_path [clock_grid_nearest $driver_x $driver_y 1] [clock_grid_nearest $x $y $fence_ok]]
+  return [clock_grid_point [clock_grid_nearest {*}[clock_grid_point [lindex $path [expr {([llength $path] - 1) / 2}]]] $fence_ok]]
+}
+
+proc in_array {pins} {
+  set group [[ord::get_db_block] findGroup array]
+  if {$group eq "NULL"} {
+    return 0
+  }
+  foreach pin $pins {
+    if {[[sta::sta_to_db_inst [$pin instance]] getGroup] ne $group} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc clock_split_pass {target span {only {}}} {
   set inserted 0
   foreach driver [get_pins -hierarchical *] {
     if {![sta::is_clock $driver] || [get_property $driver direction] ne "output"} {
       continue
     }
     set net [get_nets -of_objects $driver]
+    if {[llength $only] && [get_full_name $net] ni $only} {
+      continue
+    }
     set loads [get_pins -of_objects $net -filter "direction==input"]
     if {[llength $loads] == 0 || [llength [get_ports -quiet -of_objects $net]]} {
       continue
@@ -123,9 +326,18 @@ proc clock_split_pass {target span} {
 
     # A single load beside its driver gains nothing from a buffer, since
     # the slew there is the driver's own (a pad, or a slow input upstream).
+    # The exception is a clock gate (sg13g2_slgcp_1) in front of the 16 fF
+    # root buffer of its tree, which reached 0.185 ns on a global route. A
+    # buffer of 3.5 fF beside the gate takes that load, but only on the
+    # nets the global route picks, to keep the other gated trees balanced.
     if {[llength $points] == 1} {
       lassign [lindex $points 0] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $span} {
+        if {[llength $only] && [string match sg13g2_slgcp_* [get_name $cell]]} {
+          estimated insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list $driver_x $driver_y] \
+            -buffer_name clksplit -net_name clksplit
+          incr inserted
+        }
         continue
       }
     }
@@ -137,36 +349,62 @@ proc clock_split_pass {target span} {
     set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
     if {![get_property $cell is_buffer]} {
-      set groups [list [list $driver_x $driver_y $loads]]
+      set groups [list [list beside $driver_x $driver_y $loads]]
     } elseif {max($width, $height) <= $span} {
       set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
       if {$distance <= 2 * $span} {
         if {[get_name $cell] ne "sg13g2_buf_16"} {
-          replace_cell [get_cells -of_objects $driver] sg13g2_buf_16
+          estimated replace_cell [get_cells -of_objects $driver] sg13g2_buf_16
           incr inserted
         }
         continue
       }
-      set groups [list [list [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}] $loads]]
+      set groups [list [list half $centre_x $centre_y $loads]]
     } else {
-      set axis [expr {$width >= $height ? 0 : 1}]
-      set sorted [lsort -real -index $axis $points]
-      set half [expr {[llength $sorted] / 2}]
+      # Loads within a leaf's reach of the driver stay on it, so that only
+      # the far ones take another buffer level.
+      set near {}
+      set far {}
+      foreach point $points {
+        lassign $point x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 2 * $span} {
+          lappend near $point
+        } else {
+          lappend far $point
+        }
+      }
+      if {![llength $near] || ![llength $far]} {
+        set far $points
+      }
+      set far_xs [lmap point $far {lindex $point 0}]
+      set far_ys [lmap point $far {lindex $point 1}]
+      set far_width [expr {[tcl::mathfunc::max {*}$far_xs] - [tcl::mathfunc::min {*}$far_xs]}]
+      set far_height [expr {[tcl::mathfunc::max {*}$far_ys] - [tcl::mathfunc::min {*}$far_ys]}]
+      if {[llength $far] < [llength $points] && max($far_width, $far_height) <= $span} {
+        set parts [list $far]
+      } else {
+        set axis [expr {$far_width >= $far_height ? 0 : 1}]
+        set sorted [lsort -real -index $axis $far]
+        set half [expr {[llength $sorted] / 2}]
+        set parts [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+      }
       set groups {}
-      foreach part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+      foreach part $parts {
         set part_xs [lmap point $part {lindex $point 0}]
         set part_ys [lmap point $part {lindex $point 1}]
         set part_x [expr {[tcl::mathop::+ {*}$part_xs] / [llength $part]}]
         set part_y [expr {[tcl::mathop::+ {*}$part_ys] / [llength $part]}]
-        lappend groups [list [expr {($driver_x + $part_x) / 2}] [expr {($driver_y + $part_y) / 2}] \
-          [lmap point $part {lindex $point 2}]]
+        lappend groups [list half $part_x $part_y [lmap point $part {lindex $point 2}]]
       }
     }
 
     foreach group $groups {
-      lassign $group x y group_loads
+      lassign $group mode x y group_loads
+      if {$mode eq "half"} {
+        lassign [clock_split_location $driver_x $driver_y $x $y [in_array $group_loads]] x y
+      }
       set net_arg [expr {[llength $group_loads] > 1 ? [list -net $net] : {}}]
-      insert_buffer -buffer_cell sg13g2_buf_8 {*}$net_arg -load_pins $group_loads \
+      estimated insert_buffer -buffer_cell sg13g2_buf_8 {*}$net_arg -load_pins $group_loads \
         -location [list $x $y] -buffer_name clksplit -net_name clksplit
       incr inserted
     }
@@ -174,12 +412,126 @@ proc clock_split_pass {target span} {
   return $inserted
 }
 
+# LEAF REASSIGNMENT
+# The tree builder clusters sinks only on nets of more than 200 sinks, so on
+# a smaller tree over two far-apart sink groups (host_clk's port registers,
+# 104 sinks from the south-east to the north-east corner) its leaves sit in
+# the empty middle and collect sinks from both ends. In run eco-2 the
+# splitting then put the key FIFO's rd_data[0] behind three repeaters of its
+# own, 0.78 ns after the other host port registers. A sink therefore moves
+# to a leaf of the same tree within two leaf spans that has room and one to
+# three buffer levels fewer, or, if its own leaf is farther than that, to
+# the nearest leaf in reach with as many levels. A leaf keeps its last load,
+# because deleting a net that has estimated parasitics stops the tool (an
+# assertion on a vector index), so a lone sink behind a chain of repeaters
+# stays there.
+proc clock_origin {net} {
+  set depth 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [list $driver [$net getName] $depth]
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return [list $driver "" $depth]
+    }
+  }
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc clock_leaf_reassign {span fanout} {
+  # Leaf buffers by tree origin, with their depth below it
+  set leaves {}
+  set leaf_nets {}
+  set depths {}
+  foreach driver [get_pins -hierarchical */X] {
+    if {![sta::is_clock $driver]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set net [[$inst findITerm X] getNet]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $net eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lassign [clock_origin $net] origin origin_net depth
+      dict lappend leaves [list $origin $origin_net] $inst
+      dict set leaf_nets $inst $net
+      dict set depths $inst $depth
+    }
+  }
+
+  set moved 0
+  dict for {origin insts} $leaves {
+    if {[llength $insts] < 2} {
+      continue
+    }
+    set places [lmap inst $insts {inst_centre $inst}]
+    foreach inst $insts {
+      set net [dict get $leaf_nets $inst]
+      set depth [dict get $depths $inst]
+      lassign [inst_centre $inst] leaf_x leaf_y
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst || [$load isOutputSignal]} {
+          continue
+        }
+        lassign [inst_centre [$load getInst]] x y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        set best ""
+        set best_key [list $depth [expr {$distance > 2 * $span ? $distance : 0.0}]]
+        foreach other $insts place $places {
+          lassign $place other_x other_y
+          set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          set levels [expr {$depth - [dict get $depths $other]}]
+          if {$other eq $inst || $other_distance > 2 * $span || $levels < 0 || $levels > 3
+              || [llength [[dict get $leaf_nets $other] getITerms]] > $fanout} {
+            continue
+          }
+          set key [list [dict get $depths $other] $other_distance]
+          if {[lindex $key 0] < [lindex $best_key 0]
+              || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $other
+            set best_key $key
+          }
+        }
+        if {$best ne "" && [llength [$net getITerms]] > 2} {
+          $load disconnect
+          $load connect [dict get $leaf_nets $best]
+          incr moved
+        }
+      }
+    }
+  }
+
+  utl::info FLW 224 "$moved clock sinks moved to another leaf."
+  return $moved
+}
+
 set clock_split_total 0
+clock_grid_build
 for {set pass 1} {$pass <= 5} {incr pass} {
   estimate_parasitics -placement
   set changes [clock_split_pass $clock_slew_target $clock_leaf_span]
   utl::info FLW 221 "Clock split pass $pass: $changes buffers added or resized."
   incr clock_split_total $changes
+  incr changes [clock_leaf_reassign $clock_leaf_span 8]
   if {$changes == 0} {
     break
   }
@@ -214,6 +566,21 @@ proc facing_array {location} {
   return 0
 }
 
+# Outputs whose only loads are the capture flops in the strip at the pin
+# edge keep their short stub and take no buffer.
+proc captured {net} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set group [[$load getInst] getGroup]
+    if {$group eq "NULL" || ![string match capture_* [$group getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Legalization moved cells after the last estimate, and insert_buffer
 # stops on stale parasitics (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
@@ -234,8 +601,10 @@ foreach macro [$block getInsts] {
     set box [$iterm getBBox]
     set location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set buffer ""
-    if {[$iterm isOutputSignal]} {
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+    if {[$iterm isOutputSignal] && [captured $net]} {
+      continue
+    } elseif {[$iterm isOutputSignal]} {
+      set buffer [estimated insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
         -buffer_name sram_out -net_name sram_out]
     } elseif {[$iterm isInputSignal]} {
       set tied 1
@@ -245,7 +614,7 @@ foreach macro [$block getInsts] {
         }
       }
       if {!$tied} {
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
+        set buffer [estimated insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location $location \
           -buffer_name sram_in -net_name sram_in]
       }
     }
@@ -260,6 +629,51 @@ foreach macro [$block getInsts] {
 utl::info FLW 223 "$sram_buffers SRAM pins buffered."
 global_connect
 detailed_placement
+
+# CLOCK NETS ON GLOBAL ROUTES
+# Leaf routes detour round the macros well past the placement estimate (on
+# run eco-2's tree a global route gave 0.66 ns at index table 2's capture
+# flops at the slow corner). The clock nets are therefore checked on a
+# global route's estimate, and every clock net over 0.18 ns at the slow
+# corner there is split once more on the placement estimate. A buffer
+# inserted on global route parasitics reroutes incrementally and took
+# minutes each, so the global route only picks the nets.
+set clock_route_target 0.18           ;# ns at the slow corner, global route estimate
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+for {set pass 1} {$pass <= 6} {incr pass} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set slow_nets {}
+  foreach driver [get_pins -hierarchical *] {
+    if {![sta::is_clock $driver] || [get_property $driver direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[get_property $load slew_max] > $clock_route_target} {
+        lappend slow_nets [get_full_name $net]
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+  if {![llength $slow_nets]} {
+    utl::info FLW 225 "Clock split pass $pass on global routes: no net over $clock_route_target ns."
+    break
+  }
+  set changes [clock_split_pass 0.0 $clock_leaf_span $slow_nets]
+  utl::info FLW 225 "Clock split pass $pass on global routes: [llength $slow_nets] nets over $clock_route_target ns, $changes buffers added or resized."
+  incr clock_split_total $changes
+  global_connect
+  clock_array_join
+  array_group_join
+  detailed_placement
+  if {$changes == 0} {
+    break
+  }
+}
 
 # TIMING REPAIR
 # The SDC is read again with the tree in place, so that clocks are

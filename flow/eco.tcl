@@ -284,8 +284,16 @@ foreach inst [$block getInsts] {
 repair_timing -hold -hold_margin 0.03 -verbose
 hold_cells_to_sinks $before_hold
 
-# Loads that hold repair and sizing lengthened are split once more.
+# Loads that hold repair and sizing lengthened are split once more. The
+# new buffers speed up short paths into SRAM inputs (-0.028 ns of hold at
+# table 0's address in run route-3), so hold is repaired after them again.
 repair_design -slew_margin 0 -cap_margin 20 -verbose
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.03 -verbose
+hold_cells_to_sinks $before_hold
 lappend summary {*}[timing_summary estimated]
 
 # FENCES

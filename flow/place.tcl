@@ -39,6 +39,141 @@ utl::info FLW 130 "[llength $array_nets] nets inside the array wait for repair."
 # Timing-driven mode runs with the scan flops in place, and the placer keeps
 # the buffers and sizes of its own repair passes.
 global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
+
+# SRAM CAPTURE GROUPS
+# Each SRAM wrapper captures the macro's outputs in flops on a gated clock
+# of their own. Left free, the placer spread index table 2's capture flops
+# to both sides of its macro and legalization moved the gate 330 um across
+# it, so the gated tree's leaves detoured round the macro once routed (246 ps
+# at typical in run eco-2). The flops and their gate are fenced in a strip
+# of rows along the macro's pin edge, just outside the halo, each flop at
+# its pin. The fence is drawn after global placement, because the placer
+# diverges (GPL-0305) on fences only a few rows high. It is inclusive, so
+# that spare clusters and the route stage's pin ties and diodes that land in
+# it do not join the group and fill the strip. The hash buffer and the seed
+# RAM face the array's fence and keep no strip.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set capture_fill 0.6
+set capture_groups 0
+
+proc overlaps_region {x0 y0 x1 y1} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+
+  # Capture flops with the x of their pin, and the pin edge they face
+  set flop_x {}
+  set pin_y {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $macro && [[$inst getMaster] isCore] && [[$inst getMaster] isSequential]} {
+        dict set flop_x $inst [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  if {![dict size $flop_x]} {
+    continue
+  }
+
+  # Gates whose every load is a capture flop
+  set gates {}
+  dict for {flop x} $flop_x {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set inside 1
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } elseif {![dict exists $flop_x [$pin getInst]]} {
+        set inside 0
+      }
+    }
+    if {$driver ne "" && $inside && [string match *lgcp* [[$driver getMaster] getName]]} {
+      dict lappend gates $driver $x
+    }
+  }
+
+  # Strip of whole rows beyond the halo, as wide as the macro and deep
+  # enough for the flops at the given fill
+  set macro_box [$macro getBBox]
+  set pins_on_top [expr {abs([tcl::mathfunc::min {*}$pin_y] - [$macro_box yMax]) < abs([tcl::mathfunc::max {*}$pin_y] - [$macro_box yMin])}]
+  set width [expr {[$macro_box xMax] - [$macro_box xMin]}]
+  set length 0
+  foreach flop [dict keys $flop_x] {
+    incr length [[$flop getMaster] getWidth]
+  }
+  set rows [expr {max(2, int(ceil($length / ($capture_fill * $width))))}]
+  if {$pins_on_top} {
+    set y0 [expr {[$core yMin] + (([$macro_box yMax] + [um $macro_halo] - [$core yMin] + $row_step - 1) / $row_step) * $row_step}]
+    set y1 [expr {$y0 + $rows * $row_step}]
+    set row_y $y0
+  } else {
+    set y1 [expr {[$core yMin] + (([$macro_box yMin] - [um $macro_halo] - [$core yMin]) / $row_step) * $row_step}]
+    set y0 [expr {$y1 - $rows * $row_step}]
+    set row_y [expr {$y1 - $row_step}]
+  }
+  set x0 [$macro_box xMin]
+  set x1 [$macro_box xMax]
+  if {$y0 < [$core yMin] || $y1 > [$core yMax] || [overlaps_region $x0 $y0 $x1 $y1]} {
+    utl::info FLW 133 "[$macro getName]: no capture strip, its pin edge faces a fence or the core edge."
+    continue
+  }
+
+  set name capture_[incr capture_groups]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  # Tie cells of the flops go just beyond the strip, next to their flop.
+  set tie_y [expr {$pins_on_top ? $y1 : $y0 - $row_step}]
+  dict for {flop x} $flop_x {
+    set x [expr {min(max($x - [[$flop getMaster] getWidth] / 2, $x0), $x1 - [[$flop getMaster] getWidth])}]
+    $flop setLocation $x $row_y
+    $group addInst $flop
+    foreach iterm [$flop getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+          [$pin getInst] setLocation $x $tie_y
+        }
+      }
+    }
+  }
+  dict for {gate xs} $gates {
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    $gate setLocation [expr {min(max($x, $x0), $x1 - [[$gate getMaster] getWidth])}] $row_y
+    $group addInst $gate
+  }
+  utl::info FLW 132 [format "%s: %d capture flops and %d gates in %d rows along %s." $name \
+    [dict size $flop_x] [dict size $gates] $rows [$macro getName]]
+}
+
 foreach net $array_nets {
   $net setDoNotTouch 0
 }
@@ -103,6 +238,16 @@ foreach region [$block getRegions] {
 }
 foreach blockage [$block getBlockages] {
   puts $boxes "blockage [box_um [$blockage getBBox]]"
+}
+
+# The array's slot runs from the hash buffer's top edge to the seed RAM's
+# bottom edge, over the hash buffer's width.
+set slot_buffer [lindex [find_insts RM_IHPSG13_2P_512x32_* hash_buffer] 0]
+set slot_seed [lindex [find_insts RM_IHPSG13_1P_256x32_* seed_ram] 0]
+if {$slot_buffer ne "" && $slot_seed ne ""} {
+  set buffer_box [$slot_buffer getBBox]
+  puts $boxes "slot [format %.1f [to_um [$buffer_box xMin]]] [format %.1f [to_um [$buffer_box yMax]]] \
+[format %.1f [to_um [$buffer_box xMax]]] [format %.1f [to_um [[$slot_seed getBBox] yMin]]]"
 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
