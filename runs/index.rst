@@ -108,3 +108,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean
      - 926,170
      - ``eco-2.rst``
+   * - route-3
+     - final database (scratch build, command register, data slew limit)
+     - +0.935
+     - 0.0
+     - -0.028 (func fast)
+     - 0
+     - router 0; decks not run
+     - 934,773
+     - ``route-3.rst``
