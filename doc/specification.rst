@@ -421,6 +421,17 @@ switch about 1.5 times slower at the slow corner, so both SDCs limit clock
 paths to 0.22 ns there, and the tree is built to that limit. Every pin of
 the routed tree is measured against it at each corner and in each mode.
 
+The tree stage builds each clock with leaves of at most eight sinks and
+then splits every clock net whose slew exceeds 0.14 ns on the placement
+estimate. Leaf routes round the macros run far past that estimate, so the
+clock nets are global-routed and split again until none exceeds 0.18 ns at
+the slow corner there. A split buffer whose halfway point falls in a macro
+or its halo goes to the nearest free point on the path round the macro. The
+host-domain tree joins two far groups of port registers (output FIFO south,
+input and key FIFOs north-east), so a sink moves to a nearby leaf with fewer
+buffer levels, which keeps the port registers of a port within the skew
+budget.
+
 In ``shift`` mode ``test_mode`` is high, the clock muxes of the detector and
 host domains select the ``core_clk`` pad, reset synchronizers are bypassed
 and all flops shift at 20 MHz. Clock gates (``sg13g2_slgcp_1``) sit in
@@ -526,6 +537,17 @@ are the plan's; the flow computes them from the core and macro sizes.
   the hash array: 19, 22, 22 and 21 pads from west to east.
 * Macros are R0 or MX only, with 40 um halos and soft blockages in channels
   that carry only macro pins.
+* Each SRAM's read-data capture flops and their clock gate are fenced after
+  global placement in a strip of rows just outside the halo along the pin
+  edge, each flop at its pin, so that the gated clock's leaves never cross
+  the macro. The hash buffer and the seed RAM get no strip, since their pin
+  edges face the array's fence.
+* The array fills the slot between hash buffer and seed RAM, inside an
+  exclusive fence. A buffer joins it when everything it drives lies in the
+  array. An array cell may stand outside the slot only where one of its nets
+  leaves the slot (key words from the hash buffer, seed words from the seed
+  RAM's capture flops), and the floorplan check holds the placed and routed
+  design to that.
 
 Power
 -----
