@@ -275,7 +275,10 @@ foreach row [$block getRows] {
       lappend gaps [list $row $x $sites]
       incr gap_sites $sites
     }
+    # Region edges need not lie on the site grid (the capture strips span
+    # their macro exactly), so a gap starts at the next site.
     set x [expr {max($x, $x1)}]
+    set x [expr {[$box xMin] + (($x - [$box xMin] + $step - 1) / $step) * $step}]
   }
 }
 
