@@ -117,3 +117,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; decks not run
      - 934,773
      - ``route-3.rst``
+   * - closure-1
+     - make signoff, whole run from an empty build of one commit
+     - +0.096
+     - 0.0
+     - +0.027 (met in both modes)
+     - 0
+     - router 0; DRC clean; LVS clean
+     - 935,508
+     - ``closure-1.rst``
