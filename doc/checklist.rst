@@ -9,6 +9,12 @@ sign-off groups timing, layout and decks. Both hold the RTL of commit
 ``926165d``. Own checks marked eco-2 ran on
 eco-2's database with the scripts of the commit that holds this record.
 
+Run ``closure-1`` (one ``make signoff`` of commit ``ee7c67d`` from an
+empty build) has since met setup and clock slew and replaced most figures
+in the README and its run record (runs/closure-1.rst), with the misses
+listed in signoff/pending. The rows below keep the runs that measured them
+until the release run renews the record.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 30 20 14 8
@@ -34,10 +40,10 @@ eco-2's database with the scripts of the commit that holds this record.
      - eco-2, ``d22dcb1``
      - met
    * - Decap and filler in every empty site
-     - not measured
-     - no check
-     - 
-     - open
+     - 615 rows, no empty site
+     - ``layout_checks.tcl``, empty_sites
+     - closure-1, ``ee7c67d``
+     - met
    * - No cell over 200 um from a spare cluster
      - 64 clusters, 152.1 um at most
      - ``layout_checks.tcl``, spares
