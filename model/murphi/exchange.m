@@ -161,7 +161,7 @@ var
   h_old_ver   : array [perm_t] of ver_t;
   h_reselect  : boolean;                       -- PERM_SELECT to send again after a host reset
 
--- HELPERS
+-- FUNCTIONS
 -- Numbers never wrap in a run, so the modulo-256 window is a plain compare here.
 function reached(b : block_t; k : block_t) : boolean;
 begin

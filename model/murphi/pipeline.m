@@ -77,7 +77,7 @@ var
   abandoned    : array [num_t] of boolean;
   lost_events  : boolean;
 
--- HELPERS
+-- FUNCTIONS
 function sel_uses(s : sel_t; p : perm_t) : boolean;
 begin
   return s = 0 | (s = 1 & p = 0) | (s = 2 & p = 1);
