@@ -126,3 +126,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean
      - 935,508
      - ``closure-1.rst``
+   * - model-3
+     - Murphi model check, 12 cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``model-3.rst``
