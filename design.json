@@ -86,8 +86,8 @@
       "+test=high_error",
       "+test=seed_change",
       "+test=det_reset",
-      "+test=host_reset",
-      "+test=all_resets",
+      "+test=host_reset,host_reset_replay",
+      "+test=all_resets,host_reset_block_end",
       "+test=peer_order",
       "+test=perm_rewrite",
       "+test=backpressure",

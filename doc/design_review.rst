@@ -108,3 +108,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The interface note gives three cycles and the host rule (``PERM_SELECT`` before the peer's pass-1 ``SYNDROME``, more than 100 cycles ahead of pass 2). The event order between packets is free, and no report is lost because the tables keep four. The register is clock-gated by ``cmd_valid``.
      - ``perm_timing``, ``perm_rewrite``
 
+   * - C8
+     - After RTL freeze, the model check found that a host reset cleared the queued events and the host output queue, so a block that had passed its tag comparison and been hashed could end without ``HASH_DONE``. A first fix sent the last four events again and let the host drop repeats by block and code. A second reading of that fix against the requirements and the specification found that a replayed ``DROPPED`` of a ``SEED_CHANGE`` or ``TABLE_WRITE`` cannot be told from a new one, that the queue's read pointer could take a pop that raced the asynchronous clear of the output queue, and that a ``START`` dropped during a detector reset would be filed as an old event.
+     - serious
+     - Events are numbered from the core reset, and after a host reset the chip sends ``REPLAY`` with the number of the first event it sends again, so the host drops exactly what it already has. The pop is taken into a flop before it moves the read pointer. A block completed while recon queues its ``ABANDONED`` events is abandoned with them.
+     - ``exchange_tag_after_send``, ``host_reset_replay``, ``host_reset_block_end``, ``host_reset``, ``all_resets``; Murphi cases of the exchange

@@ -408,6 +408,11 @@ Events
      - block
      - reconciliation cycles, peer waits left out
      - the reconciled block is in the hash buffer and its ``TAG`` packet is queued
+   * - 8
+     - ``REPLAY``
+     - number of the next event, modulo 256
+     - number of events sent again (0 to 4)
+     - sent first after a host reset; see Starting and resets
 
 ``DROPPED`` reasons:
 
@@ -670,6 +675,46 @@ which lags the port by up to three ``core_clk`` cycles, so a key that left
 whole just before the reset may still be reported as abandoned. The host
 drops every block reported as abandoned, whatever it received. ``ABANDONED`` events for a host reset are
 sent after ``host_in_ready`` rises again.
+
+Every event that has entered the event queue reaches the host exactly
+once, across host resets too. The chip numbers the events of its event
+queue as it writes them to the host output, from 0 after a core reset,
+modulo 256. ``REPLAY`` and the ``ABANDONED`` event of a detector reset carry
+no number. The event queue keeps its entries through ``rst_host_n``.
+The host output queue is cleared, so the chip also keeps the last four
+events that it wrote into it, which covers every event that the queue
+(eight words) can hold unread. When the reset ends, the chip sends
+``REPLAY`` first, then up to those four again, then the events still queued.
+A core reset also ends with ``REPLAY`` (number 0, none sent again).
+The host keeps the number of the next event it expects. On ``REPLAY`` with
+number n it drops the next (expected - n) modulo 256 events, which it has
+already received, and goes on counting. The host discards a packet that it
+had received only in part when it asserts ``rst_host_n``.
+
+An event can still be missing in two cases, and neither names a block that
+the host must settle:
+
+* A packet that the host sent before a host reset can be lost in the input
+  queue without a ``DROPPED``, as before.
+* A ``STARTED`` for a ``START`` that the chip took in the last core cycle
+  before it saw the reset is replaced by ``ABANDONED`` (cause 2) for that
+  block. The host ignores an ``ABANDONED`` for a block that it does not
+  hold open.
+
+After a host reset the host sends ``START`` again. Its number lies past
+every block number from before the reset (modulo 256), so that an event of
+an old block cannot be taken for a new one. The host keeps reading the host
+output while it waits for ``STARTED``, because the decoder holds words while
+three or more events are queued.
+
+The ``ABANDONED`` event of a detector reset travels with the mask words and
+is neither numbered nor kept. A host reset that clears it abandons that block anyway, since
+the block never reached its tag comparison.
+
+A block that the sifter completes while recon handles a host reset, from
+the reset's first core cycle until recon has queued its ``ABANDONED``
+events, is abandoned with the others (cause 2), even when the reset has
+ended by then. Its last mask words may have been lost in the reset.
 
 ``START`` numbers the blocks of the new segment from its ``block`` field.
 The host chooses a number that no block in flight has. ``START`` while

@@ -86,6 +86,13 @@ groups, so its tags match and it gives a key.
 pipeline_three_stale_events: two such blocks, for a host reset at the end of
 block 1.
 
+host_reset_replay: one such block and an open second block of param[15]
+kept bits in segment 0, for a host reset while events wait in the chip, and
+one such block in segment 1.
+
+host_reset_block_end: three such blocks, for a host reset at the end of
+block 2 while blocks 0 and 1 wait in reconciliation.
+
 param[13] is the first block that uses the rewritten permutation, and
 param[14] the first block of the A-only selection (perm_rewrite only).
 param[15] is the number of kept bits of the open block that ends segment 0
@@ -193,6 +200,11 @@ SCENARIOS = [
              expected={0: model.KEY}),
     Scenario("pipeline_three_stale_events", 137, [Segment(2)],
              patterns={0: "singles", 1: "singles"}, expected={0: model.KEY, 1: model.KEY}),
+    Scenario("host_reset_replay", 139, [Segment(1, tail=2500), Segment(1)],
+             patterns={0: "singles", 8: "singles"}, expected={0: model.KEY, 8: model.KEY}),
+    Scenario("host_reset_block_end", 141, [Segment(3)],
+             patterns={0: "singles", 1: "singles", 2: "singles"},
+             expected={0: model.KEY, 1: model.KEY, 2: model.KEY}),
 ]
 
 

@@ -250,8 +250,6 @@ module host_if (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       own_valid <= 1'b0;
-    end else if (host_stream_rst) begin
-      own_valid <= 1'b0;
     end else begin
       own_valid <= own_drop || (own_valid && !own_ready);
     end

@@ -27,6 +27,7 @@ package qkd_pkg;
   localparam logic [3:0] EV_SEED_STOPPED  = 4'd5;
   localparam logic [3:0] EV_HASH_DONE     = 4'd6;
   localparam logic [3:0] EV_RECON_DONE    = 4'd7;
+  localparam logic [3:0] EV_REPLAY        = 4'd8;
 
   // DROP REASONS
   localparam logic [3:0] DROP_MALFORMED   = 4'd1;

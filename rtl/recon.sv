@@ -118,10 +118,13 @@ module recon
   logic [7:0]  queue_num  [2];
   logic [1:0]  queue_count;
   logic        queue_pop;
-  logic [1:0]  abandon_count;
+  logic [2:0]  abandon_count;
   logic [1:0]  abandon_index;
-  logic [7:0]  abandon_num [3];
+  logic [7:0]  abandon_num [4];
+  logic [7:0]  abandon_list [4];
   logic        abandon_sent;
+  logic        abandon_done;    // block completed while the abandons are queued
+  logic [2:0]  abandon_left;
 
   assign free_slot_valid = slot_free != 4'd0;
   assign free_slot       = slot_free[0] ? 2'd0 : slot_free[1] ? 2'd1 : slot_free[2] ? 2'd2 : 2'd3;
@@ -148,6 +151,9 @@ module recon
         end
       end
     end
+    if ((abandon || state == ST_ABANDON) && block_done) begin
+      free_set[block_slot] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,14 +171,12 @@ module recon
         scratch <= current_slot;
       end
       if (abandon) begin
-        queue_count <= block_done ? 2'd1 : 2'd0;
-        queue_slot[0] <= block_slot;
-        queue_num[0]  <= block_num;
+        queue_count <= 2'd0;
       end else if (queue_pop) begin
         queue_slot[0] <= block_done && queue_count == 2'd1 ? block_slot : queue_slot[1];
         queue_num[0]  <= block_done && queue_count == 2'd1 ? block_num : queue_num[1];
         queue_count   <= queue_count - 2'd1 + {1'b0, block_done};
-      end else if (block_done) begin
+      end else if (block_done && state != ST_ABANDON) begin
         queue_slot[queue_count[0]] <= block_slot;
         queue_num[queue_count[0]]  <= block_num;
         queue_count                <= queue_count + 2'd1;
@@ -976,6 +980,27 @@ module recon
                    (unpushed || queue_count != 2'd0 || state inside {ST_TAG_SEND, ST_DONE_EVENT});
   assign queue_pop = state == ST_IDLE && queue_count != 2'd0 && !host_stream_rst;
 
+  // ABANDON LIST
+  // A block that completes from the reset's first cycle until the last ABANDONED is queued
+  // joins the list, so that it is never reconciled after the reset. The slots hold at most
+  // three blocks at the reset, and four entries leave one spare.
+  assign abandon_done = block_done && state == ST_ABANDON;
+  assign abandon_left = abandon_count - 3'(abandon_sent) + 3'(abandon_done);
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      abandon_list[a] = block_num;
+    end
+    if (unpushed) begin
+      abandon_list[0] = current_block;
+    end
+    for (int q = 0; q < 2; q++) begin
+      if (queue_count > q[1:0]) begin
+        abandon_list[q + (unpushed ? 1 : 0)] = queue_num[q];
+      end
+    end
+  end
+
   always_comb begin
     syn_clear      = 1'b0;
     sweep_clear    = 1'b0;
@@ -1010,7 +1035,7 @@ module recon
         fsm_event = 1'b1;
       end
       ST_ABANDON: begin
-        fsm_event      = abandon_count != 2'd0;
+        fsm_event      = abandon_count != 3'd0;
         fsm_event_data = {EV_ABANDONED, abandon_num[abandon_index], CAUSE_HOST_RESET};
         abandon_sent        = fsm_event && fsm_event_ok;
       end
@@ -1047,11 +1072,12 @@ module recon
       parity_fill     <= 7'd0;
       fill_allow   <= 1'b0;
       cycles       <= 16'd0;
-      abandon_count     <= 2'd0;
+      abandon_count     <= 3'd0;
       abandon_index     <= 2'd0;
       abandon_num[0]    <= 8'd0;
       abandon_num[1]    <= 8'd0;
       abandon_num[2]    <= 8'd0;
+      abandon_num[3]    <= 8'd0;
       for (int s = 0; s < 3; s++) begin
         read_line[s]   <= 6'd0;
         read_differ[s] <= 8'd0;
@@ -1064,14 +1090,9 @@ module recon
       line_pending  <= 1'b0;
       fill_allow <= 1'b0;
       abandon_index   <= 2'd0;
-      abandon_count   <= {1'b0, unpushed} + queue_count;
-      if (unpushed) begin
-        abandon_num[0] <= current_block;
-        abandon_num[1] <= queue_num[0];
-        abandon_num[2] <= queue_num[1];
-      end else begin
-        abandon_num[0] <= queue_num[0];
-        abandon_num[1] <= queue_num[1];
+      abandon_count   <= {2'd0, unpushed} + {1'b0, queue_count} + {2'd0, block_done};
+      for (int a = 0; a < 4; a++) begin
+        abandon_num[a] <= abandon_list[a];
       end
     end else begin
       // line read pipeline
@@ -1264,11 +1285,14 @@ module recon
           end
         end
         ST_ABANDON: begin
+          abandon_count <= abandon_left;
           if (abandon_sent) begin
-            abandon_count <= abandon_count - 2'd1;
             abandon_index <= abandon_index + 2'd1;
           end
-          if (abandon_count == 2'd0 || (abandon_sent && abandon_count == 2'd1)) begin
+          if (abandon_done) begin
+            abandon_num[abandon_index + abandon_count[1:0]] <= block_num;
+          end
+          if (abandon_left == 3'd0) begin
             state <= ST_IDLE;
           end
         end

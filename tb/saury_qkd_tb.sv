@@ -27,6 +27,7 @@ module saury_qkd_tb;
   localparam int EV_SEED_STOPPED  = 5;
   localparam int EV_HASH_DONE     = 6;
   localparam int EV_RECON_DONE    = 7;
+  localparam int EV_REPLAY        = 8;
 
   localparam int MALFORMED   = 1;
   localparam int UNEXPECTED  = 2;
@@ -62,6 +63,8 @@ module saury_qkd_tb;
   localparam int S_EXCHANGE       = 13;
   localparam int S_TAG_AFTER_SEND = 14;
   localparam int S_STALE_EVENTS   = 15;
+  localparam int S_REPLAY         = 16;
+  localparam int S_BLOCK_END      = 17;
 
   localparam int DET_OFF     = 0;
   localparam int DET_RUN     = 1;
@@ -238,7 +241,29 @@ module saury_qkd_tb;
   int      drop_block [$];
   bit      drop_optional [$];
   int      drop_seen [$];
+  int      drop_epoch [$];           // host resets before the packet was sent
+  int      drop_first [$];           // event number of the first report
   int      table_in_use_drops = 0;
+  int      event_count = 0;
+  int      started_event = NONE;     // event number of the last STARTED taken
+
+  // REPLAY AFTER A HOST RESET
+  int      recent_code [$];           // last four events taken, oldest first
+  int      recent_block [$];
+  int      recent_detail [$];
+  int      next_event = 0;            // number of the next new event, modulo 256
+  bit      replay_due = 1'b0;
+  bit      replay_allowed = 1'b0;     // after a core reset, which the RTL may also answer with REPLAY
+  int      replay_skip = 0;
+  int      replay_index = 0;
+  int      replayed = 0;
+  int      fresh_events = 0;
+  int      abandoned_events = 0;
+  int      host_resets = 0;
+  int      stale_start = NONE;        // START still unanswered at the last host reset
+  int      spare_start = 32;          // START numbers that no segment uses
+  bit      reset_probe = 1'b0;        // drive every port during the host reset
+  int      words_taken = 0;
 
   // KEY PORT
   logic [7:0] key_log [$];
@@ -465,6 +490,8 @@ module saury_qkd_tb;
     drop_block.push_back(number);
     drop_optional.push_back(optional);
     drop_seen.push_back(0);
+    drop_epoch.push_back(host_resets);
+    drop_first.push_back(NONE);
   endfunction
 
   // HOST INPUT DRIVER
@@ -516,6 +543,7 @@ module saury_qkd_tb;
 
   function automatic void drive_host();
     if (in_transfer) begin
+      words_taken = words_taken + 1;
       if (packet_position == 0 && packet[0][15:12] == T_START) start_taken_edge = host_edges;
       packet_position = packet_position + 1;
       if (packet_position == packet.size()) packet_sent();
@@ -524,8 +552,12 @@ module saury_qkd_tb;
     host_out_ready = out_hold ? 1'b0 : out_random ? (next_random() % 4 != 0) : 1'b1;
     key_ready = key_hold ? 1'b0 : key_random ? 1'(next_random() % 2) : 1'b1;
     if (!rst_host_n || !rst_core_n) begin
-      host_in_valid = 1'b0;
+      host_in_valid = reset_probe;
       host_in_data = 16'(next_random());
+      if (reset_probe) begin
+        host_out_ready = 1'b1;
+        key_ready = 1'b1;
+      end
       return;
     end
     if (packet_position >= packet.size()) choose_packet();
@@ -545,6 +577,9 @@ module saury_qkd_tb;
     reset_samples = in_reset ? reset_samples + 1 : 0;
     if (reset_samples >= 2 && (host_in_ready || host_out_valid || key_valid))
       fail($sformatf("ready %0b, out valid %0b, key valid %0b while the host or core domain is in reset",
+                     host_in_ready, host_out_valid, key_valid));
+    if (reset_probe && !rst_host_n && (host_in_ready || host_out_valid || key_valid))
+      fail($sformatf("a port takes a transfer during the host reset: ready %0b, out valid %0b, key valid %0b",
                      host_in_ready, host_out_valid, key_valid));
     // The input may fill while the host leaves the output unread.
     if (out_hold) hold_edge = host_edges;
@@ -605,7 +640,7 @@ module saury_qkd_tb;
         T_PARITY:   receive_parity(int'(rx_header[7:0]), int'(rx_header[11:8]));
         T_SYNDROME: receive_syndrome(int'(rx_header[7:0]), int'(rx_header[11:8]));
         T_TAG:      receive_tag(int'(rx_header[7:0]));
-        default:    receive_event(int'(rx_header[11:8]), int'(rx_header[7:0]), rx_body[0]);
+        default:    take_event(int'(rx_header[11:8]), int'(rx_header[7:0]), rx_body[0]);
       endcase
     end
   endfunction
@@ -805,13 +840,83 @@ module saury_qkd_tb;
     block_tag_sent[number] = 1'b1;
   endfunction
 
+  // EVENT REPLAY
+  // After a host reset the chip sends REPLAY first, with the number of the first event that it
+  // sends again, and the host drops those that it has already taken. They must equal its own.
+  function automatic void take_replay(int number, int count);
+    int skip;
+    skip = (next_event - number) & 255;
+    $display("%0.1f ns: REPLAY from event %0d, %0d sent again, %0d already taken", $realtime, number, count, skip);
+    if (!replay_due && !replay_allowed) fail($sformatf("REPLAY from event %0d without a host reset", number));
+    replay_due = 1'b0;
+    replay_allowed = 1'b0;
+    if (count > 4 || skip > count || skip > recent_code.size()) begin
+      fail($sformatf("REPLAY from event %0d with %0d events, the host expects event %0d and holds %0d",
+                     number, count, next_event, recent_code.size()));
+      return;
+    end
+    replay_skip = skip;
+    replay_index = recent_code.size() - skip;
+  endfunction
+
+  function automatic void take_event(int code, int number, logic [15:0] detail);
+    event_count = event_count + 1;
+    if (code == EV_REPLAY) begin
+      take_replay(number, int'(detail));
+      return;
+    end
+    if (replay_due) begin
+      fail($sformatf("event %0d for block %0d ahead of REPLAY after the host reset", code, number));
+      replay_due = 1'b0;
+    end
+    replay_allowed = 1'b0;
+    // The ABANDONED of a detector reset travels with the mask words, outside the numbered events.
+    if (code == EV_ABANDONED && detail == 16'd1) begin
+      receive_event(code, number, detail);
+      return;
+    end
+    if (replay_skip > 0) begin
+      if (code != recent_code[replay_index] || number != recent_block[replay_index]
+          || int'(detail) != recent_detail[replay_index])
+        fail($sformatf("event %0d block %0d detail %04h sent again, the host took event %0d block %0d detail %04h",
+                       code, number, detail, recent_code[replay_index], recent_block[replay_index],
+                       recent_detail[replay_index]));
+      $display("%0.1f ns: event %0d block %0d detail %04h sent again, ignored", $realtime, code, number, detail);
+      replay_skip = replay_skip - 1;
+      replay_index = replay_index + 1;
+      replayed = replayed + 1;
+      return;
+    end
+    next_event = (next_event + 1) & 255;
+    fresh_events = fresh_events + 1;
+    recent_code.push_back(code);
+    recent_block.push_back(number);
+    recent_detail.push_back(int'(detail));
+    if (recent_code.size() > 4) begin
+      void'(recent_code.pop_front());
+      void'(recent_block.pop_front());
+      void'(recent_detail.pop_front());
+    end
+    receive_event(code, number, detail);
+  endfunction
+
   // EVENTS
   function automatic void receive_event(int code, int number, logic [15:0] detail);
     case (code)
       EV_STARTED: begin
-        if (number != expected_start) fail($sformatf("STARTED for block %0d, expected %0d", number, expected_start));
+        // The host skips a number after a host reset, so a late answer to a START from before it is told apart.
+        if (started_count >= starts_expected || number != expected_start) begin
+          if (number == stale_start) begin
+            $display("%0.1f ns: STARTED block %0d answers a START from before the host reset, ignored", $realtime, number);
+            stale_start = NONE;
+          end else begin
+            fail($sformatf("STARTED for block %0d, %s", number, (started_count >= starts_expected)
+                           ? "no START is pending" : $sformatf("expected %0d", expected_start)));
+          end
+          return;
+        end
         started_count = started_count + 1;
-        if (started_count > starts_expected) fail("STARTED without a START that should be taken");
+        started_event = event_count;
         started_block = number;
         hash_columns = int'(detail);
         if (detail == 16'd0 || detail % 32 != 0) fail($sformatf("STARTED with column count %0d", detail));
@@ -819,6 +924,7 @@ module saury_qkd_tb;
       end
       EV_ABANDONED: begin
         $display("%0.1f ns: ABANDONED block %0d, cause %0d", $realtime, number, detail);
+        abandoned_events = abandoned_events + 1;
         if (abandon_cause == 0 || int'(detail) != abandon_cause)
           fail($sformatf("ABANDONED block %0d with cause %0d, none or cause %0d expected", number, detail, abandon_cause));
         if (number < 16 && block_abandoned[number]) fail($sformatf("block %0d abandoned twice", number));
@@ -880,6 +986,8 @@ module saury_qkd_tb;
       EV_RECON_DONE: begin
         if (known_block(number, "RECON_DONE")) begin
           if (!block_tag[number] || block_recon_done[number]) fail($sformatf("RECON_DONE for block %0d out of order", number));
+          if (int'(detail) >= 2355)
+            fail($sformatf("RECON_DONE for block %0d after %0d cycles, not less than a block period of 2,355", number, detail));
           block_recon_done[number] = 1'b1;
           block_recon_cycles[number] = int'(detail);
           last_recon_time = $realtime;
@@ -894,11 +1002,17 @@ module saury_qkd_tb;
     $display("%0.1f ns: DROPPED type %0d block %0d reason %0d", $realtime, kind, number, reason);
     if (reason == IN_USE && kind == T_TABLE_WRITE) table_in_use_drops = table_in_use_drops + 1;
     if (detail[7:0] != 8'd0) fail($sformatf("DROPPED detail %04h with low byte set", detail));
-    foreach (drop_reason[i]) begin
-      if (drop_reason[i] == reason && drop_type[i] == kind && (drop_block[i] == NONE || drop_block[i] == number)
-          && (drop_optional[i] || drop_seen[i] == 0)) begin
-        drop_seen[i] = drop_seen[i] + 1;
-        return;
+    // Until the STARTED that answers the START after a host reset, a drop reports a packet from before it.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0 && started_count >= starts_expected) continue;
+      foreach (drop_reason[i]) begin
+        if (pass == 0 && drop_epoch[i] >= host_resets) continue;
+        if (drop_reason[i] == reason && drop_type[i] == kind && (drop_block[i] == NONE || drop_block[i] == number)
+            && (drop_optional[i] || drop_seen[i] == 0)) begin
+          if (drop_seen[i] == 0) drop_first[i] = event_count;
+          drop_seen[i] = drop_seen[i] + 1;
+          return;
+        end
       end
     end
     fail($sformatf("unexpected DROPPED: type %0d, block %0d, reason %0d", kind, number, reason));
@@ -1042,6 +1156,25 @@ module saury_qkd_tb;
         end
       seed_change_block = NONE;
     end
+
+    // events kept through a host reset
+    if (core) begin
+      recent_code.delete();
+      recent_block.delete();
+      recent_detail.delete();
+      next_event = 0;
+      replay_due = 1'b0;
+      replay_allowed = 1'b1;
+      replay_skip = 0;
+      stale_start = NONE;
+    end else if (host) begin
+      host_resets = host_resets + 1;
+      replay_due = 1'b1;
+      replay_skip = 0;
+      stale_start = (started_count < starts_expected) ? expected_start : NONE;
+    end
+    if (core || host) starts_expected = started_count;
+
     if (core) rst_core_n = 1'b0;
     if (det) rst_det_n = 1'b0;
     if (host) rst_host_n = 1'b0;
@@ -1352,13 +1485,18 @@ module saury_qkd_tb;
     $display("%0.1f ns: host reset after %0d slots, open block %0d", $realtime, det_slots, open_block);
     count = started_count;
     abandon_cause = 2;
+    if (start_block == NONE) start_block = spare_number();
     pulse_resets(1'b0, 1'b0, 1'b1, 200.0, start_block);
-    key_hold = 1'b0;
-    if (start_block != NONE) begin
-      wait_started(count + 1);
-      if (start_taken_edge - release_edge > 10)
-        fail($sformatf("START after the host reset taken %0d host cycles after the release", start_taken_edge - release_edge));
+    if (scenario == S_REPLAY) begin
+      open_packet(4'd15, 4'd0, 8'h90);
+      close_urgent();
+      expect_drop(MALFORMED, 15, 8'h90, 1'b0);
     end
+    key_hold = 1'b0;
+    out_hold = 1'b0;
+    wait_started(count + 1);
+    if (start_taken_edge - release_edge > 9)
+      fail($sformatf("START after the host reset taken %0d host cycles after the release", start_taken_edge - release_edge));
     host_cycles(150);
 
     // A key that left whole may be reported only when it left within a few core cycles of the reset.
@@ -1372,17 +1510,13 @@ module saury_qkd_tb;
         if (block_abandoned[b] && (b != last_complete || reset_time - block_key_end[b] > 300.0))
           fail($sformatf("complete key of block %0d abandoned, its last byte left %0.0f ns before the reset",
                          b, reset_time - block_key_end[b]));
-        if (!block_hash_done[b]) block_lost[b] = 1'b1;
       end else if (!tag_sent[b]) begin
         if (!block_abandoned[b]) fail($sformatf("block %0d kept although its tag was never sent", b));
       end
+      // Events are kept through the reset, so every open block still gets its own outcome.
       if (!block_abandoned[b] && tag_sent[b] && !block_final(b)) begin
-        if (outcome_of(b) == 0) begin
-          send_length(b, int'(record(b, R_M)));
-          expect_drop(UNEXPECTED, T_LENGTH, b, 1'b1);
-        end else begin
-          block_lost[b] = 1'b1;
-        end
+        send_length(b, int'(record(b, R_M)));
+        expect_drop(UNEXPECTED, T_LENGTH, b, 1'b1);
       end
     end
     if (open_block < first + segment_blocks && chip_kept % 4096 != 0 && !block_abandoned[open_block])
@@ -1393,6 +1527,11 @@ module saury_qkd_tb;
       if (block_abandoned[b] && !earlier[b] && (b < first || b > open_block))
         fail($sformatf("block %0d, outside the running segment, abandoned by the host reset", b));
   endtask
+
+  function automatic int spare_number();
+    spare_start = spare_start + 2;
+    return spare_start - 2;
+  endfunction
 
   function automatic bit held_length_settled();
     if (!(det_done && mask_words >= det_slots / 16)) return 1'b0;
@@ -1649,6 +1788,7 @@ module saury_qkd_tb;
   // HOST RESET WITH AN OUTCOME EVENT HELD IN THE CHIP
   task automatic run_tag_after_send();
     int waited;
+    int count;
     setup_chip();
     start_segment(0);
     while (!block_tag_sent[0]) @(posedge host_clk);
@@ -1658,11 +1798,13 @@ module saury_qkd_tb;
     if (block_final(0)) fail("block 0 ended while the host output was held");
     $display("%0.1f ns: key of block 0 out whole, its HASH_DONE held in the chip", $realtime);
     abandon_cause = 2;
-    pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
+    count = started_count;
+    pulse_resets(1'b0, 1'b0, 1'b1, 200.0, spare_number());
     out_hold = 1'b0;
     host_cycles(20);
     send_length(0, int'(record(0, R_M)));
     expect_drop(UNEXPECTED, T_LENGTH, 0, 1'b1);
+    wait_started(count + 1);
     waited = 0;
     while (!block_final(0) && waited < 2000) begin
       @(posedge host_clk);
@@ -1735,6 +1877,163 @@ module saury_qkd_tb;
       for (int b = 0; b < 2; b++)
         if (!block_abandoned[b]) fail($sformatf("block %0d not abandoned by the host reset in round %0d", b, round));
       if (block_parity1[1]) fail($sformatf("PARITY pass 1 of block 1 after the host reset in round %0d", round));
+    end
+  endtask
+
+  // EVENTS HELD IN THE CHIP ACROSS A HOST RESET
+  // The output is held and the stream paused in the open block of segment 0, so mask words wait
+  // in the chip, and five one-word packets of an unknown type raise events behind them. The host
+  // then reads until it has two of those events, so that it holds part of what the chip sends
+  // again, and the reset strikes with every port driven.
+  task automatic run_replay();
+    int first_junk;
+    int mark;
+    int taken;
+    int seen;
+    int waited;
+    int answer;
+    int last;
+    int late;
+    setup_chip();
+    start_segment(0);
+    while (!(block_hash_done[0] && block_bytes[0] == key_length(0) && det_slots >= slot_of_kept(0, 4096 + 1200)))
+      @(posedge host_clk);
+    out_hold = 1'b1;
+    det_pause = 1'b1;
+    basis_enable = 1'b0;
+    wait_packet_done();
+    host_cycles(40);
+    first_junk = drop_reason.size();
+    mark = words_taken;
+    for (int i = 0; i < 5; i++) begin
+      open_packet(4'd15, 4'd0, 8'h70 + i);
+      close_packet();
+      expect_drop(MALFORMED, 15, 8'h70 + i, 1'b1);
+    end
+    host_cycles(60);
+    out_hold = 1'b0;
+    waited = 0;
+    while (drop_seen[first_junk + 1] == 0 && waited < 40) begin
+      @(posedge host_clk);
+      waited++;
+    end
+    out_hold = 1'b1;
+    host_cycles(60);
+    taken = words_taken - mark;
+    seen = 0;
+    for (int i = 0; i < 5; i++) seen = seen + int'(drop_seen[first_junk + i] > 0);
+    if (seen != 2) fail($sformatf("%0d of the five DROPPED events read before the reset, two expected", seen));
+
+    // The three events not read fit in the event queue, so the decoder has taken every word.
+    if (taken != 5) fail($sformatf("%0d of 5 one-word packets taken before the host reset", taken));
+    for (int i = 0; i < taken; i++) drop_optional[first_junk + i] = 1'b0;
+    $display("%0.1f ns: %0d of 5 one-word packets taken, %0d of their events read, output held",
+             $realtime, taken, seen);
+    reset_probe = 1'b1;
+    judge_host_reset(8);
+    reset_probe = 1'b0;
+    answer = started_event;
+    online_keys = 1'b1;
+    online_block = 8;
+    det_pause = 1'b0;
+    begin_segment(1);
+    wait_settled(1, 1'b1);
+    wait_settled(0, 1'b0);
+
+    // The reports of the earlier packets form a prefix, in order, ahead of every later event.
+    last = NONE;
+    late = NONE;
+    foreach (drop_block[i]) if (drop_block[i] == 8'h90) late = drop_first[i];
+    for (int i = 0; i < 5; i++) begin
+      if (drop_first[first_junk + i] == NONE) begin
+        last = 1 << 30;
+        continue;
+      end
+      if (drop_first[first_junk + i] < last)
+        fail($sformatf("DROPPED for packet %02h out of order or after a gap", 8'h70 + i));
+      last = drop_first[first_junk + i];
+      if (last > answer || (late != NONE && last > late))
+        fail($sformatf("DROPPED for packet %02h from before the reset reported after an event of a later packet",
+                       8'h70 + i));
+    end
+    if (replayed == 0) fail("no event sent again after the host reset, although the host had read some of the last four");
+    $display("%0.1f ns: %0d events sent again and ignored, STARTED was event %0d", $realtime, replayed, answer);
+  endtask
+
+  // BLOCK END IN THE ABANDON WINDOW
+  // Block 0 waits for the peer's PARITY pass 1 and block 1 is queued behind it while block 2 is
+  // sifted. The output is held from 320 slots before the end of block 2, as far ahead as the basis
+  // lead allows, and one-word packets of an unknown type and two early peer packets raise events
+  // behind it. The host reset reaches the core at a different core cycle around the end of block 2
+  // in each round. RESET_LEAD is the lead of the pipeline_three_stale_events run, measured there on
+  // the RTL, and it also puts the end of block 2 in the reset's first core cycle here.
+  task automatic run_block_end();
+    localparam realtime RESET_LEAD = 43.5;
+    realtime reset_time;
+    int offset;
+    int settled_events;
+    int owed;
+    int first_junk;
+    int mark;
+    int taken;
+    setup_chip();
+    parity_hold_block = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int b = 0; b < 16; b++) clear_block(b);
+      parity_held = 1'b0;
+      watch_slot = slot_of_kept(0, 3 * 4096);
+      watch_time = -1.0;
+      start_segment(0);
+
+      // four events of this round that the host reads before the hold
+      for (int i = 0; i < 4; i++) begin
+        open_packet(4'd15, 4'd0, 8'h40 + 4 * round + i);
+        close_packet();
+        expect_drop(MALFORMED, 15, 8'h40 + 4 * round + i, 1'b0);
+      end
+      while (det_slots < watch_slot - 320 || !parity_held) @(posedge host_clk);
+      out_hold = 1'b1;
+      first_junk = drop_reason.size();
+      mark = words_taken;
+      for (int i = 0; i < 10; i++) begin
+        open_packet(4'd15, 4'd0, 8'h70 + i);
+        close_packet();
+        expect_drop(MALFORMED, 15, 8'h70 + i, 1'b1);
+      end
+      send_peer_syndrome(0, 1, 0);
+      expect_drop(UNEXPECTED, T_SYNDROME, 0, 1'b1);
+      send_peer_parity(1, 1, 1);
+      expect_drop(UNEXPECTED, T_PARITY, 1, 1'b1);
+      while (watch_time < 0.0) @(posedge det_clk);
+      offset = round - 2;
+      reset_time = watch_time + RESET_LEAD + offset * core_period;
+      if (reset_time < $realtime) begin
+        fail($sformatf("host reset of round %0d due at %0.1f ns, already passed", round, reset_time));
+        reset_time = $realtime;
+      end
+      #(reset_time - $realtime);
+      settled_events = fresh_events - abandoned_events;
+
+      // The input FIFO holds at most eight words, so the packets ahead of them were decoded.
+      taken = words_taken - mark;
+      for (int i = 0; i < 10 && i < taken - 8; i++) drop_optional[first_junk + i] = 1'b0;
+      abandon_cause = 2;
+      pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
+      out_hold = 1'b0;
+      #10000.0;
+
+      // events from before the reset that reached the host only after it
+      owed = fresh_events - abandoned_events - settled_events;
+      $display("%0.1f ns: host reset %0d core cycles from the end of block 2, %0d earlier events still in the chip",
+               $realtime, offset, owed);
+      // Eight events fill the output FIFO and the event queue, so recon's own events wait from the ninth on.
+      if (offset >= 0 && offset <= 1 && owed > 8)
+        $display("abandon window reached: block 2 ends in the reset's first core cycles with %0d earlier events queued",
+                 owed);
+      for (int b = 0; b < 3; b++)
+        if (!block_abandoned[b]) fail($sformatf("block %0d not abandoned by the host reset in round %0d", b, round));
+      for (int b = 1; b < 3; b++)
+        if (block_parity1[b]) fail($sformatf("PARITY pass 1 of block %0d after the host reset in round %0d", b, round));
     end
   endtask
 
@@ -1894,7 +2193,27 @@ module saury_qkd_tb;
     drop_block.delete();
     drop_optional.delete();
     drop_seen.delete();
+    drop_epoch.delete();
+    drop_first.delete();
     table_in_use_drops = 0;
+    event_count = 0;
+    started_event = NONE;
+    recent_code.delete();
+    recent_block.delete();
+    recent_detail.delete();
+    next_event = 0;
+    replay_due = 1'b0;
+    replay_allowed = 1'b1;
+    replay_skip = 0;
+    replay_index = 0;
+    replayed = 0;
+    fresh_events = 0;
+    abandoned_events = 0;
+    host_resets = 0;
+    stale_start = NONE;
+    spare_start = 32;
+    reset_probe = 1'b0;
+    words_taken = 0;
     key_log.delete();
     key_log_epoch.delete();
     online_keys = 1'b1;
@@ -1941,6 +2260,8 @@ module saury_qkd_tb;
       "exchange":                    scenario = S_EXCHANGE;
       "exchange_tag_after_send":     scenario = S_TAG_AFTER_SEND;
       "pipeline_three_stale_events": scenario = S_STALE_EVENTS;
+      "host_reset_replay":           scenario = S_REPLAY;
+      "host_reset_block_end":        scenario = S_BLOCK_END;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -2008,6 +2329,8 @@ module saury_qkd_tb;
           S_EXCHANGE:       run_exchange();
           S_TAG_AFTER_SEND: run_tag_after_send();
           S_STALE_EVENTS:   run_stale_events();
+          S_REPLAY:         run_replay();
+          S_BLOCK_END:      run_block_end();
           default:          run_plain();
         endcase
         #3000.0;
