@@ -702,8 +702,9 @@ the host must settle:
   hold open.
 
 After a host reset the host sends ``START`` again. Its number lies past
-every block number from before the reset (modulo 256), so that an event of
-an old block cannot be taken for a new one. The host keeps reading the host
+every block that the chip can have opened before the reset (modulo 256),
+which the host knows from the bases it has sent, so that an event of an old
+block cannot be taken for a new one. The host keeps reading the host
 output while it waits for ``STARTED``, because the decoder holds words while
 three or more events are queued.
 

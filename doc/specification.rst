@@ -562,6 +562,47 @@ LEF's DC limits at 1.25 times. Full load is the testbench's sustained run.
 TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside
 them for over 50 um.
 
+Mutants that no bench run kills
+-------------------------------
+
+The sign-off mutant draw leaves a few mutants alive (26 of 30 in the full
+draw and 19 of 20 in the control draw at commit ``b7d1f70``). We looked for
+a killing run for each of them and found none. The reasons below come from
+reading the RTL, and none of them is proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no legal sequence shows it
+   * - ``index_table_ram``: the read register also loads on a write
+     - The gather samples the read register three cycles after its own
+       read, in the cycle that the register loads from that read. A write
+       would have to hit the gathered table in the same cycle, but that
+       permutation stays selected and ready until the next pass 2 starts,
+       so ``index_tables`` drops such a write as ``IN_USE``. A write to the
+       other permutation goes to other tables.
+   * - core reset synchronizer, first stage stuck at 1
+     - The core release moves one cycle earlier, and the stream resets and
+       FIFO sides release after it as before. The interface gives no
+       cycle-exact latency from a reset's end, and the first host word
+       reaches the core at least three host cycles after the release.
+   * - ``hash_buffer``: port A write enable stuck at 1
+     - Address and data of port A load only with a write, so the extra
+       writes repeat the last word with its own value. They could differ
+       only after a core reset cut a write short, and recon writes all 128
+       words of a slot before it hands the slot on.
+   * - ``index_tables``: last word of ``TABLE_WRITE`` never seen
+     - A table write also needs the ``TABLE_WRITE`` type and an index of 2
+       or more. The decoder sends every header before its payload, so the
+       next such word belongs to a later ``TABLE_WRITE`` whose header has
+       cleared the write state already.
+   * - host input FIFO: ``full`` stuck at 0
+     - ``host_if`` writes the FIFO only when its own ready flop allows, which
+       it computes from a copy of the write pointer. The FIFO's ``full``
+       drives only an unconnected ready output.
+
 Model check of the reconciliation exchange
 ------------------------------------------
 

@@ -135,3 +135,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      -
      -
      - ``model-3.rst``
+   * - bench-2
+     - RTL bench, coverage and mutants after the host-reset fixes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-2.rst``
