@@ -708,6 +708,13 @@ block cannot be taken for a new one. The host keeps reading the host
 output while it waits for ``STARTED``, because the decoder holds words while
 three or more events are queued.
 
+Events of blocks from before a host reset can still arrive after it, since
+they are kept. A ``STARTED`` that answers a ``START`` sent before the reset
+comes ahead of the answer to the new ``START``, and the host treats that
+block as abandoned. A block that the host closed at the reset can still get
+one outcome (``ABANDONED``, ``VERIFY_FAILED`` or ``DISCARDED``), which the
+host takes without reopening the block.
+
 The ``ABANDONED`` event of a detector reset travels with the mask words and
 is neither numbered nor kept. A host reset that clears it abandons that block anyway, since
 the block never reached its tag comparison.

@@ -609,41 +609,93 @@ Model check of the reconciliation exchange
 We wrote two Murphi models of reconciliation after the RTL froze (commit
 ``926165d``), from this document, the interface note and, where both are
 silent, the RTL of ``recon``, ``index_tables``, ``host_if``, ``toeplitz`` and
-``sifter``. They are checked with Rumur on two threads by
-``model/murphi/run.sh`` (``make model``), which is not part of CI. Each case
-sets a few constants of one model and names its expected verdict. A case
-that fails to compile, times out after 300 s or gives another verdict fails
-the run. An expected error must also carry its own message.
+``sifter``. The host-reset behaviour has since been brought in line with the
+interface note, section "Starting and resets", and the models follow that
+text. They are checked with Rumur on two threads by ``model/murphi/run.sh``
+(``make model``), which is not part of CI. Each case sets a few constants of
+one model and names its expected verdict. A case that fails to compile,
+times out after 300 s or gives another verdict fails the run. An expected
+error must also carry its own message.
 
 * ``exchange.m`` holds the packets between chip, host and peer. The chip
-  sifts two blocks, recon takes one block at a time through both passes,
-  and the hash buffer has two slots. The host forwards each peer packet
-  only after the chip's own and may forward one packet early. One host, one
-  detector and one core reset can each strike at any point. The host also
-  sends one ``PERM_SELECT`` and rewrites one permutation. Commands reach
-  ``index_tables`` one step after the other units.
+  sifts up to two blocks, recon takes one block at a time through both
+  passes, and the hash buffer has two slots. The host forwards each peer
+  packet only after the chip's own and may forward one packet early. One
+  host, one detector and one core reset can each strike at any point. The
+  host also sends one ``PERM_SELECT`` and rewrites one permutation. Commands
+  reach ``index_tables`` one step after the other units.
 * ``pipeline.m`` steps the core clock. It holds the bank-slot roles, the
-  recon queue, the recon event queue, the ready flags, the selection and
-  the write state of ``index_tables`` behind its entry register, and the
-  hash-buffer ring. Each input of a cycle (command word, peer packet,
-  sifter line, event pop, hash pop, host reset) is chosen freely.
+  recon queue, the recon event queue, the ready flags, the selection and the
+  write state of ``index_tables`` behind its entry register, and the
+  hash-buffer ring. Each input of a cycle (command word, peer packet, sifter
+  line, event pop, hash pop, host reset) is chosen freely. A block that the
+  sifter completes between the reset's first cycle and the last queued
+  ``ABANDONED`` event is abandoned with the others.
 
 ``exchange.m`` checks that no peer packet is taken before the chip has sent
 its own or taken again after it, that the chip and the peer use the same
 permutation and table content in pass 2, that the host keeps only keys the
 chip delivered, and that every state can still reach one where all blocks
-are settled. ``pipeline.m`` checks that each bank slot has exactly one role,
-that the gather reads a ready table which no write touches, and that no
-block sifted before a host reset is reconciled after it. Every state with no
+are settled. The host acts on each event by the rules of the interface note,
+and an event that it does not expect, a repeated outcome included, is an
+error. ``pipeline.m`` checks that each bank slot has exactly one role, that
+the gather reads a ready table which no write touches, and that no block
+sifted before a host reset is reconciled after it. Every state with no
 enabled rule is a deadlock.
+
+Events across a host reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``exchange.m`` does not model ``REPLAY`` or the event numbers. In a host
+reset the host output loses its packets and mask words, while every event
+that the host has not read stays queued in order, so the host reads each
+queued event exactly once. This stands for the numbered replay because the
+host's drop count is exact as long as the chip sends again every event that
+the host may not have read. An event counts as sent only once both of its
+words are in the host output queue, which holds eight words, so at most four
+sent events can be unread at the reset, and the chip sends the last four
+again. The events that the host drops are then exactly those it already
+holds. We took this argument from the interface note and the RTL of
+``host_if``. The models do not check it.
+
+The exceptions of the interface note are modelled. The ``ABANDONED`` event of
+a detector reset travels with the mask words and is lost in a host reset.
+A ``STARTED`` that is the last event written, for the block the sifter has
+open, may be replaced by that block's ``ABANDONED``, as for a ``START`` taken
+in the core cycle before the reset. A ``START`` in the input queue at the
+reset is lost without ``DROPPED``.
+
+With the settings of ``exchange_tag_after_send``, one-off assertions (not
+kept as cases) showed that the model reaches a lost ``STARTED``, a late
+answer to the ``START`` that was out at the reset, an ``ABANDONED`` for a
+block the host never saw open and a ``VERIFY_FAILED`` for a block the host
+closed at the reset.
+
+The model's chip takes no host packet while a unit still has an
+``ABANDONED`` event of a host reset to queue, as the RTL does. We read this
+from the RTL and did not simulate it.
+The decoder holds while any unit has an event waiting for the event queue.
+Recon loads its ``ABANDONED`` events into its own four-entry queue during the
+reset, one a cycle, so that queue cannot run empty while ``ST_ABANDON`` has
+events left, and the hash loads its slot events back to back. The sifter's
+event register holds a ``STARTED`` for exactly one cycle, because the decoder
+takes ``START`` only while fewer than three events are queued and no other
+port is waiting, and the sifter's port goes ahead of recon, ``index_tables``
+and the hash.
 
 Cases
 ~~~~~
 
-Two settings stand for the faults found below. ``TAG_AT_PUSH`` is the frozen
-RTL's ``TAG`` acceptance, which has since been fixed, and ``EVENTS_LOST`` the
-loss of events in a host reset, which stands. Cases that clear both check
-the rest of the exchange as if both faults were fixed.
+Three settings keep the faults found below. ``TAG_AT_PUSH`` is the frozen
+RTL's ``TAG`` acceptance, ``EVENTS_KEPT = false`` its loss of events in a
+host reset, and ``ABANDON_LATE = false`` its late abandon. The defaults
+describe the RTL with all three fixed. ``START_RULE`` picks the number of the
+first ``START`` after a host reset: 0 reuses the number of the ``START``
+that was out, 1 takes the next one, and 2 (the default) goes past every block
+that the chip can have opened, as the interface note requires. The host
+knows that block from the bases it has sent, and the model gives it that
+number. ``ABANDON_FIRST = false`` lets the chip take ``START`` before the
+reset's ``ABANDONED`` events are queued.
 
 .. list-table::
    :header-rows: 1
@@ -652,25 +704,43 @@ the rest of the exchange as if both faults were fixed.
      - Settings
      - Expected
    * - ``exchange``
-     - RTL as it stands, all three resets
+     - RTL as it stands, all three resets, one block
+     - pass
+   * - ``exchange_two_blocks``
+     - all three resets, no early forward, no ``PERM_SELECT`` or rewrite, no settle proof
      - pass
    * - ``exchange_tag_at_push``
      - as ``exchange``, ``TAG`` taken once the block is pushed (the frozen RTL)
      - error, peer ``TAG`` taken before the chip sent its own
+   * - ``exchange_events_lost``
+     - host reset only, events lost in it (the frozen RTL)
+     - error, deadlock
    * - ``exchange_tag_after_send``
-     - ``TAG`` taken only after the chip's own, host reset only
+     - host reset only, no ``PERM_SELECT`` or rewrite
      - pass
-   * - ``exchange_events_kept``
-     - both faults fixed, host reset only, no settle proof
+   * - ``exchange_host_reset_tables``
+     - host reset only, no early forward, no settle proof
      - pass
+   * - ``exchange_start_at_next``
+     - as ``exchange_tag_after_send``, ``START_RULE = 0`` (deliberate fault)
+     - error, ``STARTED`` taken for the wrong ``START``
+   * - ``exchange_start_one_past``
+     - as ``exchange_tag_after_send``, ``START_RULE = 1``
+     - pass
+   * - ``exchange_start_before_abandon``
+     - as ``exchange_tag_after_send``, ``ABANDON_FIRST = false``
+     - pass
+   * - ``exchange_one_past_before_abandon``
+     - as ``exchange_tag_after_send``, ``START_RULE = 1`` and ``ABANDON_FIRST = false`` (deliberate fault)
+     - error, mask words of a block that is not open
    * - ``exchange_detector_reset``
-     - both faults fixed, detector reset only, no settle proof
+     - detector reset only, no settle proof
      - pass
    * - ``exchange_core_reset``
-     - both faults fixed, core reset only
+     - core reset only
      - pass
    * - ``exchange_repeat``
-     - both faults fixed, no reset, one taken peer packet sent again
+     - no reset, one taken peer packet sent again
      - pass
    * - ``exchange_no_pass_check``
      - as ``exchange_repeat``, recon ignores the pass field (deliberate fault)
@@ -681,16 +751,37 @@ the rest of the exchange as if both faults were fixed.
    * - ``pipeline_no_table_delay``
      - no entry register in ``index_tables``
      - pass
-   * - ``pipeline_three_stale_events``
-     - three blocks, three events waiting at the start
+   * - ``pipeline_four_stale_events``
+     - two blocks, four events waiting at the start
      - pass
+   * - ``pipeline_three_stale_events``
+     - three blocks, three events waiting at the start, no commands
+     - pass
+   * - ``pipeline_queued_into_reset``
+     - as ``pipeline_three_stale_events``, a block completed in the reset's first cycle is queued (the frozen RTL)
+     - error, block from before a host reset reconciled after it
    * - ``pipeline_no_in_use``
      - ``index_tables`` takes every ``TABLE_WRITE`` (deliberate fault)
      - error, gather reads a table under write
 
+The four ``START`` cases show what each of the two protections is worth. A
+``START`` that reuses the number of the one that was out fails. In the trace
+of ``exchange_start_at_next`` the host reset strikes while ``START`` for
+block 0 is still in the input queue, so it is lost without ``DROPPED``. The
+host sends ``START`` for block 0 again, and its ``STARTED`` cannot be told
+from an answer to the lost one. One number past is enough while the chip
+keeps its order (``exchange_start_one_past``), and the rule of the interface
+note is enough without that order (``exchange_start_before_abandon``). With
+neither, the trace of ``exchange_one_past_before_abandon`` runs as follows.
+Block 0 completes and block 1 opens, and the reset loses the mask words. The
+host's next ``START`` names block 1, its ``STARTED`` arrives before the
+``ABANDONED`` of the old block 1, and the host drops the new block while the
+chip sifts it.
+
 A ``pass`` case that fails on a fault listed in ``model/murphi/known_faults``,
 with the error text given there, is reported as a known miss. It still
-counts as failed, so ``make model`` fails while a fault stands.
+counts as failed, so ``make model`` fails while a fault stands. The list is
+empty now.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,22 +792,49 @@ What the models leave out
   The pass steps of ``pipeline.m`` take one cycle, and its host reset lasts
   six core cycles instead of about 23.
 * Seeds, ``CONFIG``, ``BASIS`` and mask flow control. The key port is not
-  modelled, so a partly sent key is never abandoned.
+  modelled, so a partly sent key is never abandoned and ``ABANDONED`` never
+  follows ``HASH_DONE``. ``RECON_DONE`` and ``SEED_STOPPED`` are not
+  modelled.
+* ``REPLAY``, the event numbers and the host's drop count (see above). The
+  output queue's word count and the four events kept for a replay are not
+  modelled, so a queue that could hold more unread events than the chip
+  sends again would go unseen.
+* The sifter of ``exchange.m`` completes blocks whether or not the host has
+  read ``STARTED``, while the front end holds ``det_valid`` low until then.
+  This gives more orders than the chip can produce.
 * Block numbers do not wrap within a run, so the modulo-256 compare is not
   exercised.
 * The hash buffer has two slots in ``exchange.m``.
-* No case with both faults fixed has more than one reset. A run with all
-  three resets and events kept was stopped after more than 80 million
-  states, so resets that strike in the same run are checked only up to the
-  faults of ``exchange`` and ``exchange_tag_after_send``.
-* The settle proof (Rumur ``liveness``) runs in ``exchange_core_reset``,
-  ``exchange_repeat`` and the fault cases, but not in
-  ``exchange_events_kept`` or ``exchange_detector_reset``, where it does not
-  finish in 300 s. There only deadlock detection runs, so a cycle of states
-  that never settles would go unseen.
+* Each reset strikes at most once, so a second host reset during a replay
+  is not covered.
+* No case has two blocks, early forwarding and a table change together with
+  a host reset, because such a run did not finish in 300 s in a trial, even
+  without the settle proof. ``exchange`` has all of them with one block.
+  ``exchange_two_blocks`` has two blocks and all three resets, without early
+  forwarding, without ``PERM_SELECT`` and the rewrite, and without the settle
+  proof. With a host reset alone, ``exchange_tag_after_send`` drops the
+  table change and ``exchange_host_reset_tables`` drops early forwarding
+  and the settle proof.
+* The settle proof (Rumur ``liveness``) does not run in
+  ``exchange_two_blocks``, ``exchange_host_reset_tables`` or
+  ``exchange_detector_reset``. It did not finish in 300 s for the last of
+  them and was left out of the other two to stay within the limit. There
+  only deadlock detection runs, so a cycle of states that never settles
+  would go unseen.
+* ``pipeline_three_stale_events`` and ``pipeline_queued_into_reset`` send no
+  table or selection commands, so the gather and write checks are not
+  exercised with three blocks. In a trial with commands the first of them
+  came close to the time limit.
+* After a host reset the sifter of ``pipeline.m`` starts again at once,
+  without ``START``. A block of the new segment can therefore complete while
+  recon still queues its ``ABANDONED`` events, and it is then abandoned too.
+* After a host reset the host of ``exchange.m`` sends ``START`` before any
+  other packet, even with nothing left to sift. Other orders are not tried.
 * A taken peer packet is sent again only in ``exchange_repeat``, only once,
   and only as the pass-1 packet of the type that pass 2 waits for.
-* ``PERM_SELECT`` names an open block or the next ``START`` number. A block
+* The host sends ``PERM_SELECT`` for block N only before it forwards the
+  peer's pass-1 ``SYNDROME`` of N, the order that the interface note gives
+  as safe. It names an open block or the next ``START`` number, and a block
   further ahead is not tried.
 
 Decisions where the documents are silent
@@ -724,35 +842,38 @@ Decisions where the documents are silent
 
 The models rely on these host rules. We propose them for the interface note.
 
-* The host sends ``PERM_SELECT`` for block N before it forwards the peer's
-  pass-1 ``SYNDROME`` of N, an early one included. A later one may take
-  effect from N + 1 on, and the host cannot tell which.
 * ``TABLE_WRITE``, ``TABLE_COMMIT`` and ``PERM_SELECT`` are not
   acknowledged, and a ``DROPPED`` for ``TABLE_WRITE`` does not name the
-  permutation. The host therefore does not assert ``rst_host_n`` until
-  its table and selection packets have been taken. If it must, it loads
-  both tables again after a core reset.
-* After a host reset, the next ``START`` skips one number past the last
-  that the host sent, so that a ``STARTED`` from before the reset cannot
-  be taken as its answer.
-* After a host reset, a block whose matching peer ``TAG`` had been
-  forwarded, early or in order, is kept open, because the chip may have
-  passed its comparison. Its ``LENGTH`` is sent again with the same ``m``.
-  If the chip's own ``TAG`` had not been read, the host does not know
-  ``L2`` and sends ``m = 0``, so the block ends ``DISCARDED`` or
-  ``ABANDONED``. A ``DROPPED`` (``UNEXPECTED``) for such a block is not
-  answered. Every other block that was not settled is treated as abandoned.
+  permutation. The host therefore does not assert ``rst_host_n`` until its
+  table and selection packets have been taken. A host reset can otherwise
+  drop a ``TABLE_COMMIT`` that is still in the input queue, and pass 2 then
+  waits for it forever.
+* A ``START`` that was out at a host reset may still be answered after it,
+  because its ``STARTED`` is kept. That ``STARTED`` comes before the answer
+  to the next ``START``. The host takes it as the answer to the old
+  ``START`` and treats the block as abandoned, and an ``ABANDONED`` for the
+  block may follow.
+* At a host reset the host closes every block it holds open, except one
+  whose matching peer ``TAG`` it had forwarded, early or in order, because
+  the chip may have passed that comparison. Such a block stays open and its
+  ``LENGTH`` is sent again with the same ``m``. If the chip's own ``TAG`` had
+  not been read, the host does not know ``L2`` and sends ``m = 0``, so the
+  block ends ``DISCARDED`` or ``ABANDONED``. A ``DROPPED`` (``UNEXPECTED``)
+  for such a block is not answered.
+* A block that the host closed at a host reset gets at most one outcome
+  after it, which may be ``VERIFY_FAILED`` or ``DISCARDED`` as well as
+  ``ABANDONED``, since that outcome may have been queued before the reset.
+  The host takes it and keeps the block closed.
 * A packet dropped as ``UNEXPECTED`` is sent again only if it was
   forwarded early. A peer packet that reaches the host again after the
   chip took it is dropped by the chip and not sent again. A ``LENGTH``
   dropped for a block that has already failed verification or been
   discarded is not sent again.
-* A key whose ``HASH_DONE`` a core reset has lost is dropped by the host.
 
 Results
 ~~~~~~~
 
-.. list-table:: Run ``model-3`` (Rumur 2025.02.02, two threads)
+.. list-table:: Run ``model-5`` (Rumur 2025.02.02, two threads)
    :header-rows: 1
 
    * - Case
@@ -762,116 +883,155 @@ Results
      - Time (s)
    * - ``exchange``
      - pass
-     - error: deadlock (fault 2)
-     - 1,740,999
-     - 24
+     - pass
+     - 1,402,298
+     - 63
+   * - ``exchange_two_blocks``
+     - pass
+     - pass
+     - 10,297,748
+     - 149
    * - ``exchange_tag_at_push``
      - error
      - error: peer ``TAG`` taken before the chip sent its own
-     - 185,801
-     - 8
+     - 55,641
+     - 19
+   * - ``exchange_events_lost``
+     - error
+     - error: deadlock
+     - 366,306
+     - 18
    * - ``exchange_tag_after_send``
      - pass
-     - error: deadlock (fault 2)
-     - 75,255
-     - 8
-   * - ``exchange_events_kept``
+     - pass
+     - 396,688
+     - 30
+   * - ``exchange_host_reset_tables``
      - pass
      - pass
-     - 13,812,039
-     - 163
+     - 4,679,715
+     - 80
+   * - ``exchange_start_at_next``
+     - error
+     - error: ``STARTED`` taken for the wrong ``START``
+     - 46
+     - 20
+   * - ``exchange_start_one_past``
+     - pass
+     - pass
+     - 396,688
+     - 29
+   * - ``exchange_start_before_abandon``
+     - pass
+     - pass
+     - 1,286,241
+     - 61
+   * - ``exchange_one_past_before_abandon``
+     - error
+     - error: mask words of a block that is not open
+     - 2,319
+     - 9
    * - ``exchange_detector_reset``
      - pass
      - pass
      - 8,016,893
-     - 101
+     - 96
    * - ``exchange_core_reset``
      - pass
      - pass
      - 1,964,714
-     - 62
+     - 61
    * - ``exchange_repeat``
      - pass
      - pass
      - 3,907,606
-     - 146
+     - 145
    * - ``exchange_no_pass_check``
      - error
      - error: peer packet of an earlier step taken again
-     - 574
-     - 9
+     - 393
+     - 8
    * - ``pipeline``
      - pass
      - pass
-     - 345,133
-     - 42
+     - 343,111
+     - 40
    * - ``pipeline_no_table_delay``
      - pass
      - pass
-     - 72,045
-     - 8
+     - 70,749
+     - 7
+   * - ``pipeline_four_stale_events``
+     - pass
+     - pass
+     - 483,148
+     - 59
    * - ``pipeline_three_stale_events``
      - pass
-     - error: block from before a host reset reconciled after it (fault 3)
-     - 160,656
-     - 17
+     - pass
+     - 4,685
+     - 2
+   * - ``pipeline_queued_into_reset``
+     - error
+     - error: invariant "no block from before a host reset is reconciled after it" failed
+     - 1,286
+     - 2
    * - ``pipeline_no_in_use``
      - error
-     - error: gather reads a table that a write touches
-     - 11,110
-     - 2
+     - error: invariant "the gather reads a ready table that no write touches" failed
+     - 10,994
+     - 3
 
-The run ends with ``model: 9 of 12 cases met their expectation, 3 failed (3
-known misses on RTL faults, 0 unexpected)`` and exits with status 1.
+The run ends with ``model: 20 of 20 cases met their expectation, 0 failed (0
+known misses on RTL faults, 0 unexpected)`` and exits with status 0. It took
+16 minutes on a shared machine. ``exchange_two_blocks`` is the case closest
+to the 300 s limit.
 
-States of an error case are those explored up to the error, and they vary
-from run to run with the thread schedule. Times include generating and
-compiling the verifier.
+``exchange_tag_after_send`` and ``exchange_start_one_past`` reach the same
+number of states. A one-off assertion showed that the two ``START`` rules
+give different numbers after the reset. We take it that, with the chip's
+order kept, the two runs differ only in how the new blocks are numbered, but
+did not prove it. States of an error case are those explored up to
+the error, and they vary from run to run with the thread schedule. Times
+include generating and compiling the verifier.
 
 Faults found
 ~~~~~~~~~~~~
 
-The models found three faults in the frozen RTL. The first is fixed. The
-other two are listed as known misses, so ``make model`` fails while they
-stand, and the bench run ``exchange_tag_after_send`` stands in
-``signoff/pending``.
+The models found three faults in the frozen RTL. All three are fixed, and
+each keeps its old behaviour as a case that must fail.
 
-1. ``toeplitz`` takes a peer ``TAG`` (and a ``LENGTH``) as soon as recon
-   has pushed the block into the hash buffer. This happens while recon is
+1. ``toeplitz`` took a peer ``TAG`` (and a ``LENGTH``) as soon as recon
+   had pushed the block into the hash buffer. This happened while recon was
    still sending the chip's own ``TAG`` packet, and the interface note
    requires ``UNEXPECTED`` for it. Only a host that forwards early can see
-   this, and the tag is still compared correctly. Fixed: recon now signals
+   this, and the tag was still compared correctly. Fixed: recon signals
    when its ``TAG`` packet has been handed to the host output, and
    ``toeplitz`` takes ``TAG`` and ``LENGTH`` only after that (bench run
-   ``exchange``, case ``exchange_tag_at_push`` keeps the old behaviour).
-2. ``rst_host_n`` clears the host interface's event queue and output FIFO,
-   so events that were queued before it are lost. These include
+   ``exchange``, case ``exchange_tag_at_push``).
+2. ``rst_host_n`` cleared the host interface's event queue and output FIFO,
+   so events that were queued before it were lost. These include
    ``HASH_DONE``, ``VERIFY_FAILED``, ``DISCARDED`` and ``STARTED``. In the
-   trace of ``exchange_tag_after_send`` block 0 is verified and hashed, and
+   trace of ``exchange_events_lost`` block 0 is verified and hashed, and
    its ``HASH_DONE`` is lost in the reset. The host keeps the block open
    and sends ``LENGTH`` again, the chip drops it, and block 0 never gets an
-   outcome. The bench run of the same name fails on the RTL. A fix needs a
-   decision on how outcomes cross a host reset, and is not made yet.
-3. A block that the sifter completes in the first cycle of a host reset
-   enters the recon queue. Recon abandons the blocks it holds and would
-   abandon this one on its next pass through ``ST_IDLE`` while the reset is
+   outcome. Fixed: the event queue keeps its entries through the reset and
+   numbers them, and after the reset the chip sends ``REPLAY`` and the last
+   four events written into the output queue again, so the host reads each
+   event once (bench runs ``exchange_tag_after_send`` and
+   ``host_reset_replay``).
+3. A block that the sifter completed in the first cycle of a host reset
+   entered the recon queue. Recon abandoned the blocks it held and would
+   abandon this one on its next pass through ``ST_IDLE`` while the reset was
    still high. The host interface takes no event during a reset, so when
-   the recon event queue (four entries) cannot hold every ``ABANDONED``
-   event, ``ST_ABANDON`` lasts past the reset. The queued block is then
+   the recon event queue (four entries) could not hold every ``ABANDONED``
+   event, ``ST_ABANDON`` lasted past the reset. The queued block was then
    reconciled after the reset without an ``ABANDONED`` event, although its
-   last mask words were lost. In the trace of
-   ``pipeline_three_stale_events`` block 0 is in pass 1, block 1 is queued,
-   block 2 completes in the reset's first cycle, and three events wait.
-   With two blocks, four waiting events give the same error (seen in a run
-   outside ``run.sh``), while two or three do not, so ``pipeline`` passes.
-   We have not shown on the bench that so many events can wait. The bench
-   run ``pipeline_three_stale_events`` sweeps the reset over the end of a
-   block and passes, but it held at most two events in the queue, so it
-   does not reach this case.
-
-The models found one more gap, in the protocol rather than the RTL. A host
-reset can drop a ``TABLE_COMMIT`` that is still in the input FIFO, and pass
-2 then waits for it forever. The host rule above avoids this.
+   last mask words were lost. In the trace of ``pipeline_queued_into_reset``
+   block 0 is in pass 1, block 1 is queued, block 2 completes in the
+   reset's first cycle, and three events wait. Fixed: a block completed from
+   the reset's first cycle until recon has queued its ``ABANDONED`` events is
+   abandoned with the others (bench run ``host_reset_block_end``).
 
 Modelling errors
 ~~~~~~~~~~~~~~~~

@@ -144,3 +144,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      -
      -
      - ``bench-2.rst``
+   * - model-5
+     - Murphi model check, 20 cases, after the host-reset fixes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``model-5.rst``

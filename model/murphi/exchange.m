@@ -10,12 +10,16 @@ const
   HASH_SLOTS    : 2;
   EARLY_SENDS   : 1;      -- peer packets the host may forward ahead of the chip's own
   REPEATS       : 0;      -- case: peer packets sent again after the chip took them
+  TABLE_CHANGES : true;   -- case: host sends one PERM_SELECT and rewrites one permutation
   HOST_RESET    : true;   -- case: one host reset may strike
   DET_RESET     : true;   -- case: one detector reset may strike
   CORE_RESET    : true;   -- case: one core reset may strike
   SETTLE_CHECK  : true;   -- case: prove that every state can still settle
   TAG_AT_PUSH   : false;  -- case: toeplitz takes a TAG once the block is pushed
-  EVENTS_LOST   : true;   -- case: a host reset clears events queued in host_if
+  EVENTS_KEPT   : true;   -- case: every queued event reaches the host once, across a host reset
+  STARTED_LOST  : true;   -- case: a host reset may replace the STARTED of the last cycle
+  START_RULE    : 2;      -- case: START after a host reset, 0 next number, 1 one past, 2 past every opened block
+  ABANDON_FIRST : true;   -- case: the decoder waits for the ABANDONED events of a host reset
   LATE_SELECT   : false;  -- case: host may send PERM_SELECT after pass 1 of its block
   NO_PASS_CHECK : false;  -- case: recon ignores the pass field (deliberate fault)
 
@@ -45,6 +49,7 @@ type
     sel    : sel_t;
     dkind  : kind_t;      -- dropped packet type
     reason : reason_t;
+    late   : boolean;     -- ghost: START or STARTED sent after the host reset
   end;
 
   out_q_t : record
@@ -55,7 +60,6 @@ type
     n   : 0..IN_DEPTH;
     m   : array [0..IN_DEPTH-1] of msg_t;
   end;
-
   sift_t : enum { S_IDLE, S_RUN };
   phase_t : enum { P_IDLE, P_PAR_SEND, P_PAR_WAIT, P_SYN_SEND, P_SYN_WAIT,
                    P_PERM_WAIT, P_FILL_WAIT, P_TAG_SEND };
@@ -74,7 +78,7 @@ type
 
   -- host's own view of a block
   hstate_t : enum { H_NONE, H_OPEN, H_SIFTED, H_CLOSED };
-  outcome_t : enum { O_NONE, O_KEY, O_FAIL, O_DISC, O_ABAND };
+  outcome_t : enum { O_NONE, O_KEY, O_FAIL, O_DISC, O_ABAND, O_RESET };  -- O_RESET: closed by the host at a host reset
   hview_t : record
     st      : hstate_t;
     got     : step_t;     -- chip packets received
@@ -142,7 +146,11 @@ var
   -- HOST AND PEER
   hv          : array [block_t] of hview_t;
   h_running   : boolean;                       -- a START is out or accepted
+  h_waiting   : boolean;                       -- a START is out, its STARTED not yet read
   h_next      : block_t;                       -- number for the next START
+  h_opened    : block_t;                       -- last block the chip can have opened, from the bases sent
+  h_old       : boolean;                       -- a START was out at the host reset, no answer read yet
+  h_old_blk   : block_t;
   h_early     : 0..EARLY_SENDS;
   h_repeats   : 0..REPEATS;
   h_rep_out   : boolean;                       -- a repeated packet is on its way
@@ -157,9 +165,7 @@ var
   h_pend_blk  : block_t;
   h_select    : boolean;                       -- the one PERM_SELECT is still to send
   h_rewrite   : boolean;                       -- the one table rewrite is still to do
-  h_unsure    : array [perm_t] of boolean;     -- a write was cut by a host reset
-  h_old_ver   : array [perm_t] of ver_t;
-  h_reselect  : boolean;                       -- PERM_SELECT to send again after a host reset
+  h_restart   : boolean;                       -- host reset over, START not yet sent
 
 -- FUNCTIONS
 -- Numbers never wrap in a run, so the modulo-256 window is a plain compare here.
@@ -249,7 +255,16 @@ begin
   to_host.n := to_host.n - 1;
 end;
 
--- host FIFOs lose packets and mask words, events stay (variant without event loss)
+-- The ABANDONED of a detector reset travels with the mask words, so it is no queued event.
+function is_event(m : msg_t) : boolean;
+begin
+  return m.kind != K_PARITY & m.kind != K_SYNDROME & m.kind != K_TAG & m.kind != K_MASK_END &
+         !(m.kind = K_ABANDONED & m.flag);
+end;
+
+-- Host FIFOs lose packets and mask words, queued events stay in order. REPLAY and the
+-- event numbers are not modelled: the host drops exactly the events it already holds,
+-- so it reads every queued event once.
 procedure keep_events();
 var q : out_q_t;
 begin
@@ -257,14 +272,26 @@ begin
   q.n := 0;
   for i : 0..OUT_DEPTH-1 do
     if i < to_host.n then
-      if to_host.m[i].kind != K_PARITY & to_host.m[i].kind != K_SYNDROME &
-         to_host.m[i].kind != K_TAG & to_host.m[i].kind != K_MASK_END then
+      if is_event(to_host.m[i]) then
         q.m[q.n] := to_host.m[i];
         q.n := q.n + 1;
       endif;
     endif;
   endfor;
   to_host := q;
+end;
+
+-- the STARTED of a START taken in the core cycle just before a host reset
+function started_last() : boolean;
+begin
+  return to_host.n > 0 & sift = S_RUN &
+         to_host.m[to_host.n - 1].kind = K_STARTED & to_host.m[to_host.n - 1].blk = open_blk;
+end;
+
+procedure drop_last_out();
+begin
+  undefine to_host.m[to_host.n - 1];
+  to_host.n := to_host.n - 1;
 end;
 
 procedure clear_hview(b : block_t);
@@ -344,6 +371,11 @@ begin
   return sel_uses(h_force, p) | (h_pend & sel_uses(h_pend_sel, p));
 end;
 
+function host_reset_struck() : boolean;
+begin
+  return HOST_RESET & !host_rst_left;
+end;
+
 function host_settled() : boolean;
 begin
   for b : block_t do
@@ -384,10 +416,7 @@ begin
     h_ready[p] := true;
     h_writing[p] := false;
     h_ver[p] := 0;
-    h_unsure[p] := false;
-    undefine h_old_ver[p];
   endfor;
-  h_reselect := false;
   force_sel := 0;
   pend := false;
   undefine pend_sel;
@@ -398,7 +427,12 @@ begin
   det_rst_left := DET_RESET;
   core_rst_left := CORE_RESET;
   h_running := false;
+  h_waiting := false;
+  h_restart := false;
   h_next := 0;
+  h_opened := 0;
+  h_old := false;
+  undefine h_old_blk;
   h_early := EARLY_SENDS;
   h_repeats := REPEATS;
   h_rep_out := false;
@@ -408,8 +442,8 @@ begin
   h_pend := false;
   undefine h_pend_sel;
   undefine h_pend_blk;
-  h_select := true;
-  h_rewrite := true;
+  h_select := TABLE_CHANGES;
+  h_rewrite := TABLE_CHANGES;
 end;
 
 -- CHIP: SIFTER
@@ -426,6 +460,7 @@ begin
   open_blk := (open_blk + 1) % BLOCK_IDS;
   sent[open_blk] := 0;
   fate[open_blk] := F_NONE;
+  h_opened := open_blk;
 end;
 
 -- CHIP: RECON
@@ -580,9 +615,13 @@ ruleset b : block_t do
 endruleset;
 
 -- CHIP: COMMAND DECODE
--- The decoder holds while a unit has an event waiting for the event queue.
+-- The decoder holds while a unit has an event waiting for the event queue. Recon and the
+-- hash load the ABANDONED events of a host reset back to back during the reset, so every
+-- one of them is queued before the decoder takes the first packet after it.
 rule "chip takes a host packet"
-  to_chip.n > 0 & !stage & to_host.n < OUT_DEPTH & !exists b : block_t do late_ev[b] endexists
+  to_chip.n > 0 & !stage & to_host.n < OUT_DEPTH &
+  (!ABANDON_FIRST | !exists b : block_t do late_ev[b] endexists &
+                    !exists s : slot_t do hs[s].used & hs[s].ev = E_ABAND endexists)
 ==>
 var m : msg_t; p : pass_t; s : slot_t; found : boolean; step : step_t;
 begin
@@ -596,6 +635,7 @@ begin
         sent[m.blk] := 0;
         fate[m.blk] := F_NONE;
         emit(K_STARTED, m.blk);
+        to_host.m[to_host.n - 1].late := m.late;
       else
         emit_drop(m, R_UNEXPECTED);
       endif;
@@ -667,25 +707,28 @@ begin
 end;
 
 -- RESETS
--- Host reset: both host FIFOs and the decoder clear. Blocks that have not passed the tag
--- comparison are abandoned; units send their ABANDONED events once the reset has ended.
--- The host resets the host domain only once its table and selection packets have been
--- taken, because the chip acknowledges none of them.
+-- Host reset: both host FIFOs and the decoder clear, and queued events stay. Blocks that
+-- have not passed the tag comparison are abandoned, and units send their ABANDONED events
+-- once the reset has ended. The host resets the host domain only once its table and
+-- selection packets have been taken, because the chip acknowledges none of them.
+ruleset lose_started : boolean do
 rule "host reset"
   host_rst_left & !stage & !h_writing[0] & !h_writing[1] &
   !exists i : 0..IN_DEPTH-1 do
     i < to_chip.n & (to_chip.m[i].kind = K_TWRITE | to_chip.m[i].kind = K_TCOMMIT | to_chip.m[i].kind = K_SELECT)
-  endexists
+  endexists &
+  (!lose_started | (STARTED_LOST & EVENTS_KEPT & started_last()))
 ==>
 begin
   host_rst_left := false;
 
   -- chip
-  if EVENTS_LOST then
+  if lose_started then drop_last_out(); endif;
+  if EVENTS_KEPT then
+    keep_events();
+  else
     undefine to_host;
     to_host.n := 0;
-  else
-    keep_events();
   endif;
   undefine to_chip;
   to_chip.n := 0;
@@ -717,10 +760,19 @@ begin
     endif;
   endfor;
 
-  -- host: whatever was in flight is gone; blocks still in reconciliation are void, and the
-  -- next START skips a number so that a STARTED from before the reset cannot pass for its answer
-  if h_running then h_next := (h_next + 1) % BLOCK_IDS; endif;
+  -- host: whatever was in flight is gone, and blocks still in reconciliation are void
+  h_old := h_waiting;
+  if h_waiting then h_old_blk := h_next; else undefine h_old_blk; endif;
+  if h_running then
+    if START_RULE = 1 then
+      h_next := (h_next + 1) % BLOCK_IDS;
+    elsif START_RULE = 2 then
+      h_next := (h_opened + 1) % BLOCK_IDS;
+    endif;
+  endif;
   h_running := false;
+  h_waiting := false;
+  h_restart := true;
   h_rep_out := false;
   undefine h_rep_blk;
   undefine h_rep_step;
@@ -730,7 +782,7 @@ begin
   for b : block_t do
     if hv[b].st = H_OPEN |
        (hv[b].st = H_SIFTED & !(hv[b].eq & (hv[b].fwd = 5 | (hv[b].fwd = 4 & hv[b].early)))) then
-      close_hview(b, O_ABAND);
+      close_hview(b, O_RESET);
     elsif hv[b].st = H_SIFTED then
       if hv[b].got < 5 then
         hv[b].m_set := true;
@@ -743,6 +795,7 @@ begin
     endif;
   endfor;
 end;
+endruleset;
 
 -- Detector reset: the open block is abandoned behind its mask words.
 rule "detector reset"
@@ -786,10 +839,7 @@ begin
     ready[p] := false;
     h_ready[p] := false;
     h_writing[p] := false;
-    h_unsure[p] := false;
-    undefine h_old_ver[p];
   endfor;
-  h_reselect := false;
   force_sel := 0;
   pend := false;
   undefine pend_sel;
@@ -797,6 +847,10 @@ begin
   stage := false;
   undefine stage_m;
   h_running := false;
+  h_waiting := false;
+  h_old := false;
+  undefine h_old_blk;
+  h_restart := false;
   h_rep_out := false;
   undefine h_rep_blk;
   undefine h_rep_step;
@@ -808,8 +862,9 @@ begin
 end;
 
 -- HOST
+-- After a host reset START goes before every other packet, even with no block left to sift.
 rule "host sends START"
-  !h_running & !h_reselect & to_chip.n < IN_DEPTH & budget > 0 &
+  !h_running & to_chip.n < IN_DEPTH & (budget > 0 | h_restart) &
   hv[h_next].st != H_OPEN & hv[h_next].st != H_SIFTED
 ==>
 var m : msg_t;
@@ -817,8 +872,12 @@ begin
   undefine m;
   m.kind := K_START;
   m.blk := h_next;
+  m.late := host_reset_struck();
   send(m);
   h_running := true;
+  h_waiting := true;
+  h_opened := h_next;
+  h_restart := false;
 end;
 
 -- The peer's packet k of a block goes out once the chip's own packet k has arrived.
@@ -826,7 +885,7 @@ ruleset b : block_t do
   ruleset eq : boolean do
     rule "host forwards a peer packet"
       hv[b].st = H_SIFTED & !hv[b].early & hv[b].fwd < hv[b].got & hv[b].fwd < 5 &
-      !hv[b].uncertain & to_chip.n < IN_DEPTH & (eq | hv[b].fwd = 4)
+      !hv[b].uncertain & !h_restart & to_chip.n < IN_DEPTH & (eq | hv[b].fwd = 4)
     ==>
     begin
       if hv[b].fwd = 2 then
@@ -840,7 +899,7 @@ ruleset b : block_t do
 
     rule "host forwards a peer packet early"
       hv[b].st = H_SIFTED & !hv[b].early & hv[b].fwd = hv[b].got & hv[b].fwd < 5 & h_early > 0 &
-      !hv[b].uncertain & to_chip.n < IN_DEPTH & (eq | hv[b].fwd = 4)
+      !hv[b].uncertain & !h_restart & to_chip.n < IN_DEPTH & (eq | hv[b].fwd = 4)
     ==>
     begin
       if hv[b].fwd = 2 then
@@ -858,7 +917,7 @@ ruleset b : block_t do
   -- has already taken it and must drop it (UNEXPECTED).
   rule "host sends a taken peer packet again"
     hv[b].st = H_SIFTED & (hv[b].fwd = 2 | hv[b].fwd = 3) & h_repeats > 0 & !hv[b].uncertain &
-    to_chip.n < IN_DEPTH
+    !h_restart & to_chip.n < IN_DEPTH
   ==>
   begin
     send(fwd_msg(b, hv[b].fwd - 2));
@@ -870,7 +929,8 @@ ruleset b : block_t do
 
   ruleset ok : boolean do
     rule "host sends LENGTH"
-      hv[b].st = H_SIFTED & (hv[b].got = 5 | hv[b].uncertain) & !hv[b].len & to_chip.n < IN_DEPTH &
+      hv[b].st = H_SIFTED & (hv[b].got = 5 | hv[b].uncertain) & !hv[b].len & !h_restart &
+      to_chip.n < IN_DEPTH &
       (!hv[b].m_set | ok = hv[b].m_ok)
     ==>
     var m : msg_t;
@@ -889,12 +949,12 @@ endruleset;
 
 ruleset p : perm_t do
   rule "host writes a permutation"
-    (h_rewrite | !h_ready[p]) & !h_writing[p] & !(h_ready[p] & h_in_use(p)) & to_chip.n < IN_DEPTH
+    (h_rewrite | !h_ready[p]) & !h_writing[p] & !(h_ready[p] & h_in_use(p)) & !h_restart &
+    to_chip.n < IN_DEPTH
   ==>
   var m : msg_t;
   begin
     if h_ready[p] then h_rewrite := false; endif;
-    if h_unsure[p] then h_old_ver[p] := h_ver[p]; endif;
     undefine m;
     m.kind := K_TWRITE;
     m.blk := 0;
@@ -907,7 +967,7 @@ ruleset p : perm_t do
   end;
 
   rule "host commits a permutation"
-    h_writing[p] & to_chip.n < IN_DEPTH
+    h_writing[p] & !h_restart & to_chip.n < IN_DEPTH
   ==>
   var m : msg_t;
   begin
@@ -917,8 +977,6 @@ ruleset p : perm_t do
     m.perm := p;
     h_writing[p] := false;
     h_ready[p] := true;
-    h_unsure[p] := false;
-    undefine h_old_ver[p];
     send(m);
   end;
 endruleset;
@@ -927,7 +985,7 @@ endruleset;
 -- further ahead than the next START number acts like the next one, so it is left out.
 ruleset s : sel_t; b : block_t do
   rule "host sends PERM_SELECT"
-    h_select & !h_pend & to_chip.n < IN_DEPTH &
+    h_select & !h_pend & !h_restart & to_chip.n < IN_DEPTH &
     (LATE_SELECT | (hv[b].st = H_NONE & b = h_next) |
      ((hv[b].st = H_OPEN | hv[b].st = H_SIFTED) & forwarded(b) < 2)) &
     (LATE_SELECT | forall c : block_t do
@@ -947,20 +1005,6 @@ ruleset s : sel_t; b : block_t do
   end;
 endruleset;
 
--- A PERM_SELECT cut by a host reset is sent again unchanged.
-rule "host sends PERM_SELECT again"
-  h_reselect & to_chip.n < IN_DEPTH
-==>
-var m : msg_t;
-begin
-  undefine m;
-  m.kind := K_SELECT;
-  m.blk := h_pend_blk;
-  m.sel := h_pend_sel;
-  h_reselect := false;
-  send(m);
-end;
-
 rule "host reads a chip packet"
   to_host.n > 0
 ==>
@@ -970,38 +1014,46 @@ begin
   pop_out();
   b := m.blk;
   switch m.kind
+    -- A START that was out at a host reset may still be answered after it, ahead of the
+    -- answer to the next START. That block is void, as the reset abandoned it.
     case K_STARTED:
-      assert (h_running & b = h_next) | !EVENTS_LOST "STARTED without a START";
-      if h_running & b = h_next then
-      hv[b].st := H_OPEN;
-      hv[b].got := 0;
-      hv[b].fwd := 0;
-      hv[b].early := false;
-      hv[b].eq := false;
-      hv[b].len := false;
-      hv[b].m_ok := false;
-      hv[b].m_set := false;
-      hv[b].uncertain := false;
-      hv[b].outcome := O_NONE;
-      h_next := (b + 1) % BLOCK_IDS;
+      assert hv[b].st = H_NONE | hv[b].st = H_CLOSED "block number in flight twice";
+      if h_old & b = h_old_blk then
+        assert !m.late "STARTED taken for the wrong START";
+        h_old := false;
+        close_hview(b, O_RESET);
+      else
+        assert h_waiting & b = h_next "STARTED without a START";
+        assert m.late = host_reset_struck() "STARTED taken for the wrong START";
+        h_old := false;
+        h_waiting := false;
+        h_next := (b + 1) % BLOCK_IDS;
+        hv[b].st := H_OPEN;
+        hv[b].got := 0;
+        hv[b].fwd := 0;
+        hv[b].early := false;
+        hv[b].eq := false;
+        hv[b].len := false;
+        hv[b].m_ok := false;
+        hv[b].m_set := false;
+        hv[b].uncertain := false;
+        hv[b].outcome := O_NONE;
       endif;
 
     case K_MASK_END:
       assert hv[b].st = H_OPEN "mask words of a block that is not open";
       hv[b].st := H_SIFTED;
       assert hv[(b + 1) % BLOCK_IDS].st = H_NONE | hv[(b + 1) % BLOCK_IDS].st = H_CLOSED "block number in flight twice";
-      if true then
-        hv[(b + 1) % BLOCK_IDS].st := H_OPEN;
-        hv[(b + 1) % BLOCK_IDS].got := 0;
-        hv[(b + 1) % BLOCK_IDS].fwd := 0;
-        hv[(b + 1) % BLOCK_IDS].early := false;
-        hv[(b + 1) % BLOCK_IDS].eq := false;
-        hv[(b + 1) % BLOCK_IDS].len := false;
-        hv[(b + 1) % BLOCK_IDS].m_ok := false;
-        hv[(b + 1) % BLOCK_IDS].m_set := false;
-        hv[(b + 1) % BLOCK_IDS].uncertain := false;
-        hv[(b + 1) % BLOCK_IDS].outcome := O_NONE;
-      endif;
+      hv[(b + 1) % BLOCK_IDS].st := H_OPEN;
+      hv[(b + 1) % BLOCK_IDS].got := 0;
+      hv[(b + 1) % BLOCK_IDS].fwd := 0;
+      hv[(b + 1) % BLOCK_IDS].early := false;
+      hv[(b + 1) % BLOCK_IDS].eq := false;
+      hv[(b + 1) % BLOCK_IDS].len := false;
+      hv[(b + 1) % BLOCK_IDS].m_ok := false;
+      hv[(b + 1) % BLOCK_IDS].m_set := false;
+      hv[(b + 1) % BLOCK_IDS].uncertain := false;
+      hv[(b + 1) % BLOCK_IDS].outcome := O_NONE;
       h_next := (b + 2) % BLOCK_IDS;
 
     case K_PARITY, K_SYNDROME, K_TAG:
@@ -1028,8 +1080,10 @@ begin
 
     case K_DROPPED:
       switch m.dkind
-        case K_PARITY, K_SYNDROME, K_TAG:
-          if h_rep_out & b = h_rep_blk & m.dkind != K_TAG &
+        case K_PARITY, K_SYNDROME, K_TAG, K_LENGTH:
+          if m.dkind = K_LENGTH then
+            assert hv[b].st = H_CLOSED | hv[b].uncertain "a conforming LENGTH was dropped";
+          elsif h_rep_out & b = h_rep_blk & m.dkind != K_TAG &
              h_rep_step = (m.pass - 1) * 2 + (m.dkind = K_SYNDROME ? 1 : 0) then
             h_rep_out := false;
             undefine h_rep_blk;
@@ -1039,38 +1093,37 @@ begin
           else
             assert hv[b].st = H_CLOSED "a conforming peer packet was dropped";
           endif;
-        case K_LENGTH:
-          assert hv[b].st = H_CLOSED | hv[b].uncertain "a conforming LENGTH was dropped";
         case K_TWRITE:
-          -- after a cut write the old table may still be ready and in use
-          assert exists p : perm_t do h_unsure[p] & h_writing[p] endexists "a TABLE_WRITE to a permutation the host thought free was dropped";
-          for p : perm_t do
-            if h_unsure[p] & h_writing[p] then
-              h_writing[p] := false;
-              h_ready[p] := true;
-              h_unsure[p] := false;
-              h_ver[p] := h_old_ver[p];
-              undefine h_old_ver[p];
-            endif;
-          endfor;
+          error "a TABLE_WRITE to a permutation the host thought free was dropped";
         case K_START:
           error "START dropped";
       endswitch;
 
+    -- Blocks that the host closed at a host reset get their first outcome after it. A reset
+    -- can also lose the STARTED or the mask words that opened a block, so after one the
+    -- host ignores ABANDONED for a block it never saw open. ABANDONED after HASH_DONE
+    -- drops the key.
     case K_ABANDONED:
-      -- cause detector reset: the segment has ended
-      if m.flag & hv[b].st = H_OPEN then h_running := false; endif;
       if hv[b].st = H_OPEN | hv[b].st = H_SIFTED then
+        -- cause detector reset: the segment has ended
+        if m.flag & hv[b].st = H_OPEN then h_running := false; endif;
         close_hview(b, O_ABAND);
+      elsif hv[b].st = H_CLOSED then
+        assert hv[b].outcome = O_RESET | (hv[b].outcome = O_KEY & host_reset_struck()) "outcome for a block the host has closed";
+        close_hview(b, O_ABAND);
+      else
+        assert host_reset_struck() "ABANDONED for a block the host never opened";
       endif;
 
     case K_VFAIL:
+      assert hv[b].st = H_SIFTED | (hv[b].st = H_CLOSED & hv[b].outcome = O_RESET) "outcome for a block the host has closed";
       assert hv[b].st = H_CLOSED | !hv[b].eq "VERIFY_FAILED on an equal tag";
-      if hv[b].st = H_SIFTED then close_hview(b, O_FAIL); endif;
+      close_hview(b, O_FAIL);
 
     case K_DISCARDED:
+      assert hv[b].st = H_SIFTED | (hv[b].st = H_CLOSED & hv[b].outcome = O_RESET) "outcome for a block the host has closed";
       assert hv[b].st = H_CLOSED | hv[b].uncertain | (hv[b].len & !hv[b].m_ok) "DISCARDED without a void LENGTH";
-      if hv[b].st = H_SIFTED then close_hview(b, O_DISC); endif;
+      close_hview(b, O_DISC);
 
     case K_HASH_DONE:
       assert hv[b].st = H_SIFTED & hv[b].eq & (hv[b].uncertain | (hv[b].len & hv[b].m_ok)) "key for a block the host did not clear";

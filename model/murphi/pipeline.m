@@ -8,8 +8,10 @@ const
   STALE_EVENTS : 2;      -- recon events that may wait in the queue when the run starts
   RESET_CYCLES : 6;      -- core cycles that the host stream reset stays high, shortened
   WORK_CYCLES  : 1;      -- cycles of each pass step, shortened
+  COMMANDS     : true;   -- case: the host sends table and selection packets
   TABLE_DELAY  : true;   -- case: index_tables sees commands one cycle after recon
   NO_IN_USE    : false;  -- case: index_tables takes every TABLE_WRITE (deliberate fault)
+  ABANDON_LATE : true;   -- case: a block completed while recon abandons is abandoned too
 
 type
   slot_t   : 0..3;
@@ -39,7 +41,7 @@ var
   queue_num    : array [qidx_t] of num_t;
   queue_epoch  : array [qidx_t] of 0..1;
   ev_count     : 0..EV_DEPTH;
-  abandon_count: 0..3;
+  abandon_count: 0..4;
 
   -- SIFTER
   has_slot     : boolean;
@@ -227,7 +229,7 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
   rule "core clock"
     -- a write packet ends before another table packet, and commands pause during a reset
     !(bus_write & c != C_NONE & c != C_WRITE_END) & !(!bus_write & c = C_WRITE_END) &
-    !(rst_left > 0 & c != C_NONE) &
+    !(rst_left > 0 & c != C_NONE) & !(!COMMANDS & c != C_NONE) &
     !(rst_start & (rst_done | rst_left > 0)) & !(rst_start & c != C_NONE) &
     !(line & (budget = 0 | line_done | rst_left > 0 | rst_start | !has_slot)) &
     !(pop & (ev_count = 0 | rst_left > 0 | rst_start)) &
@@ -240,6 +242,7 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
       was_unpushed : boolean;
       abandon : boolean;
       block_done : boolean;
+      late_done : boolean;
       done_slot : slot_t;
       done_num : num_t;
       take : boolean;
@@ -299,12 +302,22 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
       endfor;
     endif;
 
+    -- The abandon window runs from the reset's first cycle until the last ABANDONED event is
+    -- queued. Without it, a block completed there is queued and reconciled after the reset
+    -- once the event queue holds recon in ST_ABANDON past the reset.
+    late_done := ABANDON_LATE & block_done & (abandon | state = ST_ABANDON);
+    if late_done then
+      nfree[done_slot] := true;
+      role[done_slot] := R_FREE;
+      abandoned[done_num] := true;
+    endif;
+
     -- QUEUE
-    if block_done then
+    if block_done & !late_done then
       role[done_slot] := R_QUEUED;
     endif;
     if abandon then
-      if block_done then
+      if block_done & !late_done then
         queue_count := 1;
         queue_slot[0] := done_slot;
         queue_num[0] := done_num;
@@ -342,7 +355,7 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
         undefine queue_epoch[1];
       endif;
       if !block_done then queue_count := queue_count - 1; endif;
-    elsif block_done then
+    elsif block_done & !late_done then
       assert queue_count < 2 "recon queue overflow";
       queue_slot[queue_count] := done_slot;
       queue_num[queue_count] := done_num;
@@ -351,9 +364,11 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
     endif;
 
     -- MAIN SEQUENCE
+    if late_done & !abandon then abandon_count := abandon_count + 1; endif;
     if abandon then
       abandon_count := old_queue;
       if was_unpushed then abandon_count := abandon_count + 1; endif;
+      if late_done then abandon_count := abandon_count + 1; endif;
       state := ST_ABANDON;
     else
       switch state

@@ -16,24 +16,32 @@ trim() {
 # CASES
 # name | model | expected verdict (pass or error) | text of the expected error | constant overrides
 cases=(
-  "exchange|exchange.m|pass||"
-  "exchange_tag_at_push|exchange.m|error|peer TAG taken before the chip sent its own|TAG_AT_PUSH=true"
-  "exchange_tag_after_send|exchange.m|pass||TAG_AT_PUSH=false DET_RESET=false CORE_RESET=false"
-  "exchange_events_kept|exchange.m|pass||TAG_AT_PUSH=false EVENTS_LOST=false DET_RESET=false CORE_RESET=false SETTLE_CHECK=false"
-  "exchange_detector_reset|exchange.m|pass||TAG_AT_PUSH=false EVENTS_LOST=false HOST_RESET=false CORE_RESET=false SETTLE_CHECK=false"
-  "exchange_core_reset|exchange.m|pass||TAG_AT_PUSH=false EVENTS_LOST=false HOST_RESET=false DET_RESET=false"
-  "exchange_repeat|exchange.m|pass||TAG_AT_PUSH=false EVENTS_LOST=false HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1"
-  "exchange_no_pass_check|exchange.m|error|peer packet of an earlier step taken again|TAG_AT_PUSH=false EVENTS_LOST=false HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1 NO_PASS_CHECK=true"
+  "exchange|exchange.m|pass||BLOCK_BUDGET=1"
+  "exchange_two_blocks|exchange.m|pass||EARLY_SENDS=0 TABLE_CHANGES=false SETTLE_CHECK=false"
+  "exchange_tag_at_push|exchange.m|error|peer TAG taken before the chip sent its own|BLOCK_BUDGET=1 TAG_AT_PUSH=true"
+  "exchange_events_lost|exchange.m|error|deadlock|EVENTS_KEPT=false DET_RESET=false CORE_RESET=false"
+  "exchange_tag_after_send|exchange.m|pass||DET_RESET=false CORE_RESET=false TABLE_CHANGES=false"
+  "exchange_host_reset_tables|exchange.m|pass||DET_RESET=false CORE_RESET=false EARLY_SENDS=0 SETTLE_CHECK=false"
+  "exchange_start_at_next|exchange.m|error|STARTED taken for the wrong START|DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=0"
+  "exchange_start_one_past|exchange.m|pass||DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1"
+  "exchange_start_before_abandon|exchange.m|pass||DET_RESET=false CORE_RESET=false TABLE_CHANGES=false ABANDON_FIRST=false"
+  "exchange_one_past_before_abandon|exchange.m|error|mask words of a block that is not open|DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1 ABANDON_FIRST=false"
+  "exchange_detector_reset|exchange.m|pass||HOST_RESET=false CORE_RESET=false SETTLE_CHECK=false"
+  "exchange_core_reset|exchange.m|pass||HOST_RESET=false DET_RESET=false"
+  "exchange_repeat|exchange.m|pass||HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1"
+  "exchange_no_pass_check|exchange.m|error|peer packet of an earlier step taken again|HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1 NO_PASS_CHECK=true"
   "pipeline|pipeline.m|pass||"
   "pipeline_no_table_delay|pipeline.m|pass||TABLE_DELAY=false"
-  "pipeline_three_stale_events|pipeline.m|pass||STALE_EVENTS=3 BLOCK_BUDGET=3"
+  "pipeline_four_stale_events|pipeline.m|pass||STALE_EVENTS=4"
+  "pipeline_three_stale_events|pipeline.m|pass||STALE_EVENTS=3 BLOCK_BUDGET=3 COMMANDS=false"
+  "pipeline_queued_into_reset|pipeline.m|error|no block from before a host reset is reconciled after it|STALE_EVENTS=3 BLOCK_BUDGET=3 COMMANDS=false ABANDON_LATE=false"
   "pipeline_no_in_use|pipeline.m|error|the gather reads a ready table that no write touches|NO_IN_USE=true"
 )
 
 total=0
 met=0
 known=0
-printf '%-30s %-6s %-8s %12s %8s  %s\n' case expect verdict states seconds result
+printf '%-34s %-6s %-8s %12s %8s  %s\n' case expect verdict states seconds result
 
 for entry in "${cases[@]}"; do
   IFS='|' read -r name model expect expect_text overrides <<< "$entry"
@@ -107,7 +115,7 @@ for entry in "${cases[@]}"; do
       fi
     done < <(grep -v '^#' "$faults" | grep '|')
   fi
-  printf '%-30s %-6s %-8s %12s %8s  %s\n' "$name" "$expect" "$verdict" "${states:--}" "$seconds" "$result"
+  printf '%-34s %-6s %-8s %12s %8s  %s\n' "$name" "$expect" "$verdict" "${states:--}" "$seconds" "$result"
 done
 
 # VERDICT
