@@ -215,14 +215,18 @@ proc array_group_join {} {
   return [dict size $candidates]
 }
 
-# Hold repair puts its delay cells beside the driver, so each one drives the
-# whole route to its sink (up to 315 fF in run eco-2). A new delay cell with
-# a single load is moved beside that load, and the driver keeps the route.
+# Hold repair puts its cells beside the driver, so each one drives the
+# whole route to its sink (up to 315 fF in run eco-2). A new hold cell with
+# a single load, a delay cell or a plain buffer, is moved beside that load,
+# and the driver keeps the route. Beside a load in a fence or capture strip
+# it joins the load's group, or the legalizer would move it out again.
 proc hold_cells_to_sinks {before} {
   set block [ord::get_db_block]
   set moved 0
+  set joined 0
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before [$inst getName]] || ![string match sg13g2_dlygate* $master] && ![string match sg13g2_buf_* $master]} {
       continue
     }
     set loads {}
@@ -245,8 +249,16 @@ proc hold_cells_to_sinks {before} {
     lassign [$load_inst getLocation] x y
     $inst setLocation $x $y
     incr moved
+    set group [$load_inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL" && [$inst getGroup] ne $group} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      $group addInst $inst
+      incr joined
+    }
   }
-  utl::info FLW 141 "$moved hold cells moved beside their sinks."
+  utl::info FLW 141 "$moved hold cells moved beside their sinks, $joined of them joined the sink's group."
   return $moved
 }
 

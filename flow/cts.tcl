@@ -421,10 +421,9 @@ proc clock_split_pass {target span {only {}}} {
 # own, 0.78 ns after the other host port registers. A sink therefore moves
 # to a leaf of the same tree within two leaf spans that has room and one to
 # three buffer levels fewer, or, if its own leaf is farther than that, to
-# the nearest leaf in reach with as many levels. A leaf keeps its last load,
-# because deleting a net that has estimated parasitics stops the tool (an
-# assertion on a vector index), so a lone sink behind a chain of repeaters
-# stays there.
+# the nearest leaf in reach with as many levels. A leaf keeps its last load
+# here, because deleting a net that has estimated parasitics stops the tool
+# (an assertion on a vector index). Stray sinks are handled further below.
 proc clock_origin {net} {
   set depth 0
   while {1} {
@@ -450,8 +449,8 @@ proc inst_centre {inst} {
   return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc clock_leaf_reassign {span fanout} {
-  # Leaf buffers by tree origin, with their depth below it
+# Leaf buffers by tree origin, with their depth below it
+proc clock_leaves {} {
   set leaves {}
   set leaf_nets {}
   set depths {}
@@ -477,7 +476,11 @@ proc clock_leaf_reassign {span fanout} {
       dict set depths $inst $depth
     }
   }
+  return [list $leaves $leaf_nets $depths]
+}
 
+proc clock_leaf_reassign {span fanout} {
+  lassign [clock_leaves] leaves leaf_nets depths
   set moved 0
   dict for {origin insts} $leaves {
     if {[llength $insts] < 2} {
@@ -524,6 +527,112 @@ proc clock_leaf_reassign {span fanout} {
   return $moved
 }
 
+# STRAY SINKS
+# Splitting can leave a sink with no neighbour on its own leaf, behind a
+# chain of repeaters, while the sinks around it hang on another leaf of
+# the same tree. In run closure-1 the host input FIFO's sync_out[3] sat
+# four repeaters below the host tree's last shared buffer, 20 um from the
+# other synchronizer flops, and in shift mode its clock came 1.58 ns after
+# the mean. Halving a leaf whose sinks lie at both ends (this flop and the
+# host reset synchronizer, 830 um apart) only piles repeaters up in the
+# middle. A sink with no other sink of its leaf within a leaf span joins
+# the leaf that serves a sink within that span, if that leaf has room and
+# no more buffer levels. Emptied repeaters are removed up the chain, which
+# only the resizer can do while parasitics are estimated.
+proc clock_stray_sinks {span fanout} {
+  lassign [clock_leaves] leaves leaf_nets depths
+  set moved 0
+  set emptied {}
+  dict for {origin insts} $leaves {
+    foreach inst $insts {
+      foreach load [[dict get $leaf_nets $inst] getITerms] {
+        if {[$load getInst] eq $inst || [[[$load getInst] getMaster] isBlock]} {
+          continue
+        }
+        lassign [inst_centre [$load getInst]] x y
+        set alone 1
+        foreach mate [[dict get $leaf_nets $inst] getITerms] {
+          if {[$mate getInst] eq $inst || $mate eq $load} {
+            continue
+          }
+          lassign [inst_centre [$mate getInst]] mate_x mate_y
+          if {abs($mate_x - $x) + abs($mate_y - $y) <= $span} {
+            set alone 0
+            break
+          }
+        }
+        if {!$alone} {
+          continue
+        }
+        set best ""
+        foreach other $insts {
+          set sinks [lmap iterm [[dict get $leaf_nets $other] getITerms] {
+            if {[$iterm getInst] eq $other} continue
+            set iterm
+          }]
+          if {$other eq $inst || ![llength $sinks] || [llength $sinks] >= $fanout
+              || [dict get $depths $other] > [dict get $depths $inst]} {
+            continue
+          }
+          set nearest inf
+          foreach sink $sinks {
+            lassign [inst_centre [$sink getInst]] sink_x sink_y
+            set nearest [expr {min($nearest, abs($sink_x - $x) + abs($sink_y - $y))}]
+          }
+          if {$nearest > $span} {
+            continue
+          }
+          set key [list [dict get $depths $other] $nearest]
+          if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+              || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+            set best $other
+            set best_key $key
+          }
+        }
+        if {$best ne ""} {
+          $load disconnect
+          $load connect [dict get $leaf_nets $best]
+          incr moved
+        }
+      }
+      if {[llength [[dict get $leaf_nets $inst] getITerms]] == 1} {
+        lappend emptied $inst
+      }
+    }
+  }
+
+  set removed 0
+  while {[llength $emptied]} {
+    set drivers {}
+    foreach inst $emptied {
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    # Each buffer is removed on its own. Given a list, or nothing it can
+    # find, remove_buffers removes every buffer in the design.
+    estimate_parasitics -placement
+    foreach inst $emptied {
+      set buffer [sta::find_instance [$inst getName]]
+      if {$buffer eq "" || $buffer eq "NULL"} {
+        utl::error FLW 227 "Emptied clock buffer [$inst getName] not found."
+      }
+      estimated remove_buffers $buffer
+      incr removed
+    }
+    set emptied {}
+    foreach driver [lsort -unique $drivers] {
+      if {[llength [[[$driver findITerm X] getNet] getITerms]] == 1} {
+        lappend emptied $driver
+      }
+    }
+  }
+  utl::info FLW 226 "$moved stray clock sinks joined another leaf, $removed repeaters removed."
+  return $moved
+}
+
 set clock_split_total 0
 clock_grid_build
 for {set pass 1} {$pass <= 5} {incr pass} {
@@ -532,6 +641,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   utl::info FLW 221 "Clock split pass $pass: $changes buffers added or resized."
   incr clock_split_total $changes
   incr changes [clock_leaf_reassign $clock_leaf_span 8]
+  incr changes [clock_stray_sinks $clock_leaf_span 8]
   if {$changes == 0} {
     break
   }
@@ -566,25 +676,40 @@ proc facing_array {location} {
   return 0
 }
 
-# Outputs whose only loads are the capture flops in the strip at the pin
-# edge keep their short stub and take no buffer.
-proc captured {net} {
+# An output whose only loads are capture flops gets its buffer inside their
+# strip, at the pin, and the buffer joins the strip's group. Without a
+# buffer the route stage's pin diode and the ECO's repair buffers found no
+# room by the flop and were legalized up to 360 um away, which left 413 fF
+# on an index table output in run closure-1. A cell of no group is moved
+# out of a strip even though its region is inclusive.
+proc capture_group {net} {
+  set group NULL
   foreach load [$net getITerms] {
     if {[$load isOutputSignal]} {
       continue
     }
     set group [[$load getInst] getGroup]
     if {$group eq "NULL" || ![string match capture_* [$group getName]]} {
-      return 0
+      return NULL
     }
   }
-  return 1
+  return $group
+}
+
+proc strip_point {group location} {
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set row_height [to_um [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+  lassign $location x y
+  set x [expr {min(max($x, [to_um [$box xMin]]), [to_um [$box xMax]] - 4.0)}]
+  set y [expr {min(max($y, [to_um [$box yMin]]), [to_um [$box yMax]] - $row_height)}]
+  return [list $x $y]
 }
 
 # Legalization moved cells after the last estimate, and insert_buffer
 # stops on stale parasitics (EST-0104), so they are estimated again first.
 estimate_parasitics -placement
 set sram_buffers 0
+set strip_buffers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -601,8 +726,15 @@ foreach macro [$block getInsts] {
     set box [$iterm getBBox]
     set location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set buffer ""
-    if {[$iterm isOutputSignal] && [captured $net]} {
+    set group [expr {[$iterm isOutputSignal] ? [capture_group $net] : "NULL"}]
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
       continue
+    } elseif {$group ne "NULL"} {
+      # One flop a few microns away is the whole load.
+      set buffer [estimated insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] \
+        -location [strip_point $group $location] -buffer_name sram_out -net_name sram_out]
+      $group addInst [sta::sta_to_db_inst $buffer]
+      incr strip_buffers
     } elseif {[$iterm isOutputSignal]} {
       set buffer [estimated insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
         -buffer_name sram_out -net_name sram_out]
@@ -620,13 +752,13 @@ foreach macro [$block getInsts] {
     }
     if {$buffer ne ""} {
       incr sram_buffers
-      if {[facing_array $location]} {
+      if {$group eq "NULL" && [facing_array $location]} {
         $array_group addInst [sta::sta_to_db_inst $buffer]
       }
     }
   }
 }
-utl::info FLW 223 "$sram_buffers SRAM pins buffered."
+utl::info FLW 223 "$sram_buffers SRAM pins buffered, $strip_buffers of them in a capture strip."
 global_connect
 detailed_placement
 
@@ -666,6 +798,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   set changes [clock_split_pass 0.0 $clock_leaf_span $slow_nets]
   utl::info FLW 225 "Clock split pass $pass on global routes: [llength $slow_nets] nets over $clock_route_target ns, $changes buffers added or resized."
   incr clock_split_total $changes
+  clock_stray_sinks $clock_leaf_span 8
   global_connect
   clock_array_join
   array_group_join
@@ -682,7 +815,12 @@ set ::clock_tree_built 1
 read_sdc $project_root/constraints/func.sdc
 estimate_parasitics -placement
 repair_timing -setup -verbose
+set before_hold [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before_hold [$inst getName] 1
+}
 repair_timing -hold -hold_margin 0.04 -verbose
+hold_cells_to_sinks $before_hold
 
 # Hold repair puts delay cells in front of SRAM inputs, and the weakest of
 # them reached 4.4 ns of slew once routed. Slew and capacitance are repaired

@@ -298,11 +298,12 @@ lappend summary {*}[timing_summary estimated]
 
 # FENCES
 # New cells join no group, so the legalizer would move those placed inside
-# an exclusive region out of it.
+# an exclusive region or a capture strip out of it. Macro pin buffers land
+# in the strip in front of their pin.
 set fences {}
 foreach group [$block getGroups] {
   set region [$group getRegion]
-  if {$region ne "NULL" && [$region getRegionType] eq "EXCLUSIVE"} {
+  if {$region ne "NULL" && ([$region getRegionType] eq "EXCLUSIVE" || [string match capture_* [$group getName]])} {
     foreach box [$region getBoundaries] {
       lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -439,8 +440,9 @@ route_eco
 
 # ANTENNAS
 # Rerouted nets lose the jumpers and diodes that routing gave them. Up to
-# two more rounds run while one of them breaks the rule, since every round
-# is another full detailed route.
+# four more rounds run while one of them breaks the rule. Two rounds left
+# one net (hash buffer write data, Metal3) in a trial of the capture-strip
+# buffers, and every round is another incremental detailed route.
 proc rerouted_antennas {} {
   global build_dir touched antenna_nets
   set antenna_nets [check_antennas -report_file $build_dir/eco_antennas.txt]
@@ -457,7 +459,7 @@ proc rerouted_antennas {} {
 }
 set new_antennas [rerouted_antennas]
 set first_antennas $new_antennas
-for {set rounds 0} {$new_antennas > 0 && $rounds < 2} {incr rounds} {
+for {set rounds 0} {$new_antennas > 0 && $rounds < 4} {incr rounds} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   check_placement -verbose
   route_eco

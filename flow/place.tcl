@@ -48,10 +48,13 @@ global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 # at typical in run eco-2). The flops and their gate are fenced in a strip
 # of rows along the macro's pin edge, just outside the halo, each flop at
 # its pin. The fence is drawn after global placement, because the placer
-# diverges (GPL-0305) on fences only a few rows high. It is inclusive, so
-# that spare clusters and the route stage's pin ties and diodes that land in
-# it do not join the group and fill the strip. The hash buffer and the seed
-# RAM face the array's fence and keep no strip.
+# diverges (GPL-0305) on fences only a few rows high. The legalizer still
+# moves every cell of no group out of the strip, inclusive or not, so the
+# later stages add the cells they put in a strip to its group: a buffer and
+# a diode at each captured output (3.4 um of row together) and the decap in
+# its gaps. The flops fill about half of a strip, but with their buffers
+# up to 94% of it over their own span. The hash buffer and the seed RAM
+# face the array's fence and keep no strip.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -82,6 +82,32 @@ proc pin_point {iterm} {
   return $best
 }
 
+# CAPTURE STRIPS
+# The legalizer moves a cell of no group out of a capture strip into the
+# channel between the facing tables, which was 93% full in run closure-1.
+# Diodes on the captured read-data nets went up to 360 um away there (413 fF
+# on a pin limited to 64 fF), and the ECO pushed every decap cell out of the
+# strips. The diode beside a strip's buffer and the decap in a strip's gaps
+# therefore join the strip's group. Ties and input diodes stay out, since
+# over the flops' span the strip is already up to 94% full.
+set strips {}
+foreach group [$block getGroups] {
+  if {[string match capture_* [$group getName]] && [$group getRegion] ne "NULL"} {
+    lappend strips $group [lindex [[$group getRegion] getBoundaries] 0]
+  }
+}
+
+proc strip_join {inst} {
+  global strips
+  lassign [$inst getLocation] x y
+  foreach {group box} $strips {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      return
+    }
+  }
+}
+
 # MACRO PIN TIES
 # Every tied SRAM input gets a tie cell of its own at the pin. Ties left
 # where synthesis put them, or shared between pins, gave nets that ran
@@ -137,6 +163,7 @@ proc add_diode {net x y} {
   [$diode findITerm A] connect $net
   place_cell $diode $x $y
   incr diodes
+  return $diode
 }
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -152,7 +179,7 @@ foreach macro [$block getInsts] {
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          add_diode $net {*}[[$load getInst] getLocation]
+          strip_join [add_diode $net {*}[[$load getInst] getLocation]]
         }
       }
     }
@@ -316,6 +343,7 @@ foreach gap $gaps {
     set decap [odb::dbInst_create $block $decap_master decap_$decaps]
     $decap setOrient [$row getOrient]
     place_cell $decap $x $y
+    strip_join $decap
     set x [expr {$x + $width * $step}]
     incr decaps
   }
