@@ -541,7 +541,11 @@ are the plan's; the flow computes them from the core and macro sizes.
   global placement in a strip of rows just outside the halo along the pin
   edge, each flop at its pin, so that the gated clock's leaves never cross
   the macro. The hash buffer and the seed RAM get no strip, since their pin
-  edges face the array's fence.
+  edges face the array's fence. Each read-data pin drives a small buffer
+  in the strip at the pin, and its antenna diode, the decap in the strip's
+  gaps and any ECO cell placed there join the strip's group, because the
+  legalizer moves every other cell out of a region into the full channel
+  between the facing tables.
 * The array fills the slot between hash buffer and seed RAM, inside an
   exclusive fence. A buffer joins it when everything it drives lies in the
   array. An array cell may stand outside the slot only where one of its nets

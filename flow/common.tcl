@@ -218,8 +218,11 @@ proc array_group_join {} {
 # Hold repair puts its cells beside the driver, so each one drives the
 # whole route to its sink (up to 315 fF in run eco-2). A new hold cell with
 # a single load, a delay cell or a plain buffer, is moved beside that load,
-# and the driver keeps the route. Beside a load in a fence or capture strip
-# it joins the load's group, or the legalizer would move it out again.
+# and the driver keeps the route. Beside a load in an exclusive fence it
+# joins the load's group, or the legalizer would move it out again. It does
+# not join a capture strip: the strip's flops and read-data buffers fill up
+# to 94% of it, and 150 hold cells that joined the strips at the tree stage
+# left no room for a read-data buffer of index table 2 (DPL-0017).
 proc hold_cells_to_sinks {before} {
   set block [ord::get_db_block]
   set moved 0
@@ -250,7 +253,8 @@ proc hold_cells_to_sinks {before} {
     $inst setLocation $x $y
     incr moved
     set group [$load_inst getGroup]
-    if {$group ne "NULL" && [$group getRegion] ne "NULL" && [$inst getGroup] ne $group} {
+    if {$group ne "NULL" && [$group getRegion] ne "NULL" && [[$group getRegion] getRegionType] eq "EXCLUSIVE"
+        && [$inst getGroup] ne $group} {
       if {[$inst getGroup] ne "NULL"} {
         [$inst getGroup] removeInst $inst
       }
