@@ -6,10 +6,10 @@ BACKEND_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
 
 CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/common.tcl flow/cts.tcl flow/scan_stitch.tcl \
              flow/spares.tcl flow/shift.tcl constraints/func.sdc constraints/shift.sdc
-ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/route.tcl constraints/func.sdc
-ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/eco.tcl flow/net_repair.tcl \
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/route.tcl flow/antenna_repair.tcl constraints/func.sdc
+ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/eco.tcl flow/net_repair.tcl flow/antenna_repair.tcl \
              constraints/func.sdc constraints/shift.sdc
-FINAL_INPUTS = $(FLOW_BUILD)/eco.odb flow/common.tcl flow/eco.tcl flow/finish.tcl flow/shift.tcl \
+FINAL_INPUTS = $(FLOW_BUILD)/eco.odb flow/common.tcl flow/eco.tcl flow/antenna_repair.tcl flow/finish.tcl flow/shift.tcl \
                constraints/func.sdc constraints/shift.sdc
 GDS_INPUTS = $(FLOW_BUILD)/final.def flow/seal_fill.py
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] antenna_repair.tcl]
 set ::clock_tree_built 1
 set eco_script [file normalize [info script]]
 set extract_only [info exists ::env(ECO_EXTRACT)]
@@ -460,7 +461,7 @@ proc rerouted_antennas {} {
 set new_antennas [rerouted_antennas]
 set first_antennas $new_antennas
 for {set rounds 0} {$new_antennas > 0 && $rounds < 4} {incr rounds} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  antenna_repair
   check_placement -verbose
   route_eco
   set new_antennas [rerouted_antennas]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] antenna_repair.tcl]
 set ::clock_tree_built 1
 load_stage $build_dir/cts.odb
 set_dont_use_cells
@@ -248,7 +249,7 @@ if {$setup_wns < -0.3} {
 write_db $build_dir/route_global.odb
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+antenna_repair
 check_placement -verbose
 
 # DECAP
@@ -360,7 +361,7 @@ set drt_args [list -output_drc $build_dir/route_drc.rpt -output_maze $build_dir/
 detailed_route {*}$drt_args
 set rounds 0
 while {[check_antennas] && $rounds < 2} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  antenna_repair
   detailed_route {*}$drt_args
   incr rounds
 }
