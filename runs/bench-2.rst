@@ -66,7 +66,7 @@ Result
      - bench-2
    * - bench runs passing
      - 16 of 17
-     - 12 of 12 entries (19 runs)
+     - 12 of 12 entries (18 runs)
    * - coverage, lines and branches
      - not measured
      - 98.8% and 97.6%

@@ -153,3 +153,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      -
      -
      - ``model-5.rst``
+   * - closure-2
+     - make signoff, whole run from an empty build of one commit
+     - -0.878
+     - -2.78
+     - +0.030 (met in both modes)
+     - 0
+     - router 0; DRC clean; LVS clean
+     - 949,621
+     - ``closure-2.rst``
