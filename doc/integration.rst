@@ -9,12 +9,9 @@ port timing, clocks and resets, test mode, power and the hand-off views.
 Port behaviour and packets are in the interface note, and the algorithms
 in the specification.
 
-Figures come from the runs named beside them. Run ``signoff-2`` is one
-``make signoff`` from an empty build (commit ``0d8e11c``), and run ``eco-2``
-is the ECO stage of commit ``d22dcb1`` run again on its routed database,
-with the sign-off groups timing, layout and decks. The views and the pinout
-below are those of eco-2's database. A later closing run replaces these
-figures, so each sits in a table with its run.
+Every figure below comes from run ``closure-2``, one ``make signoff`` of
+commit ``8948152`` from an empty build, and the views and the pinout are
+those of its database.
 
 Pads
 ----
@@ -241,8 +238,8 @@ on every output.
 
 The 10 pF board load lies above the output pad's own Liberty limit, though
 inside its delay tables, so sign-off times the output pads on the tables
-and does not judge their pad-side slew. In run eco-2 the outputs keep
-2.74 ns of setup margin and 6.56 ns of hold margin at the slow corner.
+and does not judge their pad-side slew. In run closure-2 the outputs keep
+2.470 ns of setup margin and 6.635 ns of hold margin at the slow corner.
 
 Resets and start-up
 -------------------
@@ -295,10 +292,11 @@ uses the host pads:
    * - ``host_in_ready``, ``host_out_valid``, ``key_valid``, ``key_data``
      - held low
 
-The 16 chains hold 6,325 flops, each chain within one functional domain:
-14 chains of 416 or 417 flops, chain 1 of 260 and chain 11 of 232. The
-project's scan flush check passes a pattern through all 16 chains of the
-final netlist (run signoff-2).
+The 16 chains hold 6,516 flops, each chain within one functional domain:
+14 chains of 430 or 431 flops on ``core_clk``, chain 2 of 260 on
+``det_clk`` and chain 13 of 232 on ``host_clk``. The project's scan flush
+check passes a pattern through all 16 chains of the final netlist (run
+closure-2).
 
 Power
 -----
@@ -326,10 +324,10 @@ ring only.
 
 Full load is the sustained run of the testbench (``test=workload``) from
 215,526 to 305,466 ns, in which sifting, reconciliation and the hash are all
-busy. Sign-off's power check puts the chip at 65.4 mW there, at the typical
-corner, of which 18.95 mW is in the pads (run signoff-2, 65.39 mW in run
-eco-2). The IR analysis leaves the pads' own current out and feeds the
-remaining 46.4 mW to the grid from the supply pads' pins on TopMetal2.
+busy. Sign-off's power check puts the chip at 64.8 mW there, at the typical
+corner, of which 18.95 mW is in the pads (run closure-2). The IR analysis
+leaves the pads' own current out and feeds the remaining 45.9 mW to the grid
+from the supply pads' pins on TopMetal2.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -337,27 +335,24 @@ Static IR drop
 The specification allows 2% per rail at 1.25 times full-load power, which
 sign-off applies as 1.6% at full-load power.
 
-.. list-table::
+.. list-table:: Static drop (run closure-2)
    :header-rows: 1
 
    * - Net
-     - Full load, run signoff-2
-     - Full load, run eco-2
-     - Worst place, run eco-2
-     - 1.25 times, from run eco-2
+     - Full load
+     - Worst place
+     - 1.25 times, scaled
    * - ``VDD``
-     - 3.65 mV (0.30%)
-     - 3.66 mV (0.30%)
-     - ``u_core/u_sifter/sift_data[29]`` at (1246.1, 1156.2)
-     - 4.58 mV (0.38%)
+     - 3.79 mV (0.32%)
+     - ``clksplit22405`` at (1193.24, 1134.45)
+     - 4.73 mV (0.39%)
    * - ``VSS``
-     - 3.01 mV (0.25%)
-     - 3.01 mV (0.25%)
-     - ``clksplit18951`` at (729.1, 1281.7)
-     - 3.76 mV (0.31%)
+     - 3.31 mV (0.28%)
+     - ``u_core/u_hash_buffer/clksplit23303`` at (1531.64, 1213.68)
+     - 4.14 mV (0.35%)
 
 The full-load figures are sign-off's ``ir`` check. No analysis was run at
-1.25 times full load. The last column is the eco-2 drop scaled by 1.25,
+1.25 times full load. The last column is the full-load drop scaled by 1.25,
 which holds because the static analysis is a resistive network fed by fixed
 cell currents, so the drop is linear in the load. ``IOVDD`` and ``IOVSS``
 feed no logic cell or macro and are not analysed.
@@ -368,11 +363,11 @@ Current density
 ``scripts/current_density.py`` scales the branch currents of sign-off's IR
 analysis by 1.25 and divides each by the width of the supply metal, or the
 number of cuts, under it. The limits are the ``DCCURRENTDENSITY`` values of
-the technology LEF. The check was run on eco-2's database with the currents
-of eco-2's layout group, and matched all 1,028,660 branches to supply
-shapes. Run signoff-2 gave the same ratios on its own database.
+the technology LEF. In run closure-2 the check read that run's database and
+the currents of its ``ir`` check, and each of the 1,034,729 branches was
+matched to a supply shape or carries under 1 uA.
 
-.. list-table:: Worst branch per layer at 1.25 times full load (run eco-2)
+.. list-table:: Worst branch per layer at 1.25 times full load (run closure-2)
    :header-rows: 1
 
    * - Layer
@@ -381,53 +376,53 @@ shapes. Run signoff-2 gave the same ratios on its own database.
      - Limit
      - Place (um)
    * - Metal1
-     - 0.38
-     - 0.100 mA in 0.26 um
+     - 0.36
+     - 0.094 mA in 0.26 um
      - 1 mA/um
-     - ``VDD`` rail at (2150.1, 990.4), east core edge level with ``u_vdd_east0``
+     - ``VDD`` rail at (2131.7, 1012.4), east core edge level with ``u_vdd_east0``
    * - Via1 to Via4
-     - 0.02
-     - 0.073 mA in 10 cuts
+     - 0.03
+     - 0.117 mA in 10 cuts
      - 0.4 mA/cut
-     - ``VSS`` via stack at (751.6, 1281.4), south of key bank 2
+     - ``VSS`` via stack at (1583.2, 1213.4), south of the hash buffer's SRAM
    * - Metal2
      - 0.02
      - 0.011 mA in 0.29 um
      - 2 mA/um
-     - ``VDD`` at (2194.2, 1088.6), east of the core
+     - ``VDD`` at (2194.2, 1050.8), east of the core
    * - Metal3
      - 0.07
-     - 2.41 mA in 18 um
+     - 2.38 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (309, 1946), west core ring
    * - Metal4
      - 0.07
-     - 2.12 mA in 15.8 um
+     - 2.09 mA in 15.8 um
      - 2 mA/um
      - ``VDD`` at (287.9, 1946), west core ring
    * - Metal5
      - 0.07
-     - 2.41 mA in 18 um
+     - 2.38 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (289, 1946), west core ring
    * - TopVia1
      - 0.03
-     - 0.162 mA in 4 cuts
+     - 0.159 mA in 4 cuts
      - 1.4 mA/cut
      - ``VDD`` at (381.6, 1858.8), on index table 2's grid
    * - TopMetal1
      - 0.03
-     - 8.71 mA in 18 um
+     - 8.81 mA in 18 um
      - 15 mA/um
      - ``VSS`` ring at (2225, 1437), level with ``u_vss_east1``
    * - TopVia2
      - 0.02
-     - 2.02 mA in 10 cuts
+     - 2.01 mA in 10 cuts
      - 10 mA/cut
      - ``VDD`` at (335.5, 1893.7), west core ring
    * - TopMetal2
      - 0.03
-     - 2.07 mA in 5 um
+     - 2.09 mA in 5 um
      - 16 mA/um
      - ``VDD`` strap at (2115.5, 1214.3)
 
@@ -483,9 +478,10 @@ The read-back runs in four sessions, and any failure stops the target:
   netlist with shapes, placed as often as the netlist names it.
 * ``views_pinout.log``: the pinout check of section "Pads".
 
-On eco-2's views the read-back gave 66 ports, 896 spare cells in 64
-clusters (two flops, two multiplexers, six gates and four tie cells each)
-and 57,165 netlist cells placed in the GDS. Each of the added checks was
+On closure-2's views the read-back gave 66 ports (70 in the supply
+netlist), 896 spare cells in 64 clusters (two flops, two multiplexers, six
+gates and four tie cells each), and 59,126 netlist cells of 60 kinds and
+872,826 metal fill cells placed in the GDS. Each of the added checks was
 seen to fail on a spoiled copy: a supply netlist with one cluster's
 multiplexers renamed and one spare input cut from its tie cell, a shift SDC
 without its clock, a GDS with the seal ring and one NAND gate removed, and
@@ -494,23 +490,28 @@ a pinout table with two signals of one row swapped.
 Known limits
 ------------
 
-These misses are open on eco-2's database, each with a row in
-``signoff/pending``:
+Sign-off fails on these items in run closure-2, so that build is not
+signed off:
 
-* Setup at the slow corner, -0.457 ns on one path from the host decoder's
-  ``cmd_drop`` to index table 0's address register, which crosses the die.
-* Clock-pin slew of 246 ps at the typical corner (limit 150 ps) on 23 clock
-  pins of index table 2's capture flops. The project's own check reads
-  0.299 ns at the slow corner against 0.22 ns (run eco-2).
-* Port skew of 0.778 ns on ``host_clk`` (limit 0.6 ns) and 1.787 ns on
-  ``scan_clk`` (limit 1.5 ns), both at the key FIFO's read-data flop.
-* Four pins over the 300 fF capacitance limit in ``func`` and five in
-  ``shift``, worst 314.6 fF.
-* One spare tie net, ``spare_59_gates_L_LO_0_net``, has partial parasitics.
-* Sign-off's top-layer item counts the 66 signal bond pads as signal metal
-  on TopMetal2. No routed signal wire lies above Metal5.
-* 27 repair and fanout buffers of the crosspoint array lie outside its slot
-  (run signoff-2).
+* Setup at the slow corner in ``func``, -0.878 ns, with 11 of 13,696
+  endpoints missing by 2.78 ns in all. The worst path runs from the index
+  tables' command register ``cmd_drop_q`` to ``ren_q`` of index table 3.
+* Port skew of ``scan_clk`` in ``shift``, 1.981 ns at the slow corner (limit
+  1.5 ns) on 8 of 6,516 port registers, worst at the index tables'
+  ``cmd_head_q``.
+* Slew over the limit on 14 pins at the slow corner in each mode, worst
+  the hash buffer SRAM's ``B_ADDR[4]`` at 1.209 ns (limit 0.595 ns). Ten
+  pins are over at the typical corner and three at the fast corner.
+* Capacitance over the limit on two pins at the slow corner: the hold cell
+  ``u_core/u_index_tables/g_table[3].u_ram/hold23360`` at 328 fF (limit
+  300 fF) and the hash buffer SRAM's ``B_DOUT[17]`` at 83.3 fF (limit 64 fF).
+* Fanout of 16 (limit 8) on the root buffers of recon's gated clocks
+  ``entry_clk`` and ``pending_clk``, in both modes at every corner.
+
+One item is open rather than failed. Sign-off's top-layer item counts the 66
+signal bond pads as signal metal on TopMetal2. The project's
+``signal_layers`` check found no signal or clock wire or via above Metal5
+in run closure-2.
 
 The views have limits of their own:
 
@@ -521,8 +522,8 @@ The views have limits of their own:
   at -40 C.
 * Both netlists leave out the physical-only cells: core fillers, decap,
   pad fillers, corners and the 84 bond pads. Sign-off's LVS compared all
-  177,899 instances of the database, these included (run eco-2), so an LVS
-  run on ``saury_qkd_pg.v`` must ignore them.
+  180,091 instances of the database, these included (run closure-2), so an
+  LVS run on ``saury_qkd_pg.v`` must ignore them.
 * Sign-off's antenna check does not reach the inputs of
   ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate
   area.
