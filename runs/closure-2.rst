@@ -78,14 +78,26 @@ the tree (4.14 ns) and had 0.1 ns to spare. The ECO stage read -0.650 ns
 before its repair and estimated +0.042 ns, but routed and extracted it
 ended at -0.878 ns, since it cannot shorten the tree.
 
-A trial of the fix ran alongside (scratch build, the same RTL, six
-threads): the flops and the gate are moved to the midpoint of the four
-index tables after global placement, before legalization. The tree stage
-then read +0.030 ns of setup and +0.017 ns of hold at the slow and fast
-corners (closure-2 at the same stage: -0.125 and -0.053 ns), the command
-register was no longer the latest sink, and global-route repair reached
-+0.001 ns. The trial did not reach extraction in this session, so the fix
-is not in the flow yet.
+A trial of a fix ran alongside (scratch build, the same RTL, six threads):
+the flops and the gate are moved to the midpoint of the four index tables
+after global placement, before legalization. The tree stage then read
++0.030 ns of setup and +0.017 ns of hold at the slow and fast corners
+(closure-2 at the same stage: -0.125 and -0.053 ns), the command register
+was no longer the latest sink, and global-route repair reached +0.001 ns.
+Extracted after detailed routing, though, setup read -1.392 ns on 189
+endpoints, again into table 3's ``ren_q``::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.392 |      -10.7 |      -25.4 |    189 | u_core/u_index_tables/g_table\[3\].u_ram/ren_q$_DFF_PN0_/D
+
+From the midpoint each table pair is about 600 um away, and the routed
+wires to the far pair cost more than the global-route estimate allowed,
+as they did in closure-2 (+0.028 ns after global-route repair, -0.650 ns
+extracted). Gathering the register therefore trades the late clock for
+long data routes and is not the fix. One register per table pair, each
+beside its pair with a gate of its own, keeps both the gated tree and the
+routes to the tables short, and leaves only the decoder's flop-to-flop
+segment across the die. That is an RTL change with its own review, and it
+was not started in this session.
 
 Slew, capacitance and fanout
 ----------------------------

@@ -162,3 +162,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean
      - 949,621
      - ``closure-2.rst``
+   * - closure-2 trial
+     - ECO stage, scratch build, command register gathered between the table pairs
+     - -1.392 (extracted before the ECO)
+     - -25.4
+     - +0.016
+     - 0
+     - router 0; decks not run
+     -
+     - ``closure-2.rst``

@@ -84,8 +84,9 @@ Open (signoff/pending lists each with its figure and cause):
   against 1.5 ns. Both come from the index tables' command register, whose
   gated clock arrives 2.3 ns after the flops that capture from it, because
   its flops were placed between the host decoder and the tables. A trial
-  that gathers them midway between the table pairs read +0.001 ns after
-  global-route repair and has not been through a full run.
+  that gathered them midway between the table pairs read +0.001 ns after
+  global-route repair but -1.392 ns once routed and extracted. The next
+  attempt is one register per table pair in the RTL.
 * 14 address pins of the hash buffer over their slew limit (1.209 ns), where
   hold buffers landed on the far side of the macro, 2 pins over their
   capacitance limit and 2 clock root buffers with a fanout of 16.
