@@ -11,6 +11,7 @@
     "rtl/host_if_decoder.sv",
     "rtl/host_if_events.sv",
     "rtl/host_if_mask.sv",
+    "rtl/index_table_control.sv",
     "rtl/index_table_ram.sv",
     "rtl/index_tables.sv",
     "rtl/key_bank_ram.sv",

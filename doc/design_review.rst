@@ -113,3 +113,8 @@ covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Events are numbered from the core reset, and after a host reset the chip sends ``REPLAY`` with the number of the first event it sends again, so the host drops exactly what it already has. The pop is taken into a flop before it moves the read pointer. A block completed while recon queues its ``ABANDONED`` events is abandoned with them.
      - ``exchange_tag_after_send``, ``host_reset_replay``, ``host_reset_block_end``, ``host_reset``, ``all_resets``; Murphi cases of the exchange
+   * - C9
+     - After RTL freeze, the index tables' command register was split into one copy per table pair, each with its own clock gate and table control, because the single gated register spread between the host decoder and the tables and its clock came 2.3 ns late (setup -0.878 ns into table 3 and shift port skew 1.981 ns in run closure-2). A second reading of the change against the requirements, the specification and the old RTL, with a lockstep simulation of old and new RTL behind the packet decoder, found no functional fault. It found that synthesis merged the copies' ungated flops (``cmd_valid_q``, ``host_stream_rst_q``), so that table 2 and 3 requests started from pair A's flop, that pair B's unread outputs raised new lint warnings, that a clock-power term in the write assembly's gate could not be seen at any port, and that the comment claimed the copies held the same state while their write words differed.
+     - minor
+     - Each copy is a module of its own (``index_table_control``), which the hierarchical synthesis keeps apart, and the netlist holds two of every flop. The write assembly of both copies runs on every table entry, so both hold exactly the same state. Nothing changes at the ports, and the interface note names the two copies.
+     - ``perm_timing``, ``perm_rewrite``; the lockstep simulation (7 seeds of 400,000 cycles on the split version, no mismatch) was run for the review and is not kept; run closure-3

@@ -570,7 +570,8 @@ ready flag never changes which permutation a block uses.
 
 The index tables sit on the far side of the die from the packet decoder, so
 they take every command, and the host stream reset, through a register of
-their own. ``TABLE_WRITE``, ``TABLE_COMMIT`` and ``PERM_SELECT`` therefore act
+their own. Each table pair has its own copy of that register and of the
+table control behind it, and both copies hold the same state. ``TABLE_WRITE``, ``TABLE_COMMIT`` and ``PERM_SELECT`` therefore act
 one core cycle after the other units see the same packet, while their order
 among themselves is unchanged. A block's selection is fixed in the cycle in
 which its pass 2 starts. A ``PERM_SELECT`` whose header the decoder takes

@@ -283,7 +283,7 @@ Units
      -
    * - ``index_tables``
      - core
-     - command register, four table wrappers, 64-bit write assembly, ready flags and selection
+     - command register and table control, one copy per table pair, four table wrappers, 64-bit write assembly, ready flags and selection
      - 4 x 512x64
    * - ``syndrome_ram``
      - core
@@ -523,7 +523,9 @@ are the plan's; the flow computes them from the core and macro sizes.
   channel holds its address and output flops. The band between the pairs
   (y 500 to 1,160) holds the key banks as a 2 x 2 group with pins facing a
   central channel, the gather and reconciliation datapath in that channel,
-  and ``det_if`` and the sifter against the west edge.
+  and ``det_if`` and the sifter against the west edge. The flops and clock
+  gates of each pair's command register and table control are gathered at
+  the centre of the pair after global placement.
 * East column (x 830 to 1,660), hash. The syndrome RAM and host output logic
   lie south, next to the host output pads. The hash buffer (MX, pins up) lies
   above them, the crosspoint array (about 650 x 500 um) above the buffer,
@@ -540,12 +542,13 @@ are the plan's; the flow computes them from the core and macro sizes.
 * Each SRAM's read-data capture flops and their clock gate are fenced after
   global placement in a strip of rows just outside the halo along the pin
   edge, each flop at its pin, so that the gated clock's leaves never cross
-  the macro. The hash buffer and the seed RAM get no strip, since their pin
-  edges face the array's fence. Each read-data pin drives a small buffer
-  in the strip at the pin, and its antenna diode, the decap in the strip's
-  gaps and any ECO cell placed there join the strip's group, because the
-  legalizer moves every other cell out of a region into the full channel
-  between the facing tables.
+  the macro. The hash buffer's and the seed RAM's pin edges face the array's
+  fence, so their capture flops join the array's group instead and are
+  placed at their pins just inside the fence. Each read-data pin drives a
+  small buffer in the strip at the pin, and its antenna diode, the decap in
+  the strip's gaps and any ECO cell placed there join the strip's group,
+  because the legalizer moves every other cell out of a region into the
+  full channel between the facing tables.
 * The array fills the slot between hash buffer and seed RAM, inside an
   exclusive fence. A buffer joins it when everything it drives lies in the
   array. An array cell may stand outside the slot only where one of its nets
@@ -569,10 +572,15 @@ them for over 50 um.
 Mutants that no bench run kills
 -------------------------------
 
-The sign-off mutant draw leaves a few mutants alive (26 of 30 in the full
-draw and 19 of 20 in the control draw at commit ``b7d1f70``). We looked for
-a killing run for each of them and found none. The reasons below come from
-reading the RTL, and none of them is proved.
+The sign-off mutant draw leaves a few mutants alive. With the index tables'
+control split per table pair, the full draw catches 27 of 30 and the
+control draw 20 of 20, and the first three rows below are the survivors.
+The last two rows are the survivors of the earlier draw (26 of 30 and 19
+of 20 at commit ``b7d1f70``), which the present draw does not pick. A new
+survivor of the split, pair B's write count taken from the header, is
+killed by the out-of-range writes to permutation B in ``backpressure``. We
+looked for a killing run for each row and found none. The reasons come
+from reading the RTL, and none of them is proved.
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +639,10 @@ error must also carry its own message.
 * ``pipeline.m`` steps the core clock. It holds the bank-slot roles, the
   recon queue, the recon event queue, the ready flags, the selection and the
   write state of ``index_tables`` behind its entry register, and the
-  hash-buffer ring. Each input of a cycle (command word, peer packet, sifter
-  line, event pop, hash pop, host reset) is chosen freely. A block that the
+  hash-buffer ring. The RTL keeps one copy of that register and state per
+  table pair, and the model holds one, because both copies take the same
+  inputs and resets. Each input of a cycle (command word, peer packet,
+  sifter line, event pop, hash pop, host reset) is chosen freely. A block that the
   sifter completes between the reset's first cycle and the last queued
   ``ABANDONED`` event is abandoned with the others.
 

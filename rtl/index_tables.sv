@@ -36,219 +36,87 @@ module index_tables
   output logic [47:0] tbl_rdata
 );
 
-  // COMMAND REGISTER
-  // The command bus comes from the host decoder on the far side of the die,
-  // so every command and the host stream reset act here one cycle after the
-  // other units see them. The order among table packets is unchanged.
-  logic        cmd_valid_q;
-  logic        cmd_head_q;
-  logic        cmd_last_q;
-  logic [3:0]  cmd_type_q;
-  logic [3:0]  cmd_aux_q;
-  logic [7:0]  cmd_block_q;
-  logic [9:0]  cmd_index_q;
-  logic [15:0] cmd_data_q;
-  logic        cmd_drop_q;
-  logic        host_stream_rst_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cmd_valid_q       <= 1'b0;
-      host_stream_rst_q <= 1'b0;
-    end else begin
-      cmd_valid_q       <= cmd_valid;
-      host_stream_rst_q <= host_stream_rst;
-    end
-  end
-
-  logic cmd_clk;
-
-  qkd_clock_gate u_cmd_gate (
-    .clk         (clk),
-    .enable      (cmd_valid),
-    .scan_enable (scan_enable),
-    .gated_clk   (cmd_clk)
-  );
-
-  always_ff @(posedge cmd_clk) begin
-    cmd_head_q  <= cmd_head;
-    cmd_last_q  <= cmd_last;
-    cmd_type_q  <= cmd_type;
-    cmd_aux_q   <= cmd_aux;
-    cmd_block_q <= cmd_block;
-    cmd_index_q <= cmd_index;
-    cmd_data_q  <= cmd_data;
-    cmd_drop_q  <= cmd_drop;
-  end
-
-  localparam logic [1:0] SEL_ALTERNATE = 2'd0;
-  localparam logic [1:0] SEL_A_ONLY    = 2'd1;
-  localparam logic [1:0] SEL_B_ONLY    = 2'd2;
-
-  function automatic logic sel_uses(input logic [1:0] sel, input logic perm);
-    return (sel == SEL_ALTERNATE) || (sel == SEL_A_ONLY && !perm) || (sel == SEL_B_ONLY && perm);
-  endfunction
-
-  function automatic logic sel_perm(input logic [1:0] sel, input logic odd_block);
-    return (sel == SEL_ALTERNATE) ? odd_block : (sel == SEL_B_ONLY);
-  endfunction
-
-  // SELECTION STATE
-  logic [1:0] ready;
-  logic [1:0] force_sel;
-  logic       pend_valid;
-  logic [1:0] pend_sel;
-  logic [7:0] pend_block;
-  logic       active_perm;
-  logic [7:0] block_lead;
-  logic       pend_due;
-  logic [1:0] due_sel;
-  logic       due_perm;
-  logic [1:0] in_use;
-
-  assign block_lead = perm_block - pend_block;
-  assign pend_due   = pend_valid && block_lead < 8'd128;
-  assign due_sel    = pend_due ? pend_sel : force_sel;
-  assign due_perm   = sel_perm(due_sel, perm_block[0]);
-  assign perm_ready = ready[due_perm];
-
-  for (genvar p = 0; p < 2; p++) begin : g_use
-    assign in_use[p] = ready[p] && (sel_uses(force_sel, p[0]) || (pend_valid && sel_uses(pend_sel, p[0])));
-  end
-
-  // COMMAND DECODE
-  logic        is_write;
-  logic        is_commit;
-  logic        is_select;
-  logic        wr_active;
-  logic        wr_perm;
-  logic [6:0]  wr_count;
-  logic [9:0]  wr_addr;
-  logic [10:0] wr_end;
-  logic        start_word;
-  logic        entry_word;
-  logic [1:0]  entry_slot;
-  logic        table_we;
-  logic [47:0] wr_word;
+  // TABLE PAIRS
+  // Each table pair has its own copy of the command register and of the
+  // table control behind it, so that no path from the register leaves the
+  // pair. Both copies take the same commands and resets and hold the same
+  // state. Pair A's copy alone drives the drop events, readiness and the
+  // read-data select.
+  logic [1:0]  pair_table_we;
+  logic [9:0]  pair_wr_addr [2];
+  logic [47:0] pair_wr_word [2];
+  logic [1:0]  pair_active_perm;
   logic        drop_push;
   logic [3:0]  drop_reason;
-
-  assign is_write   = cmd_valid_q && !cmd_drop_q && cmd_type_q == PKT_TABLE_WRITE;
-  assign is_commit  = cmd_valid_q && !cmd_drop_q && cmd_head_q && cmd_type_q == PKT_TABLE_COMMIT;
-  assign is_select  = cmd_valid_q && !cmd_drop_q && cmd_head_q && cmd_type_q == PKT_PERM_SELECT;
-  assign start_word = is_write && !cmd_head_q && cmd_index_q == 10'd1;
-  assign entry_word = is_write && !cmd_head_q && wr_active && cmd_index_q >= 10'd2;
-  assign entry_slot = cmd_index_q[1:0] ^ 2'd2;
-  assign wr_end     = {1'b0, cmd_data_q[9:0]} + {4'd0, wr_count};
-  assign table_we   = entry_word && entry_slot == 2'd3;
-
-  // Checks wait for the start word, so that a count the decoder drops is never reported twice.
-  always_comb begin
-    drop_push   = 1'b0;
-    drop_reason = DROP_MALFORMED;
-    if (start_word) begin
-      if (cmd_aux_q > 4'd1 || cmd_data_q > 16'd1023 || wr_end > 11'd1024) begin
-        drop_push = 1'b1;
-      end else if (in_use[cmd_aux_q[0]]) begin
-        drop_push   = 1'b1;
-        drop_reason = DROP_IN_USE;
-      end
-    end
-    if ((is_commit && cmd_aux_q > 4'd1) || (is_select && cmd_aux_q > 4'd2)) begin
-      drop_push = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready       <= 2'b00;
-      force_sel   <= SEL_ALTERNATE;
-      pend_valid  <= 1'b0;
-      pend_sel    <= SEL_ALTERNATE;
-      pend_block  <= 8'd0;
-      active_perm <= 1'b0;
-      wr_active   <= 1'b0;
-      wr_perm     <= 1'b0;
-      wr_count    <= 7'd0;
-      wr_addr     <= 10'd0;
-    end else begin
-      // selection
-      if (perm_start) begin
-        active_perm <= due_perm;
-        if (pend_due) begin
-          force_sel  <= pend_sel;
-          pend_valid <= 1'b0;
-        end
-      end
-      if (is_select && cmd_aux_q <= 4'd2) begin
-        pend_valid <= 1'b1;
-        pend_sel   <= cmd_aux_q[1:0];
-        pend_block <= cmd_block_q;
-      end
-      if (is_commit && cmd_aux_q <= 4'd1) begin
-        ready[cmd_aux_q[0]] <= 1'b1;
-      end
-
-      // table write packet
-      if (is_write && cmd_head_q) begin
-        wr_active <= 1'b0;
-        wr_perm   <= cmd_aux_q[0];
-      end
-      if (is_write && !cmd_head_q && cmd_index_q == 10'd0) begin
-        wr_count <= cmd_data_q[6:0];
-      end
-      if (start_word && !drop_push) begin
-        wr_active        <= 1'b1;
-        wr_addr          <= cmd_data_q[9:0];
-        ready[cmd_aux_q[0]] <= 1'b0;
-      end
-      if (table_we) begin
-        wr_addr <= wr_addr + 10'd1;
-      end
-      if (is_write && cmd_last_q) begin
-        wr_active <= 1'b0;
-      end
-      if (host_stream_rst_q || (cmd_valid_q && cmd_drop_q)) begin
-        wr_active <= 1'b0;
-      end
-    end
-  end
-
-  // WRITE ASSEMBLY
-  logic asm_clk;
-
-  qkd_clock_gate u_asm_gate (
-    .clk         (clk),
-    .enable      (entry_word),
-    .scan_enable (scan_enable),
-    .gated_clk   (asm_clk)
-  );
-
-  always_ff @(posedge asm_clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (entry_slot == e[1:0]) begin
-        wr_word[12*e +: 12] <= cmd_data_q[11:0];
-      end
-    end
-  end
-
-  // TABLES
-  logic [1:0]  wr_table;
-  logic [1:0]  rd_table;
-  logic [1:0]  rd_table_q [3];
+  logic [3:0]  drop_type;
+  logic [7:0]  drop_block;
   logic [47:0] table_rdata [4];
 
-  assign wr_table = {wr_perm, wr_addr[9]};
-  assign rd_table = {active_perm, tbl_addr[9]};
+  index_table_control #(.PAIR(1'b0)) u_control_a (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_enable     (scan_enable),
+    .host_stream_rst (host_stream_rst),
+    .cmd_valid       (cmd_valid),
+    .cmd_head        (cmd_head),
+    .cmd_last        (cmd_last),
+    .cmd_type        (cmd_type),
+    .cmd_aux         (cmd_aux),
+    .cmd_block       (cmd_block),
+    .cmd_index       (cmd_index),
+    .cmd_data        (cmd_data),
+    .cmd_drop        (cmd_drop),
+    .perm_block      (perm_block),
+    .perm_start      (perm_start),
+    .perm_ready      (perm_ready),
+    .active_perm     (pair_active_perm[0]),
+    .table_we        (pair_table_we[0]),
+    .wr_addr         (pair_wr_addr[0]),
+    .wr_word         (pair_wr_word[0]),
+    .drop_push       (drop_push),
+    .drop_reason     (drop_reason),
+    .drop_type       (drop_type),
+    .drop_block      (drop_block)
+  );
 
+  index_table_control #(.PAIR(1'b1)) u_control_b (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_enable     (scan_enable),
+    .host_stream_rst (host_stream_rst),
+    .cmd_valid       (cmd_valid),
+    .cmd_head        (cmd_head),
+    .cmd_last        (cmd_last),
+    .cmd_type        (cmd_type),
+    .cmd_aux         (cmd_aux),
+    .cmd_block       (cmd_block),
+    .cmd_index       (cmd_index),
+    .cmd_data        (cmd_data),
+    .cmd_drop        (cmd_drop),
+    .perm_block      (perm_block),
+    .perm_start      (perm_start),
+    .perm_ready      (),
+    .active_perm     (pair_active_perm[1]),
+    .table_we        (pair_table_we[1]),
+    .wr_addr         (pair_wr_addr[1]),
+    .wr_word         (pair_wr_word[1]),
+    .drop_push       (),
+    .drop_reason     (),
+    .drop_type       (),
+    .drop_block      ()
+  );
+
+  // TABLES
   for (genvar t = 0; t < 4; t++) begin : g_table
+    localparam int P = t / 2;
+
     logic       wr_here;
     logic       rd_here;
     logic [8:0] addr;
 
-    assign wr_here = table_we && wr_table == t[1:0];
-    assign rd_here = tbl_re && rd_table == t[1:0];
-    assign addr    = wr_here ? wr_addr[8:0] : tbl_addr[8:0];
+    assign wr_here = pair_table_we[P] && pair_wr_addr[P][9] == t[0];
+    assign rd_here = tbl_re && pair_active_perm[P] == P[0] && tbl_addr[9] == t[0];
+    assign addr    = wr_here ? pair_wr_addr[P][8:0] : tbl_addr[8:0];
 
     index_table_ram u_ram (
       .clk         (clk),
@@ -257,10 +125,16 @@ module index_tables
       .en          (wr_here || rd_here),
       .we          (wr_here),
       .addr        (addr),
-      .wdata_q     (wr_word),
+      .wdata_q     (pair_wr_word[P]),
       .rdata       (table_rdata[t])
     );
   end
+
+  // READ DATA
+  logic [1:0] rd_table;
+  logic [1:0] rd_table_q [3];
+
+  assign rd_table = {pair_active_perm[0], tbl_addr[9]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,7 +179,7 @@ module index_tables
 
   always_ff @(posedge clk) begin
     if (ev_push) begin
-      ev_fifo[ev_wr] <= {drop_reason == DROP_IN_USE, cmd_type_q, cmd_block_q};
+      ev_fifo[ev_wr] <= {drop_reason == DROP_IN_USE, drop_type, drop_block};
     end
   end
 

@@ -1234,7 +1234,8 @@ module saury_qkd_tb;
     send_seed(0, 0, 192);
     send_simple(T_SEED_RELEASE, 4'd0, 0);
     for (int w = 0; w < 1024; w = w + 64) send_tables(0, 0, w, 64);
-    // Range errors go to A before its commit, so that IN_USE cannot apply. Their entries differ from A's.
+    // Range errors go to each permutation before its commit, so that IN_USE cannot apply.
+    // Their entries are the other permutation's, so a write that slips through changes keys.
     if (scenario == S_BACKPRESSURE) begin
       send_tables(0, 4096, 1000, 64);
       send_tables(0, 4096, 1023, 2);
@@ -1242,6 +1243,12 @@ module saury_qkd_tb;
     end
     send_simple(T_TABLE_COMMIT, 4'd0, 0);
     for (int w = 0; w < 1024; w = w + 64) send_tables(1, 4096, w, 64);
+    // B's range errors follow its full load, so that a wrongly accepted write is not overwritten.
+    if (scenario == S_BACKPRESSURE) begin
+      send_tables(1, 0, 1000, 64);
+      send_tables(1, 0, 1023, 2);
+      repeat (2) expect_drop(MALFORMED, T_TABLE_WRITE, 0, 1'b0);
+    end
     if (!commit_b_later) send_simple(T_TABLE_COMMIT, 4'd1, 0);
     wait_sent();
   endtask
