@@ -523,9 +523,10 @@ are the plan's; the flow computes them from the core and macro sizes.
   channel holds its address and output flops. The band between the pairs
   (y 500 to 1,160) holds the key banks as a 2 x 2 group with pins facing a
   central channel, the gather and reconciliation datapath in that channel,
-  and ``det_if`` and the sifter against the west edge. The flops and clock
-  gates of each pair's command register and table control are gathered at
-  the centre of the pair after global placement.
+  and ``det_if`` and the sifter against the west edge. After global placement,
+  the flops, clock gates and tie cells of each table pair's command
+  register and table control are gathered at the median place of that
+  copy's logic, so that each gated clock tree stays one leaf wide.
 * East column (x 830 to 1,660), hash. The syndrome RAM and host output logic
   lie south, next to the host output pads. The hash buffer (MX, pins up) lies
   above them, the crosspoint array (about 650 x 500 um) above the buffer,

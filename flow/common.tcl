@@ -223,46 +223,97 @@ proc array_group_join {} {
 # not join a capture strip: the strip's flops and read-data buffers fill up
 # to 94% of it, and 150 hold cells that joined the strips at the tree stage
 # left no room for a read-data buffer of index table 2 (DPL-0017).
+#
+# A hold cell in front of an SRAM pin goes to the pin, in the group of the
+# pin's own buffer when that is an exclusive fence. In run closure-2 two
+# such cells at the hash buffer's B_ADDR pins, which face the array's
+# fence, were legalized 270 um away on the macro's far side, and the pins
+# saw 1.2 ns of slew. Cells at SRAM pins are moved first, so that a chain
+# of hold cells then gathers behind them.
+proc hold_cell_load {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
+}
+
+proc hold_cell_driver {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return ""
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc join_exclusive {inst group} {
+  if {$group eq "NULL" || [$group getRegion] eq "NULL" || [[$group getRegion] getRegionType] ne "EXCLUSIVE"
+      || [$inst getGroup] eq $group} {
+    return 0
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $group addInst $inst
+  return 1
+}
+
 proc hold_cells_to_sinks {before} {
   set block [ord::get_db_block]
-  set moved 0
-  set joined 0
+  set cells {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[dict exists $before [$inst getName]] || ![string match sg13g2_dlygate* $master] && ![string match sg13g2_buf_* $master]} {
       continue
     }
-    set loads {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            lappend loads $load
-          }
-        }
-      }
+    set load [hold_cell_load $inst]
+    if {$load ne ""} {
+      lappend cells [list $inst $load]
     }
-    if {[llength $loads] != 1} {
+  }
+
+  set moved 0
+  set joined 0
+  set at_pins 0
+  foreach cell $cells {
+    lassign $cell inst load
+    if {![[[$load getInst] getMaster] isBlock]} {
       continue
     }
-    set load_inst [[lindex $loads 0] getInst]
+    set box [$load getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver [hold_cell_driver $inst]
+    while {$driver ne "" && ![dict exists $before [$driver getName]]} {
+      set driver [hold_cell_driver $driver]
+    }
+    if {$driver ne "" && ![[$driver getMaster] isBlock]} {
+      incr joined [join_exclusive $inst [$driver getGroup]]
+    }
+    incr moved
+    incr at_pins
+  }
+  foreach cell $cells {
+    lassign $cell inst load
+    set load_inst [$load getInst]
     if {[[$load_inst getMaster] isBlock]} {
       continue
     }
     lassign [$load_inst getLocation] x y
     $inst setLocation $x $y
+    incr joined [join_exclusive $inst [$load_inst getGroup]]
     incr moved
-    set group [$load_inst getGroup]
-    if {$group ne "NULL" && [$group getRegion] ne "NULL" && [[$group getRegion] getRegionType] eq "EXCLUSIVE"
-        && [$inst getGroup] ne $group} {
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] removeInst $inst
-      }
-      $group addInst $inst
-      incr joined
-    }
   }
-  utl::info FLW 141 "$moved hold cells moved beside their sinks, $joined of them joined the sink's group."
+  utl::info FLW 141 "$moved hold cells moved beside their sinks, $at_pins of them to SRAM pins, $joined of them joined the sink's group."
   return $moved
 }
-

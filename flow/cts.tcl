@@ -633,8 +633,56 @@ proc clock_stray_sinks {span fanout} {
   return $moved
 }
 
+# CLOCK FANOUT
+# Where the branch points of a small tree fall close together, the tree
+# builder leaves out the levels between them, and in run closure-2 the root
+# buffers of recon's two 64-sink gated trees drove 16 leaf buffers each
+# (the kit allows eight). The loads of every clock driver over the limit
+# are halved along their longer side until each part fits, and each part
+# gets a buffer of its own, so every load keeps the same number of levels.
+proc fanout_parts {points fanout} {
+  if {[llength $points] <= $fanout} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [fanout_parts [lrange $sorted 0 $half-1] $fanout] [fanout_parts [lrange $sorted $half end] $fanout]]
+}
+
+proc clock_fanout_split {fanout} {
+  set inserted 0
+  foreach driver [get_pins -hierarchical *] {
+    if {![sta::is_clock $driver] || [get_property $driver direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] <= $fanout || [llength [get_ports -quiet -of_objects $net]]} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set points [lmap load $loads {list {*}[pin_location $load] $load}]
+    foreach part [fanout_parts $points $fanout] {
+      set part_x [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 0}]] / [llength $part]}]
+      set part_y [expr {[tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / [llength $part]}]
+      set part_loads [lmap point $part {lindex $point 2}]
+      lassign [clock_split_location $driver_x $driver_y $part_x $part_y [in_array $part_loads]] x y
+      estimated insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $part_loads \
+        -location [list $x $y] -buffer_name clkfanout -net_name clkfanout
+      incr inserted
+    }
+  }
+  utl::info FLW 228 "$inserted buffers added on clock nets over a fanout of $fanout."
+  return $inserted
+}
+
 set clock_split_total 0
 clock_grid_build
+clock_fanout_split 8
 for {set pass 1} {$pass <= 5} {incr pass} {
   estimate_parasitics -placement
   set changes [clock_split_pass $clock_slew_target $clock_leaf_span]
@@ -807,6 +855,12 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     break
   }
 }
+
+clock_fanout_split 8
+global_connect
+clock_array_join
+array_group_join
+detailed_placement
 
 # TIMING REPAIR
 # The SDC is read again with the tree in place, so that clocks are

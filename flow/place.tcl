@@ -61,15 +61,15 @@ set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set capture_fill 0.6
 set capture_groups 0
 
-proc overlaps_region {x0 y0 x1 y1} {
+proc overlapped_region {x0 y0 x1 y1} {
   foreach region [[ord::get_db_block] getRegions] {
     foreach box [$region getBoundaries] {
       if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-        return 1
+        return $region
       }
     }
   }
-  return 0
+  return NULL
 }
 
 foreach macro [$block getInsts] {
@@ -140,16 +140,27 @@ foreach macro [$block getInsts] {
   }
   set x0 [$macro_box xMin]
   set x1 [$macro_box xMax]
-  if {$y0 < [$core yMin] || $y1 > [$core yMax] || [overlaps_region $x0 $y0 $x1 $y1]} {
+  # The hash buffer and the seed RAM face the array's fence, which leaves
+  # no row outside it near their pins. Their capture flops stood up to
+  # 250 um off, and setup repair then took out the pin buffers (83 fF on
+  # the hash buffer's B_DOUT[17] in run closure-2). They join the array's
+  # group instead, at their pins just inside the fence.
+  set region [overlapped_region $x0 $y0 $x1 $y1]
+  if {$y0 < [$core yMin] || $y1 > [$core yMax] || ($region ne "NULL" && $region ne [$array_group getRegion])} {
     utl::info FLW 133 "[$macro getName]: no capture strip, its pin edge faces a fence or the core edge."
     continue
   }
+  if {$region ne "NULL"} {
+    set group $array_group
+    set name array
+  } else {
+    set name capture_[incr capture_groups]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+  }
 
-  set name capture_[incr capture_groups]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
   # Tie cells of the flops go just beyond the strip, next to their flop.
   set tie_y [expr {$pins_on_top ? $y1 : $y0 - $row_step}]
   dict for {flop x} $flop_x {
@@ -164,6 +175,9 @@ foreach macro [$block getInsts] {
       foreach pin [$net getITerms] {
         if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
           [$pin getInst] setLocation $x $tie_y
+          if {$group eq $array_group} {
+            $group addInst [$pin getInst]
+          }
         }
       }
     }
@@ -175,6 +189,47 @@ foreach macro [$block getInsts] {
   }
   utl::info FLW 132 [format "%s: %d capture flops and %d gates in %d rows along %s." $name \
     [dict size $flop_x] [dict size $gates] $rows [$macro getName]]
+}
+
+# INDEX TABLE COMMAND REGISTERS
+# Each table pair has its own copy of the command register and the table
+# control behind it. Left to the placer, the single register of commit
+# 8948152 spread between the host decoder in the north-east and the tables,
+# its gated tree took twelve levels, and its clock came 2.3 ns late (setup
+# -0.878 ns into table 3 in run closure-2). The flops, clock gates and tie
+# cells of each copy are therefore gathered at the median place of the
+# copy's logic, which keeps the gated trees one leaf wide and leaves the
+# logic where the placer put it. Gathering them inside the pair's channel
+# instead filled its rows to 78% and overflowed the global route at the
+# channel's mouth, which all nets of the channel pass.
+foreach copy {a b} {
+  set prefix u_core/u_index_tables/u_control_$copy/
+  set xs {}
+  set ys {}
+  set gathered {}
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master] || [string match sg13g2_slgcp* $master] || [string match sg13g2_tie* $master]} {
+      lappend gathered $inst
+    } else {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $gathered] || ![llength $xs]} {
+    utl::error FLW 134 "No command register or logic under $prefix."
+  }
+  set centre_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set centre_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  foreach inst $gathered {
+    $inst setLocation $centre_x $centre_y
+  }
+  utl::info FLW 135 [format "%d flops, gates and ties of %s gathered at (%.1f, %.1f)." \
+    [llength $gathered] [string trimright $prefix /] [to_um $centre_x] [to_um $centre_y]]
 }
 
 foreach net $array_nets {
