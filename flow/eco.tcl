@@ -331,30 +331,22 @@ foreach inst [$block getInsts] {
 # cells stay free as well: in the array's fence the gap fill left no room
 # for a cell that grew (DPL-0017 on array flops, run route-3), and a decap
 # carries no signal, so moving it touches no route.
-# Decap fills every gap of the capture strips, so a strip cell that grew
-# or a pin buffer that joined a strip found no row (DPL-0017 on index table
-# 2's rdata[0] in run closure-3). The strips' decap goes before
-# legalization, and filler takes what is left of its rows.
-set strip_decap {}
-foreach group [$block getGroups] {
-  if {[string match capture_* [$group getName]]} {
-    foreach inst [$group getInsts] {
-      if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-        lappend strip_decap $inst
-      }
-    }
-  }
-}
-foreach inst $strip_decap {
-  odb::dbInst_destroy $inst
-}
-utl::info FLW 408 "[llength $strip_decap] decap cells removed from the capture strips."
-
 set locked {}
 set free [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  # The cells of a capture strip stand side by side, so a flop that setup
+  # repair sized up found no gap while its neighbours were locked (DPL-0017
+  # on index table 2's rdata[0] in run closure-3). They stay free, move
+  # along the strip, and their nets are routed again.
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [string match capture_* [$group getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set free $name [list $inst {*}[$inst getLocation]]
+    }
     continue
   }
   if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "PLACED"
