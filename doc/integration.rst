@@ -9,9 +9,7 @@ port timing, clocks and resets, test mode, power and the hand-off views.
 Port behaviour and packets are in the interface note, and the algorithms
 in the specification.
 
-Every figure below comes from run ``closure-2``, one ``make signoff`` of
-commit ``8948152`` from an empty build, and the views and the pinout are
-those of its database.
+Every figure below comes from run ``closure-3`` of commit ``483f80c``.
 
 Pads
 ----
@@ -238,8 +236,8 @@ on every output.
 
 The 10 pF board load lies above the output pad's own Liberty limit, though
 inside its delay tables, so sign-off times the output pads on the tables
-and does not judge their pad-side slew. In run closure-2 the outputs keep
-2.470 ns of setup margin and 6.635 ns of hold margin at the slow corner.
+and does not judge their pad-side slew. In run closure-3 the outputs keep
+2.096 ns of setup margin and 6.637 ns of hold margin at the slow corner.
 
 Resets and start-up
 -------------------
@@ -292,11 +290,11 @@ uses the host pads:
    * - ``host_in_ready``, ``host_out_valid``, ``key_valid``, ``key_data``
      - held low
 
-The 16 chains hold 6,516 flops, each chain within one functional domain:
-14 chains of 430 or 431 flops on ``core_clk``, chain 2 of 260 on
-``det_clk`` and chain 13 of 232 on ``host_clk``. The project's scan flush
+The 16 chains hold 6,646 flops, each chain within one functional domain:
+14 chains of 439 or 440 flops on ``core_clk``, chain 2 of 260 on
+``det_clk`` and chain 12 of 232 on ``host_clk``. The project's scan flush
 check passes a pattern through all 16 chains of the final netlist (run
-closure-2).
+closure-3).
 
 Power
 -----
@@ -324,9 +322,9 @@ ring only.
 
 Full load is the sustained run of the testbench (``test=workload``) from
 215,526 to 305,466 ns, in which sifting, reconciliation and the hash are all
-busy. Sign-off's power check puts the chip at 64.8 mW there, at the typical
-corner, of which 18.95 mW is in the pads (run closure-2). The IR analysis
-leaves the pads' own current out and feeds the remaining 45.9 mW to the grid
+busy. Sign-off's power check puts the chip at 66.6 mW there, at the typical
+corner, of which 18.96 mW is in the pads (run closure-3). The IR analysis
+leaves the pads' own current out and feeds the remaining 47.7 mW to the grid
 from the supply pads' pins on TopMetal2.
 
 Static IR drop
@@ -335,7 +333,7 @@ Static IR drop
 The specification allows 2% per rail at 1.25 times full-load power, which
 sign-off applies as 1.6% at full-load power.
 
-.. list-table:: Static drop (run closure-2)
+.. list-table:: Static drop (run closure-3)
    :header-rows: 1
 
    * - Net
@@ -343,13 +341,13 @@ sign-off applies as 1.6% at full-load power.
      - Worst place
      - 1.25 times, scaled
    * - ``VDD``
-     - 3.79 mV (0.32%)
-     - ``clksplit22405`` at (1193.24, 1134.45)
-     - 4.73 mV (0.39%)
+     - 4.13 mV (0.34%)
+     - ``u_core/u_toeplitz/u_array/fanout21148`` at (1556.61, 1534.85)
+     - 5.16 mV (0.43%)
    * - ``VSS``
-     - 3.31 mV (0.28%)
-     - ``u_core/u_hash_buffer/clksplit23303`` at (1531.64, 1213.68)
-     - 4.14 mV (0.35%)
+     - 3.15 mV (0.26%)
+     - ``macro_diode_2051`` at (1143.6, 1258.74)
+     - 3.93 mV (0.33%)
 
 The full-load figures are sign-off's ``ir`` check. No analysis was run at
 1.25 times full load. The last column is the full-load drop scaled by 1.25,
@@ -363,11 +361,11 @@ Current density
 ``scripts/current_density.py`` scales the branch currents of sign-off's IR
 analysis by 1.25 and divides each by the width of the supply metal, or the
 number of cuts, under it. The limits are the ``DCCURRENTDENSITY`` values of
-the technology LEF. In run closure-2 the check read that run's database and
-the currents of its ``ir`` check, and each of the 1,034,729 branches was
+the technology LEF. In run closure-3 the check read that run's database and
+the currents of its ``ir`` check, and each of the 1,045,813 branches was
 matched to a supply shape or carries under 1 uA.
 
-.. list-table:: Worst branch per layer at 1.25 times full load (run closure-2)
+.. list-table:: Worst branch per layer at 1.25 times full load (run closure-3)
    :header-rows: 1
 
    * - Layer
@@ -376,53 +374,53 @@ matched to a supply shape or carries under 1 uA.
      - Limit
      - Place (um)
    * - Metal1
-     - 0.36
-     - 0.094 mA in 0.26 um
+     - 0.41
+     - 0.107 mA in 0.26 um
      - 1 mA/um
-     - ``VDD`` rail at (2131.7, 1012.4), east core edge level with ``u_vdd_east0``
+     - ``VDD`` rail at (2156.7, 1021.3), east core edge
    * - Via1 to Via4
-     - 0.03
-     - 0.117 mA in 10 cuts
+     - 0.02
+     - 0.0864 mA in 10 cuts
      - 0.4 mA/cut
-     - ``VSS`` via stack at (1583.2, 1213.4), south of the hash buffer's SRAM
+     - ``VDD`` via stack at (835.2, 1043.3)
    * - Metal2
      - 0.02
-     - 0.011 mA in 0.29 um
+     - 0.0111 mA in 0.29 um
      - 2 mA/um
-     - ``VDD`` at (2194.2, 1050.8), east of the core
+     - ``VDD`` at (2194.2, 1043.3), east of the core
    * - Metal3
      - 0.07
-     - 2.38 mA in 18 um
+     - 2.49 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (309, 1946), west core ring
    * - Metal4
      - 0.07
-     - 2.09 mA in 15.8 um
+     - 2.19 mA in 15.8 um
      - 2 mA/um
      - ``VDD`` at (287.9, 1946), west core ring
    * - Metal5
      - 0.07
-     - 2.38 mA in 18 um
+     - 2.49 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (289, 1946), west core ring
    * - TopVia1
      - 0.03
-     - 0.159 mA in 4 cuts
+     - 0.166 mA in 4 cuts
      - 1.4 mA/cut
-     - ``VDD`` at (381.6, 1858.8), on index table 2's grid
+     - ``VDD`` at (381.6, 1858.8)
    * - TopMetal1
      - 0.03
-     - 8.81 mA in 18 um
+     - 8.98 mA in 18 um
      - 15 mA/um
      - ``VSS`` ring at (2225, 1437), level with ``u_vss_east1``
    * - TopVia2
      - 0.02
-     - 2.01 mA in 10 cuts
+     - 2.09 mA in 10 cuts
      - 10 mA/cut
      - ``VDD`` at (335.5, 1893.7), west core ring
    * - TopMetal2
      - 0.03
-     - 2.09 mA in 5 um
+     - 2.13 mA in 5 um
      - 16 mA/um
      - ``VDD`` strap at (2115.5, 1214.3)
 
@@ -478,10 +476,10 @@ The read-back runs in four sessions, and any failure stops the target:
   netlist with shapes, placed as often as the netlist names it.
 * ``views_pinout.log``: the pinout check of section "Pads".
 
-On closure-2's views the read-back gave 66 ports (70 in the supply
+On closure-3's views the read-back gave 66 ports (70 in the supply
 netlist), 896 spare cells in 64 clusters (two flops, two multiplexers, six
-gates and four tie cells each), and 59,126 netlist cells of 60 kinds and
-872,826 metal fill cells placed in the GDS. Each of the added checks was
+gates and four tie cells each), and 60,598 netlist cells of 61 kinds and
+827,296 metal fill cells placed in the GDS. Each of the added checks was
 seen to fail on a spoiled copy: a supply netlist with one cluster's
 multiplexers renamed and one spare input cut from its tie cell, a shift SDC
 without its clock, a GDS with the seal ring and one NAND gate removed, and
@@ -490,28 +488,53 @@ a pinout table with two signals of one row swapped.
 Known limits
 ------------
 
-Sign-off fails on these items in run closure-2, so that build is not
-signed off:
+Run closure-3 is not signed off, and neither is release 1.0 of the same
+commit. Sign-off fails on these items:
 
-* Setup at the slow corner in ``func``, -0.878 ns, with 11 of 13,696
-  endpoints missing by 2.78 ns in all. The worst path runs from the index
-  tables' command register ``cmd_drop_q`` to ``ren_q`` of index table 3.
-* Port skew of ``scan_clk`` in ``shift``, 1.981 ns at the slow corner (limit
-  1.5 ns) on 8 of 6,516 port registers, worst at the index tables'
-  ``cmd_head_q``.
-* Slew over the limit on 14 pins at the slow corner in each mode, worst
-  the hash buffer SRAM's ``B_ADDR[4]`` at 1.209 ns (limit 0.595 ns). Ten
-  pins are over at the typical corner and three at the fast corner.
-* Capacitance over the limit on two pins at the slow corner: the hold cell
-  ``u_core/u_index_tables/g_table[3].u_ram/hold23360`` at 328 fF (limit
-  300 fF) and the hash buffer SRAM's ``B_DOUT[17]`` at 83.3 fF (limit 64 fF).
-* Fanout of 16 (limit 8) on the root buffers of recon's gated clocks
-  ``entry_clk`` and ``pending_clk``, in both modes at every corner.
+* Setup at the slow corner in ``func``, -0.509 ns, with 2 of 13,957
+  endpoints missing by 0.528 ns in all. The worst path runs from
+  ``cmd_index_q[0]`` to ``wr_word[3]`` inside the index tables' control of
+  pair A (``u_control_a``).
+* Port skew of ``scan_clk`` in ``shift``, 1.611 ns at the slow corner
+  (limit 1.5 ns) on 2 of 6,646 port registers, worst at the host reset
+  synchronizer's ``stage1``.
+* Slew over the limit on 64 pins at the slow corner in each mode, worst
+  the buffer ``u_core/u_index_tables/place18982`` at 5.487 ns (limit
+  2.507 ns), on the read-data flops of index table 0 and the buffers after
+  them. At the typical corner 13 pins are over, and at the fast corner 3,
+  worst table 0's ``A_DIN[15]`` at 1.902 ns (limit 0.38 ns).
+* Capacitance over the limit on 24 pins at the slow corner, worst index
+  table 0's read-data flop ``rdata[14]`` at 803.5 fF (limit 300 fF). Eighteen
+  pins are over at the typical corner and 15 at the fast corner.
+* The pending row for fanout matches no failure, since recon's gated clock
+  roots are no longer over the limit, and this alone fails the electrical
+  check. The row has since been removed from the pending list.
+* In the release run, the ``record`` check finds five figures off their
+  recorded values: cell area 977,914 um2, excepted endpoints 7,854, power
+  66.6 mW, setup slack -0.509 ns and wire length 4.81 m.
 
-One item is open rather than failed. Sign-off's top-layer item counts the 66
-signal bond pads as signal metal on TopMetal2. The project's
-``signal_layers`` check found no signal or clock wire or via above Metal5
-in run closure-2.
+Sign-off marks the setup, port skew, slew and capacitance items open in the
+plain run, because the pending rows name them, and failed in the release
+run. The top-layer item of the routing check is open in the plain run and
+failed in the release run, because it counts the 66 signal bond pads as
+signal metal on TopMetal2. The project's ``signal_layers`` check, which
+stands in for it, found no signal or clock wire or via above Metal5 in run
+closure-3.
+
+The project's own checks miss on two items in run closure-3:
+
+* Clock slew at the slow corner in both modes, 0.228 ns at worst at
+  ``u_core/u_index_tables/clksplit23468/A`` against the constraints' limit
+  of 0.220 ns. The typical and fast corners are within it.
+* Utilization of the core, 58.3% (977,914 um2 of cells and 941,184 um2 of
+  macros), against the floorplan check's 56% plus or minus 2 points.
+
+Scan flush, four-state outputs, current density and the rest of the layout
+check passed, and the floorplan check found no cell of the array outside its
+slot. The plain run's DRC found the layout clean on the full deck of
+863 rules with density. The release run ran 591 rules, since the kit's extra
+rules are left out for a design of over 10,000 cells, and found it clean as
+well.
 
 The views have limits of their own:
 
@@ -522,7 +545,7 @@ The views have limits of their own:
   at -40 C.
 * Both netlists leave out the physical-only cells: core fillers, decap,
   pad fillers, corners and the 84 bond pads. Sign-off's LVS compared all
-  180,091 instances of the database, these included (run closure-2), so an
+  178,257 instances of the database, these included (run closure-3), so an
   LVS run on ``saury_qkd_pg.v`` must ignore them.
 * Sign-off's antenna check does not reach the inputs of
   ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate

@@ -171,3 +171,21 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; decks not run
      -
      - ``closure-2.rst``
+   * - closure-3 trials
+     - tree stage, scratch build, command register copies gathered in the pair's channel, then every cell of a copy gathered
+     - -3.701 (placement, whole copy gathered)
+     - -269.7
+     -
+     - global route stopped after 30 min in overflow iterations (channel)
+     -
+     -
+     - ``closure-3.rst``
+   * - closure-3
+     - make signoff of commit 483f80c (stages to routing from bc94d4b), release 1.0
+     - -0.509
+     - -0.53
+     - +0.030 (met in both modes)
+     - 0
+     - router 0; DRC clean; LVS clean
+     - 977,914
+     - ``closure-3.rst``, ``release-1.0.rst``

@@ -10,54 +10,58 @@ Toeplitz hash into a final key of up to 2,048 bits that leaves only on the
 key port. The chip has eleven SRAMs and 84 pads and is signed off as one flat
 level, `saury_qkd`. It is not signed off yet.
 
-![placed design](runs/closure-2/place.png)
+![placed design](runs/closure-3/place.png)
 
-The placed design of run closure-2: macros outlined in white, the array's
+The placed design of run closure-3: macros outlined in white, the array's
 slot between hash buffer and seed RAM dashed, fences and capture strips in
-magenta, cells coloured by unit. The filled GDS is in runs/closure-2/final.png.
+magenta, cells coloured by unit. The filled GDS is in runs/closure-3/final.png.
 
-| Target | Measured (run closure-2) |
+Release 1.0 is commit 483f80c. It is not signed off.
+
+| Target | Measured (run closure-3, release 1.0) |
 |---|---|
-| setup at 8.695 ns, slow corner, extracted | missed, -0.878 ns on 11 endpoints (closure-1: +0.096 ns) |
+| setup at 8.695 ns, slow corner, extracted | missed, -0.509 ns on 2 endpoints (closure-2: -0.878 ns) |
 | hold at slow and fast corners, both modes | met, +0.030 ns at worst |
 | hash cycles per block at 128 columns, at most 2,200 | 2,164.5 (2,886 at 96 columns) |
 | hash output bits, at least 2,048 | 2,048 |
 | reconciliation no slower than the hash | 1,846 against 2,886 cycles |
-| about 31,000 cells | 37,360 logic cells at 96 columns (121%) |
-| utilization 56% of a square core | 57.4% after routing, core 1,814.4 um, die 2,534 um |
-| static IR drop at most 1.6% at the workload's power | 0.32% (3.79 mV) at 64.8 mW |
-| current density within the LEF's DC limits at 1.25 times | worst 0.36 of the limit (Metal1), own check |
+| about 31,000 cells | 37,912 logic cells at 96 columns (122%) |
+| utilization 56% of a square core | missed, 58.3% after routing (own check allows 2 points), core 1,814.4 um, die 2,534 um |
+| static IR drop at most 1.6% at the workload's power | 0.34% (4.13 mV) at 66.6 mW |
+| current density within the LEF's DC limits at 1.25 times | worst 0.41 of the limit (Metal1), own check |
 | DRC and LVS clean without waiver | both clean |
 | no antenna violation | none |
-| decap at least a fifth of the free area, filler in every other site | 23.0%, no empty site, own check |
-| no cell over 200 um from a spare cluster | 145.4 um at most, own check |
-| clock-pin slew, 150 ps at typical; 0.22 ns at slow (own check) | met; 0.199 ns |
-| port skew at port registers | func met; shift 1.981 ns against 1.5 ns |
-| slew, capacitance and fanout | 14 slew, 2 capacitance and 2 fanout pins over |
-| bench, gate-level runs, coverage, mutants | all 12 bench entries (18 runs) pass on RTL and netlists; 98.8% lines, 97.6% branches; 26 of 30 and 19 of 20 mutants caught |
+| decap at least a fifth of the free area, filler in every other site | 23.1%, no empty site, own check |
+| no cell over 200 um from a spare cluster | 148.7 um at most, own check |
+| clock-pin slew, 150 ps at typical; 0.22 ns at slow (own check) | met; missed, 0.228 ns |
+| port skew at port registers | func met; shift 1.611 ns against 1.5 ns |
+| slew, capacitance and fanout | 64 slew and 24 capacitance pins over, fanout met |
+| bench, gate-level runs, coverage, mutants | all 12 bench entries (18 runs) pass on RTL and netlists; 98.8% lines, 97.6% branches; 27 of 30 and 20 of 20 mutants caught |
 | model check of the reconciliation exchange | 20 of 20 cases (run model-5, outside CI) |
 
-All figures come from run closure-2, one `make signoff` of commit 8948152
-from an empty build (runs/closure-2.rst, and runs/signoff.csv from its
-`--record`), except the model check. Later commits change only the
-records, the documents and the pending list. runs/index.rst holds the
-table of runs.
+All figures come from run closure-3 (runs/closure-3.rst and
+runs/release-1.0.rst, and runs/signoff.csv from its `--record`), one
+`make signoff` of commit 483f80c in a fresh clone, except the model check.
+Its stages up to routing were built from commit bc94d4b, whose inputs to
+those stages are the same files, and a second sign-off run with
+`--release` ran on the same build. runs/index.rst holds the table of runs.
 
 Status
 ------
 
 The RTL was frozen at commit 926165d with the outline of run route-2: die
 2,534 x 2,534 um (6,421,156 um2), core 1,814.4 x 1,814.4 um (3,292,047 um2).
-Three changes followed, each with a reason from a report or a failing run:
+Four changes followed, each with a reason from a report or a failing run:
 a register stage on the command bus at the index tables' entry (setup miss
 of run eco-2), the acceptance of the peer's TAG only after the chip's own,
-and events that survive a host reset, numbered and sent again after it,
-with a block completed during the reset's handling abandoned too (the last
-two found by the model check). All are in the specification, the interface
-note and the review table.
+events that survive a host reset, numbered and sent again after it (the
+last two found by the model check), and one copy of the index tables'
+command register and control per table pair (the late gated clock of run
+closure-2). All are in the specification, the interface note and the
+review table.
 
-The design is not signed off, and release 1.0 has not been made, since
-closure has not landed.
+Release 1.0 is made from run closure-3. Its `--release` sign-off ends in
+SIGNOFF FAIL, so the chip is not signed off.
 
 Closed:
 
@@ -70,32 +74,39 @@ Closed:
   bench, the gate-level runs, coverage and mutants pass.
 * Constraints for `func` and `shift`, and the flow from synthesis through
   scan, clock trees, routing and a post-route ECO stage to a GDS with seal
-  ring and fill. Hold in both modes at every corner, clock slew, antennas,
-  DRC, LVS, equivalence, the RTL comparison, crossings, power, IR drop,
-  current density, decap, filler, spares, utilization, the array slot,
-  signal layers, scan flush through all 16 chains and the four-state check
-  pass.
+  ring and fill. Hold in both modes at every corner, antennas, LVS,
+  equivalence, the RTL comparison, crossings, power, IR drop, the clock
+  fanout and the hash buffer's pin slew pass, and so do these own checks:
+  scan flush through all 16 chains, the four-state check, spares, decap,
+  empty sites, TopMetal2 spacing, signal layers, current density and the
+  array slot.
 * Hand-off views (`make views`): GDS, LEF, Liberty and SPEF for the slow
   and fast corners, netlists, SDC by mode and the pad pinout, each read back.
 
 Open (signoff/pending lists each with its figure and cause):
 
-* Setup at the slow corner, -0.878 ns, and shift port skew, 1.981 ns
-  against 1.5 ns. Both come from the index tables' command register, whose
-  gated clock arrives 2.3 ns after the flops that capture from it, because
-  its flops were placed between the host decoder and the tables. A trial
-  that gathered them midway between the table pairs read +0.001 ns after
-  global-route repair but -1.392 ns once routed and extracted. The next
-  attempt is one register per table pair in the RTL.
-* 14 address pins of the hash buffer over their slew limit (1.209 ns), where
-  hold buffers landed on the far side of the macro, 2 pins over their
-  capacitance limit and 2 clock root buffers with a fanout of 16.
-* Utilization is 57.4% against 56% (the own check allows 2 points); the
-  host event ring and the read-data buffers added area that was not
-  recovered.
+* Setup at the slow corner, -0.509 ns on two endpoints inside table pair
+  A's control copy. The copies' gated clock now arrives on time, but the
+  place stage gathers all of a copy's flops, the write-assembly flops too,
+  away from the decode logic between them. Three attempts have missed this
+  target. The next gathers only the flops on the command register's gated
+  clock.
+* Shift port skew, 1.611 ns against 1.5 ns, at the host reset
+  synchronizer's first stage. Its cause has not been read.
+* 64 pins over their slew limit (worst 5.487 ns) and 24 over their
+  capacitance limit (worst 803.5 fF), in the index tables' channels. The
+  ECO sized up buffers there and the legalizer moved them up to 327 um away,
+  where their nets run the long way. The ECO does not yet refuse such a
+  move.
+* The own clock-slew check reads 0.228 ns at the slow corner against
+  0.22 ns, at a split buffer of the index tables' clock. Its cause has not
+  been read.
+* Utilization is 58.3% against 56% with 2 points of room. The second
+  control copy and the repair on its longer nets added area that has not
+  been recovered.
 * The routing check's top-layer item is a `tool:` row: it counts the 66
   signal bond pads, which the kit's pads draw on TopMetal2, as signal metal
-  above Metal5. The project's `signal_layers` check stands in and passes.
+  above Metal5. The project's `signal_layers` check stands in.
 
 Known weaknesses, which no check fails on:
 
@@ -105,15 +116,21 @@ Known weaknesses, which no check fails on:
 * Two bench runs restart at `START 0` after a host reset, where the
   interface note now asks for a number past every old block. They wait
   10 us instead.
-* Four mutants of the full draw and one of the control draw survive. The
-  specification gives the reasoning for each, which is not proved.
+* Three mutants of the full draw survive. The specification gives the
+  reasoning for each, which is not proved.
 * The Murphi model treats events after a host reset as delivered exactly
-  once. That rests on reading the RTL's replay, not on a check.
+  once. That rests on reading the RTL's replay, not on a check. It also
+  holds one copy of the index tables' control, as the two copies take the
+  same inputs.
 * No reset-domain crossing check was run. The host output FIFO's ready
   falls with the asynchronous host reset and reaches core flops in the
   output arbiter, the mask queue and recon's packet register. The stream
   reset clears or abandons their state two core cycles later, and the
   event queue takes the pop into a flop first.
+* The release run's build reused closure-3's stages up to routing, built
+  from commit bc94d4b, rather than starting empty at commit 483f80c. The
+  commits between change only the ECO script, and the flow rebuilds a
+  stage whenever the content of its inputs changes.
 
 Use
 ---
