@@ -317,3 +317,94 @@ proc hold_cells_to_sinks {before} {
   utl::info FLW 141 "$moved hold cells moved beside their sinks, $at_pins of them to SRAM pins, $joined of them joined the sink's group."
   return $moved
 }
+
+# MIRRORING
+# optimize_mirroring takes nets of equal length in the order of a hash on
+# their addresses, so two runs of the same database mirror different cells.
+# This pass does the same work with ties broken by net name.
+proc net_length {net} {
+  set box [$net getTermBBox]
+  return [expr {[$box dx] + [$box dy]}]
+}
+
+proc inst_nets {inst lengths_name} {
+  upvar $lengths_name lengths
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [info exists lengths([$net getName])]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc mirror_cells {} {
+  set block [ord::get_db_block]
+  array set lengths {}
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+      continue
+    }
+    set length [net_length $net]
+    set lengths([$net getName]) $length
+    lappend nets [list [$net getName] $length $net]
+  }
+  set nets [lsort -integer -decreasing -index 1 [lsort -index 0 $nets]]
+  set total_before 0
+  foreach {name length} [array get lengths] {
+    incr total_before $length
+  }
+
+  set candidates {}
+  array set seen {}
+  foreach entry $nets {
+    set net [lindex $entry 2]
+    set box [$net getTermBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isCore] || [$inst isFixed] || [info exists seen([$inst getName])]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        continue
+      }
+      if {$x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax]} {
+        set seen([$inst getName]) 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  set mirrored 0
+  foreach inst $candidates {
+    set inst_nets [inst_nets $inst lengths]
+    set before 0
+    foreach net $inst_nets {
+      incr before $lengths([$net getName])
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $mirror $orient]
+    set after 0
+    set changed {}
+    foreach net $inst_nets {
+      set length [net_length $net]
+      incr after $length
+      lappend changed [$net getName] $length
+    }
+    if {$after > $before} {
+      $inst setLocationOrient $orient
+    } else {
+      array set lengths $changed
+      incr mirrored
+    }
+  }
+  set total_after 0
+  foreach {name length} [array get lengths] {
+    incr total_after $length
+  }
+  utl::info FLW 142 "$mirrored of [llength $candidates] cells on a net's bounding box mirrored, wire length estimate [format %.1f [to_um $total_before]] to [format %.1f [to_um $total_after]] um."
+}

@@ -886,7 +886,7 @@ global_connect
 array_group_join
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 write_db $build_dir/cts.odb
 

@@ -360,7 +360,7 @@ utl::info FLW 131 "$array_joined repair buffers joined the array fence."
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 write_db $build_dir/place.odb
 
