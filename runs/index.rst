@@ -225,3 +225,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean
      - 967,144
      - ``closure-4.rst``, ``release-1.1.rst``
+   * - closure-5
+     - make signoff of commit c26991f from an empty build, release run beside it
+     - +0.157
+     - 0.00
+     - +0.030 (met in both modes)
+     - 0
+     - router 0; DRC clean; LVS clean
+     - 966,977
+     - ``closure-5.rst``

@@ -202,3 +202,25 @@ make signoff
     build/flow/views_netlist.log:netlist read back: 70 ports, 896 spare cells in 64 clusters, shift timed
     build/flow/views_gds.log:gds read back: 59924 netlist cells of 60 kinds placed, 877688 metal fill cells, seal ring on the outline
     build/flow/views_pinout.log:pinout_check: 84 pads of build/flow/final.odb match doc/integration.rst
+
+Rebuild from an empty build
+---------------------------
+
+Run closure-5 (closure-5.rst) made ``c26991f`` again with ``make signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=8`` in a fresh clone with an empty
+build, and ran ``signoff run signoff/saury_qkd.toml -j 6 --release`` beside
+its sign-off step. The make run read ``SIGNOFF OPEN saury_qkd (not signed
+off): 27 passed; open: routing`` with every own check passing. The
+release run failed on the routing check's ``tool:`` row and on the record
+check, since setup slack came out at +0.157 ns against the +0.370 ns
+recorded above::
+
+    FAIL  record       21 of 23 items passed, 0 s
+            fail excepted_endpoints: 7870, recorded as 7874 (within 0.02)
+            fail setup_slack_ns: 0.15663, recorded as 0.36969 (within 0.174)
+    SIGNOFF FAIL saury_qkd (not signed off): 27 passed; failed: routing, record;
+      not applicable: lock, frozen, rebuilt, levels, faults
+
+The figures of release 1.1 in the README are those of closure-5. The two
+builds differ from the tree stage's mirroring on, whose order of equal
+nets follows heap addresses (closure-5.rst).
