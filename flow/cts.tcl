@@ -622,8 +622,16 @@ proc clock_stray_sinks {span fanout} {
       estimated remove_buffers $buffer
       incr removed
     }
+    # Drivers are taken in name order. A sort of the object handles would
+    # follow their addresses, and the order of removal decides which freed
+    # database slots the later buffers take.
+    set by_name [dict create]
+    foreach driver $drivers {
+      dict set by_name [$driver getName] $driver
+    }
     set emptied {}
-    foreach driver [lsort -unique $drivers] {
+    foreach name [lsort [dict keys $by_name]] {
+      set driver [dict get $by_name $name]
       if {[llength [[[$driver findITerm X] getNet] getITerms]] == 1} {
         lappend emptied $driver
       }
