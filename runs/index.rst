@@ -234,3 +234,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean
      - 966,977
      - ``closure-5.rst``
+   * - closure-6
+     - two builds of commit a18ac41 compared stage by stage, stopped in the ECO
+     - +0.006 (route stage, both builds)
+     - 0.00
+     - +0.040 (route stage)
+     - 0
+     - router 0 in both; 3 and 1 nets over the antenna ratio
+     -
+     - ``closure-6.rst``
