@@ -4,12 +4,11 @@ Saury-QKD tapeout checklist
 Each tapeout checklist item and exit criterion of the requirements, and
 each limit of the project's own checks, with its figure, the check that
 judged it, and the run with its commit. Every row is from run
-``closure-4``, one ``make signoff`` of commit ``7a05400`` in a clean clone.
-Its stages from synthesis to routing were built from commit ``3519731`` in
-an empty build, and the ECO and every later stage from ``7a05400``, whose
-inputs to the earlier stages are byte-identical. Sign-off, the project's
-own checks and the view read-back all ran on the same database. Release
-1.1 is commit ``c26991f`` on this build.
+``closure-7``, one ``make signoff`` of commit ``01c2a6c`` in a fresh clone
+with an empty build. Sign-off, the project's own checks and the view
+read-back all ran on that build. A second build of the same commit wrote
+the same databases. Release 1.2 is commit ``afed601``, which adds only the
+recorded figures.
 
 .. list-table::
    :header-rows: 1
@@ -23,102 +22,102 @@ own checks and the view read-back all ran on the same database. Release
    * - No antenna violation
      - 0 nets break a rule
      - signoff ``antenna``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Fill, with the seal ring, meets the deck's density rules
      - clean on 863 rules with density
      - signoff ``drc``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Decap at least a fifth of the free area
-     - 22.6% (312,926 of 1,383,719 um2)
+     - 22.7% (314,628 of 1,384,160 um2)
      - ``layout_checks.tcl``, decap
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Decap and filler in every empty site
      - 615 rows, no empty site
      - ``layout_checks.tcl``, empty_sites
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - No cell over 200 um from a spare cluster
      - 64 clusters, 157.5 um at most
      - ``layout_checks.tcl``, spares
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Spare clusters tied off and in the LVS netlist
      - 896 cells in 64 clusters, every input on a tie cell
      - ``make views``, netlist read-back
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Setup closed in both modes at both corners
-     - +0.370 ns at func slow, shift slow +13.28 ns
+     - +0.132 ns at func slow, shift slow +13.25 ns
      - signoff ``slack``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Hold closed in both modes at both corners
-     - +0.031 ns at worst (fast)
+     - +0.033 ns at worst (fast)
      - signoff ``slack``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Testbench passes
      - 12 of 12 runs on the RTL, and the same 12 on the synthesised and final netlists from four start states each
      - signoff ``bench``, ``gatesim``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Hash cycles per block, at most 2,200 at 128 columns
      - 2,164.5 (2,886 at 96 columns), 2,048 output bits
      - signoff ``goals``, ``bench``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Static IR drop at most 2% per rail at 1.25 times full load
      - 0.305% at full load (limit 1.6%), 0.38% scaled to 1.25 times
      - signoff ``ir``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Current density within the LEF's DC limits at 1.25 times
      - 0.37 of the limit at worst (Metal1)
      - ``current_density.py``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - DRC clean without waiver
      - clean on 863 rules
      - signoff ``drc``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - LVS clean without waiver
-     - clean, 26 of 26 items, 178,319 instances
+     - clean, 26 of 26 items, 178,512 instances
      - signoff ``lvs``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Final GDS with seal ring and fill
-     - read back, seal ring on the outline, 59,924 cells and 877,688 fill cells placed
+     - read back, seal ring on the outline, 59,887 cells and 877,579 fill cells placed
      - ``make views``, ``views_check.py``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Pad pinout
      - 84 pads match the integration notes
      - ``pinout_check.py``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Constraints, IR and current density results
      - both modes' SDC read back, results in the integration notes
      - ``make views``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Clock slew at most 0.220 ns at every clock pin, as constrained
-     - 0.166 ns at the slow corner in both modes, at ``clkbuf_0_u_core/u_index_tables/g_table[0].u_ram/cap_clk/A``, typical 0.114 ns, fast 0.092 ns
+     - 0.165 ns at the slow corner in both modes, at ``clkbuf_0_u_core/u_index_tables/g_table[0].u_ram/cap_clk/A``, typical 0.114 ns, fast 0.092 ns
      - ``layout_checks.tcl``, clock slew
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Core utilization 56% plus or minus 2 points after routing
-     - 58.0% (967,144 um2 of cells and 941,184 um2 of macros in 3,292,047 um2)
+     - 58.0% (966,703 um2 of cells and 941,184 um2 of macros in 3,292,047 um2)
      - ``check_floorplan.tcl``
-     - closure-4, ``7a05400``
+     - closure-7, ``01c2a6c``
      - met
    * - Every criterion on one build
-     - every row above is met; sign-off at ``c26991f`` on the same build reads SIGNOFF OPEN, open only on the routing check's top-layer item, a ``tool:`` row
+     - every row above is met on the one build; sign-off reads SIGNOFF OPEN, open only on the routing check's top-layer item, a ``tool:`` row, so the chip is not signed off
      - signoff, own checks
-     - closure-4, ``7a05400`` and ``c26991f``
+     - closure-7, ``01c2a6c``
      - open
 
 Notes:
@@ -134,25 +133,11 @@ Notes:
   ``test_mode`` at 0 only. The ``rtl`` check proves 6,683 of 6,707 registers
   equal to the RTL and rests the other 24 compare points on 64 random runs
   of 20,000 cycles.
-* Utilization is 57.97% before rounding, 0.03 points inside the floorplan
+* Utilization is 57.95% before rounding, 0.05 points inside the floorplan
   check's bound. The layout check's own utilization line reads the same
   58.0% and passes, since it sets no bound.
 * The floorplan check found one cell of the array outside its slot, on a
   net that leaves the slot, which the check allows.
-
-Sign-off fails on these items in run closure-4, none of them a limit of the
-chip or a checklist row of its own. Each is a row of the pending list that
-the run used, under which nothing fails any more, and such a row is itself
-counted as a failure. Commit ``c26991f`` removes the rows, and sign-off
-ran again on the same build at that commit: ``SIGNOFF OPEN saury_qkd (not
-signed off): 27 passed; open: routing``.
-
-* ``slack``, the pending row for setup. Setup is +0.370 ns at the slow
-  corner.
-* ``clocks``, the pending row for port skew. The port skew of ``scan_clk``
-  in shift is 1.363 ns at the slow corner (limit 1.5 ns).
-* ``electrical``, the pending rows for slew and capacitance. No pin is over
-  either limit in any mode or corner.
 
 The routing check's top-layer item is open, because it counts the 66
 signal bond pads as signal metal on TopMetal2. The project's

@@ -9,7 +9,7 @@ port timing, clocks and resets, test mode, power and the hand-off views.
 Port behaviour and packets are in the interface note, and the algorithms
 in the specification.
 
-Every figure below comes from run ``closure-4`` of commit ``7a05400``.
+Every figure below comes from run ``closure-7`` of commit ``01c2a6c``.
 
 Pads
 ----
@@ -236,8 +236,8 @@ on every output.
 
 The 10 pF board load lies above the output pad's own Liberty limit, though
 inside its delay tables, so sign-off times the output pads on the tables
-and does not judge their pad-side slew. In run closure-4 the outputs keep
-2.472 ns of setup margin and 6.615 ns of hold margin at the slow corner.
+and does not judge their pad-side slew. In run closure-7 the outputs keep
+2.459 ns of setup margin and 6.611 ns of hold margin at the slow corner.
 
 Resets and start-up
 -------------------
@@ -294,7 +294,7 @@ The 16 chains hold 6,646 flops, each chain within one functional domain:
 14 chains of 439 or 440 flops on ``core_clk``, chain 1 of 260 on
 ``det_clk`` and chain 13 of 232 on ``host_clk``. The project's scan flush
 check passes a pattern through all 16 chains of the final netlist (run
-closure-4).
+closure-7).
 
 Power
 -----
@@ -323,8 +323,8 @@ ring only.
 Full load is the sustained run of the testbench (``test=workload``) from
 215,526 to 305,466 ns, in which sifting, reconciliation and the hash are all
 busy. Sign-off's power check puts the chip at 65.2 mW there, at the typical
-corner, of which 18.95 mW is in the pads (run closure-4). The IR analysis
-leaves the pads' own current out and feeds the remaining 46.2 mW to the grid
+corner, of which 18.95 mW is in the pads (run closure-7). The IR analysis
+leaves the pads' own current out and feeds the remaining 46.3 mW to the grid
 from the supply pads' pins on TopMetal2.
 
 Static IR drop
@@ -333,7 +333,7 @@ Static IR drop
 The specification allows 2% per rail at 1.25 times full-load power, which
 sign-off applies as 1.6% at full-load power.
 
-.. list-table:: Static drop (run closure-4)
+.. list-table:: Static drop (run closure-7)
    :header-rows: 1
 
    * - Net
@@ -345,9 +345,9 @@ sign-off applies as 1.6% at full-load power.
      - ``clkbuf_0_u_core/u_toeplitz/u_array/acc_clk`` at (1546.32, 1708.05)
      - 4.58 mV (0.38%)
    * - ``VSS``
-     - 3.13 mV (0.26%)
+     - 3.12 mV (0.26%)
      - ``u_core/u_hash_buffer/clksplit23807`` at (1540.76, 1213.08)
-     - 3.91 mV (0.33%)
+     - 3.90 mV (0.33%)
 
 The full-load figures are sign-off's ``ir`` check. No analysis was run at
 1.25 times full load. The last column is the full-load drop scaled by 1.25,
@@ -361,11 +361,11 @@ Current density
 ``scripts/current_density.py`` scales the branch currents of sign-off's IR
 analysis by 1.25 and divides each by the width of the supply metal, or the
 number of cuts, under it. The limits are the ``DCCURRENTDENSITY`` values of
-the technology LEF. In run closure-4 the check read that run's database and
-the currents of its ``ir`` check, and each of the 1,032,678 branches was
+the technology LEF. In run closure-7 the check read that run's database and
+the currents of its ``ir`` check, and each of the 1,034,199 branches was
 matched to a supply shape or carries under 1 uA.
 
-.. list-table:: Worst branch per layer at 1.25 times full load (run closure-4)
+.. list-table:: Worst branch per layer at 1.25 times full load (run closure-7)
    :header-rows: 1
 
    * - Layer
@@ -380,7 +380,7 @@ matched to a supply shape or carries under 1 uA.
      - ``VDD`` rail at (2150.81, 1050.84), east core edge
    * - Via1 to Via4
      - 0.02
-     - 0.0816 mA in 10 cuts
+     - 0.0807 mA in 10 cuts
      - 0.4 mA/cut
      - ``VSS`` via stack at (1583.2, 1213.38)
    * - Metal2
@@ -476,10 +476,10 @@ The read-back runs in four sessions, and any failure stops the target:
   netlist with shapes, placed as often as the netlist names it.
 * ``views_pinout.log``: the pinout check of section "Pads".
 
-On closure-4's views the read-back gave 66 ports (70 in the supply
+On closure-7's views the read-back gave 66 ports (70 in the supply
 netlist), 896 spare cells in 64 clusters (two flops, two multiplexers, six
-gates and four tie cells each), and 59,924 netlist cells of 60 kinds and
-877,688 metal fill cells placed in the GDS. When these checks were added,
+gates and four tie cells each), and 59,887 netlist cells of 60 kinds and
+877,579 metal fill cells placed in the GDS. When these checks were added,
 each was seen to fail on a spoiled copy: a supply netlist with one
 cluster's multiplexers renamed and one spare input cut from its tie cell, a
 shift SDC without its clock, a GDS with the seal ring and one NAND gate
@@ -488,23 +488,19 @@ removed, and a pinout table with two signals of one row swapped.
 Known limits
 ------------
 
-Run closure-4 is not signed off. Its sign-off failed only on four rows of
-the pending list that it ran with, for setup, the port skew of
-``scan_clk``, slew and capacitance. All four items pass in the run, and a
-pending row under which nothing fails is itself counted as a failure. The
-rows are not limits of the chip and have since been removed from the list.
-Release 1.1 is commit ``c26991f``, on the same build, and its sign-off reads
-``SIGNOFF OPEN saury_qkd (not signed off): 27 passed; open: routing``.
+Run closure-7 is not signed off. Its sign-off reads ``SIGNOFF OPEN
+saury_qkd (not signed off): 27 passed; open: routing``. Release 1.2 is
+commit ``afed601`` on this build.
 
 One item stays open. The routing check's top-layer item counts the 66
 signal bond pads as signal metal on TopMetal2, because the kit's I/O LEF
 draws each signal pad's pin from Metal2 up to TopMetal2. The project's
 ``signal_layers`` check stands in for it and found no wire or via above
-Metal5 on any of the 57,004 signal and clock nets in run closure-4.
+Metal5 on any of the 56,984 signal and clock nets in run closure-7.
 
-The project's own checks have no miss in run closure-4. Clock slew is
-0.166 ns at worst against 0.220 ns, and core utilization is 58.0%
-(57.97%), just inside the floorplan check's 56% plus or minus 2 points.
+The project's own checks have no miss in run closure-7. Clock slew is
+0.165 ns at worst against 0.220 ns, and core utilization is 58.0%
+(57.95%), just inside the floorplan check's 56% plus or minus 2 points.
 The floorplan check found one cell of the array outside its slot, on a net
 that leaves the slot, which the check allows. DRC found the layout clean
 on the full deck of 863 rules with density.
@@ -518,7 +514,7 @@ The views have limits of their own:
   at -40 C.
 * Both netlists leave out the physical-only cells: core fillers, decap,
   pad fillers, corners and the 84 bond pads. Sign-off's LVS compared all
-  178,319 instances of the database, these included (run closure-4), so an
+  178,512 instances of the database, these included (run closure-7), so an
   LVS run on ``saury_qkd_pg.v`` must ignore them.
 * Sign-off's antenna check does not reach the inputs of
   ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate

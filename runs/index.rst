@@ -243,3 +243,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0 in both; 3 and 1 nets over the antenna ratio
      -
      - ``closure-6.rst``
+   * - closure-7
+     - make signoff of commit 01c2a6c from an empty build, built twice with the same databases; release 1.2
+     - +0.132
+     - 0.00
+     - +0.033 (met in both modes)
+     - 0
+     - router 0; DRC clean; LVS clean
+     - 966,703
+     - ``closure-7.rst``, ``release-1.2.rst``
