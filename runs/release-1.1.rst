@@ -221,6 +221,6 @@ recorded above::
     SIGNOFF FAIL saury_qkd (not signed off): 27 passed; failed: routing, record;
       not applicable: lock, frozen, rebuilt, levels, faults
 
-The figures of release 1.1 in the README are those of closure-5. The two
-builds differ from the tree stage's mirroring on, whose order of equal
-nets follows heap addresses (closure-5.rst).
+The two builds differ from the tree stage's mirroring on, whose order of
+equal nets followed heap addresses (closure-5.rst). Release 1.2
+(release-1.2.rst) is built by a flow that repeats.

@@ -10,43 +10,45 @@ Toeplitz hash into a final key of up to 2,048 bits that leaves only on the
 key port. The chip has eleven SRAMs and 84 pads and is signed off as one flat
 level, `saury_qkd`. It is not signed off yet.
 
-![placed design](runs/closure-4/place.png)
+![placed design](runs/closure-7/place.png)
 
-The placed design of run closure-4: macros outlined in white, the array's
+The placed design of run closure-7: macros outlined in white, the array's
 slot between hash buffer and seed RAM dashed, fences and capture strips in
-magenta, cells coloured by unit. The filled GDS is in runs/closure-4/final.png.
+magenta, cells coloured by unit. The filled GDS is in runs/closure-7/final.png.
 
-Release 1.1 is commit c26991f. It is not signed off: sign-off's routing
+Release 1.2 is commit afed601. It is not signed off: sign-off's routing
 check counts the kit's signal bond pads on TopMetal2 as signal metal above
-Metal5, a fault of the check that the project's own check stands in for,
-and its release run did not reproduce the recorded figures (see Status).
+Metal5, a fault of the check that the project's own check stands in for.
 
-| Target | Measured (run closure-5, release 1.1) |
+| Target | Measured (run closure-7, release 1.2) |
 |---|---|
-| setup at 8.695 ns, slow corner, extracted | met, +0.157 ns (closure-4, same inputs: +0.370 ns) |
-| hold at slow and fast corners, both modes | met, +0.030 ns at worst |
+| setup at 8.695 ns, slow corner, extracted | met, +0.132 ns |
+| hold at slow and fast corners, both modes | met, +0.033 ns at worst |
 | hash cycles per block at 128 columns, at most 2,200 | 2,164.5 (2,886 at 96 columns) |
 | hash output bits, at least 2,048 | 2,048 |
 | reconciliation no slower than the hash | 1,846 against 2,886 cycles |
 | about 31,000 cells | 37,911 logic cells at 96 columns (122%) |
 | utilization 56% of a square core | 58.0% after routing, within the own check's 2 points; core 1,814.4 um, die 2,534 um |
-| static IR drop at most 1.6% at the workload's power | 0.30% (3.66 mV) at 65.2 mW |
+| static IR drop at most 1.6% at the workload's power | 0.31% (3.66 mV) at 65.2 mW |
 | current density within the LEF's DC limits at 1.25 times | worst 0.37 of the limit (Metal1), own check |
 | DRC and LVS clean without waiver | both clean |
 | no antenna violation | none |
 | decap at least a fifth of the free area, filler in every other site | 22.7%, no empty site, own check |
 | no cell over 200 um from a spare cluster | 157.5 um at most, own check |
-| clock-pin slew, 150 ps at typical; 0.22 ns at slow (own check) | met; met, 0.166 ns |
-| port skew at port registers | met in both modes (shift 1.348 ns against 1.5 ns) |
+| clock-pin slew, 150 ps at typical; 0.22 ns at slow (own check) | met; met, 0.165 ns |
+| port skew at port registers | met in both modes (shift 1.365 ns against 1.5 ns) |
 | slew, capacitance and fanout | met |
 | signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row |
 | bench, gate-level runs, coverage, mutants | all 12 bench entries (18 runs) pass on RTL and netlists; 98.8% lines, 97.6% branches; 27 of 30 and 20 of 20 mutants caught |
 | model check of the reconciliation exchange | 20 of 20 cases (run model-5, outside CI) |
 
-All figures come from run closure-5 (runs/closure-5.rst), one `make
-signoff` of commit c26991f in a fresh clone with an empty build, except
-the model check. The pictures are of closure-4, whose layout differs only
-in the ECO's cells. runs/index.rst holds the table of runs.
+All figures come from run closure-7 (runs/closure-7.rst, and
+runs/signoff.csv from its `--record`), one `make signoff` of commit
+01c2a6c in a fresh clone with an empty build, except the model check. A
+second build of the same commit in another clone wrote the same databases
+byte for byte, and a GDS that differs only in its dates. Commit afed601
+adds the recorded figures and changes no input of the flow.
+runs/index.rst holds the table of runs.
 
 Status
 ------
@@ -62,17 +64,22 @@ command register and control per table pair (the late gated clock of run
 closure-2). All are in the specification, the interface note and the
 review table.
 
-Release 1.1 was rebuilt from an empty build in run closure-5. Every
-sign-off check passes but the routing check's top-layer item, which stays
-open as a `tool:` row, so the chip is not signed off. Its make run reads
-`SIGNOFF OPEN saury_qkd (not signed off): 27 passed; open: routing`, and
-every own check passes. The `--release` run beside it reads `SIGNOFF FAIL
-saury_qkd (not signed off): 27 passed; failed: routing, record`: setup
-slack came out at +0.157 ns against the +0.370 ns recorded from closure-4,
-whose stages had the same inputs. The flow did not repeat, because
-OpenROAD's `optimize_mirroring` orders nets of equal length by their
-addresses. Commit a18ac41 replaces it with a pass of the flow's own that
-breaks ties by net name, and no make run of that commit has landed yet.
+Release 1.2 is made from run closure-7. Every sign-off check passes but
+the routing check's top-layer item, which stays open as a `tool:` row, so
+the chip is not signed off. The make run reads `SIGNOFF OPEN saury_qkd
+(not signed off): 27 passed; open: routing`, and every own check passes.
+The `--release` run of afed601, on the second build of 01c2a6c, reads
+`SIGNOFF FAIL saury_qkd (not signed off): 28 passed; failed: routing`,
+in which an open item fails, and its record check passed on all 23
+figures recorded from the other build (runs/release-1.2.rst).
+
+Two builds of release 1.1's commit had given setup slack of +0.370 ns
+(closure-4) and +0.157 ns (closure-5), since the flow did not repeat.
+OpenROAD's `optimize_mirroring` ordered nets of equal length by their
+addresses, and the tree stage removed emptied clock repeaters in the
+order of their object handles, which decided the database slots of later
+buffers (closure-5.rst, closure-6.rst). The flow now breaks both ties by
+name.
 
 Closed:
 
@@ -100,8 +107,6 @@ Open:
   it counts the 66 signal bond pads, which the kit's pads draw on
   TopMetal2, as signal metal above Metal5. The project's `signal_layers`
   check stands in and passes (no signal or clock wire or via above Metal5).
-* The release run's record check: the figures of release 1.1 do not
-  repeat within its tolerance from one build to the next (see Status).
 
 Known weaknesses, which no check fails on:
 
@@ -122,10 +127,13 @@ Known weaknesses, which no check fails on:
   output arbiter, the mask queue and recon's packet register. The stream
   reset clears or abandons their state two core cycles later, and the
   event queue takes the pop into a flop first.
-* Utilization (58.0%) sits at the edge of the own check's 2 points of room.
+* Utilization (58.0%, 57.95% before rounding) sits at the edge of the own
+  check's 2 points of room.
+* The flow was shown to repeat for two builds on one machine at eight
+  threads. Another thread count or tool version can take another course.
 * The ECO's longest legalization move is 225.9 um, a new fanout buffer,
   which the ECO's undo of long moves does not cover (it undoes resizes
-  only). No check fails on it in closure-5.
+  only). No check fails on it in closure-7.
 Use
 ---
 
