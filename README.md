@@ -134,6 +134,7 @@ Known weaknesses, which no check fails on:
 * The ECO's longest legalization move is 225.9 um, a new fanout buffer,
   which the ECO's undo of long moves does not cover (it undoes resizes
   only). No check fails on it in closure-7.
+
 Use
 ---
 
