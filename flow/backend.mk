@@ -5,12 +5,13 @@ BACKEND_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist 
                 RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
 CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/common.tcl flow/cts.tcl flow/scan_stitch.tcl \
-             flow/spares.tcl flow/shift.tcl constraints/func.sdc constraints/shift.sdc
-ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/route.tcl flow/antenna_repair.tcl constraints/func.sdc
+             flow/spares.tcl flow/shift.tcl scripts/cell_area.tcl constraints/func.sdc constraints/shift.sdc
+ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/route.tcl flow/antenna_repair.tcl scripts/cell_area.tcl \
+               constraints/func.sdc
 ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/eco.tcl flow/net_repair.tcl flow/antenna_repair.tcl \
-             constraints/func.sdc constraints/shift.sdc
+             scripts/cell_area.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(FLOW_BUILD)/eco.odb flow/common.tcl flow/eco.tcl flow/antenna_repair.tcl flow/finish.tcl flow/shift.tcl \
-               constraints/func.sdc constraints/shift.sdc
+               scripts/cell_area.tcl constraints/func.sdc constraints/shift.sdc
 GDS_INPUTS = $(FLOW_BUILD)/final.def flow/seal_fill.py
 
 # The streamed layout takes its cells from the same LEF and GDS files that
@@ -35,7 +36,7 @@ cts: place
 	  FLOW_BUILD=$(FLOW_BUILD) FLOW_ODB=$(FLOW_BUILD)/cts.odb FLOW_REPAIR=1 \
 	    $(FLOW_OPENROAD) flow/shift.tcl > $(FLOW_BUILD)/cts_shift.log 2>&1 && \
 	  $(FLOW_HASH) write $(FLOW_BUILD)/cts $(CTS_INPUTS) && \
-	  head -3 $(FLOW_BUILD)/cts_report.txt $(FLOW_BUILD)/cts_shift.txt || \
+	  head -3 $(FLOW_BUILD)/cts_report.txt $(FLOW_BUILD)/cts_shift.txt && head -1 $(FLOW_BUILD)/cts_area.txt || \
 	  { tail -40 $(FLOW_BUILD)/cts.log $(FLOW_BUILD)/cts_shift.log; exit 1; }; \
 	fi
 
@@ -45,7 +46,7 @@ route: cts
 	else \
 	  FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/route.tcl > $(FLOW_BUILD)/route.log 2>&1 && \
 	  $(FLOW_HASH) write $(FLOW_BUILD)/route $(ROUTE_INPUTS) && \
-	  cat $(FLOW_BUILD)/route_report.txt || \
+	  cat $(FLOW_BUILD)/route_report.txt && head -qn1 $(FLOW_BUILD)/route_global_area.txt $(FLOW_BUILD)/route_area.txt || \
 	  { tail -40 $(FLOW_BUILD)/route.log; exit 1; }; \
 	fi
 
@@ -55,7 +56,7 @@ eco: route
 	else \
 	  FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/eco.log 2>&1 && \
 	  $(FLOW_HASH) write $(FLOW_BUILD)/eco $(ECO_INPUTS) && \
-	  grep -E "^(after|cells|longest|nets|antenna|router|run)" $(FLOW_BUILD)/eco_report.txt || \
+	  grep -E "^(after|cells|longest|new cells|nets|antenna|router|run)" $(FLOW_BUILD)/eco_report.txt && head -1 $(FLOW_BUILD)/eco_area.txt || \
 	  { tail -40 $(FLOW_BUILD)/eco.log; exit 1; }; \
 	fi
 
@@ -67,7 +68,7 @@ final: eco
 	  FLOW_BUILD=$(FLOW_BUILD) FLOW_ODB=$(FLOW_BUILD)/final.odb FLOW_EXTRACT=1 \
 	    $(FLOW_OPENROAD) flow/shift.tcl > $(FLOW_BUILD)/final_shift.log 2>&1 && \
 	  $(FLOW_HASH) write $(FLOW_BUILD)/final $(FINAL_INPUTS) && \
-	  head -12 $(FLOW_BUILD)/final_report.txt && head -3 $(FLOW_BUILD)/final_shift.txt || \
+	  head -12 $(FLOW_BUILD)/final_report.txt && head -3 $(FLOW_BUILD)/final_shift.txt && head -1 $(FLOW_BUILD)/final_area.txt || \
 	  { tail -40 $(FLOW_BUILD)/final.log $(FLOW_BUILD)/final_shift.log; exit 1; }; \
 	fi
 

@@ -23,6 +23,8 @@ puts "nets renamed apart from instances: $renamed"
 # Both are written before extraction, which drops the router's patches.
 global_connect
 write_db $build_dir/final.odb
+source $project_root/scripts/cell_area.tcl
+report_cell_area final $build_dir/final_area.txt
 write_def $build_dir/final.def
 
 set physical_only {}

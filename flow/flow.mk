@@ -13,7 +13,7 @@ export FLOW_SETTINGS = $(VERILOG_FILES) $(SYNTH_SLANG_ARGS) $(FLOW_THREADS)
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.odb flow/common.tcl flow/floorplan.tcl flow/pad_ring.tcl \
                    flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl constraints/func.sdc
 PLACE_INPUTS = $(FLOW_BUILD)/floorplan.odb flow/common.tcl flow/place.tcl flow/picture.py \
-               constraints/func.sdc
+               scripts/cell_area.tcl constraints/func.sdc
 
 .PHONY: synth floorplan place place-global ci-flow check-floorplan congestion
 
@@ -60,7 +60,7 @@ place: floorplan
 	  FLOW_BUILD=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/place.tcl > $(FLOW_BUILD)/place.log 2>&1 && \
 	  $(FLOW_HASH) write $(FLOW_BUILD)/place $(PLACE_INPUTS) && \
 	  $(FLOW_HASH) write $(FLOW_BUILD)/place_global $(PLACE_INPUTS) && \
-	  head -3 $(FLOW_BUILD)/place_report.txt || \
+	  head -3 $(FLOW_BUILD)/place_report.txt && head -1 $(FLOW_BUILD)/place_area.txt || \
 	  { tail -40 $(FLOW_BUILD)/place.log; exit 1; }; \
 	fi
 

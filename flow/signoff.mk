@@ -22,7 +22,8 @@ signoff: final gds
 # OWN CHECKS
 # What signoff does not measure, on the final files and the signoff run's
 # currents. Each log keeps the whole output, and the PASS and MISS lines
-# are shown.
+# are shown. The clock tree report judges nothing and shows its figures per
+# clock, for each mode at the slow and fast corners.
 own-checks:
 	@mkdir -p $(OWN_BUILD); \
 	status=0; \
@@ -38,7 +39,7 @@ own-checks:
 	echo "=== layout_checks"; \
 	$(OWN_ENV) LAYOUT_ODB=$(FLOW_BUILD)/final.odb LAYOUT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 	  $(OWN_OPENROAD) scripts/layout_checks.tcl > $(OWN_BUILD)/layout_checks.log 2>&1 || status=1; \
-	grep -E "^(PASS|MISS|SKIP|note|layout_checks)" $(OWN_BUILD)/layout_checks.log; \
+	grep -E "^(PASS|MISS|SKIP|note|figure|layout_checks)" $(OWN_BUILD)/layout_checks.log; \
 	echo "=== current_density"; \
 	$(OWN_ENV) $(PYTHON) scripts/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FLOW_BUILD)/final.odb \
 	  --work $(OWN_BUILD)/current_density > $(OWN_BUILD)/current_density.log 2>&1 || status=1; \
@@ -47,5 +48,14 @@ own-checks:
 	$(OWN_ENV) FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(OWN_BUILD)/check_floorplan.log 2>&1 || status=1; \
 	grep -E "^(MISS|cells|check_floorplan)" $(OWN_BUILD)/check_floorplan.log; \
+	echo "=== clock_tree_report"; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(OWN_ENV) CLOCK_TREE_ODB=$(FLOW_BUILD)/final.odb CLOCK_TREE_SDC=constraints/$$mode.sdc \
+	      CLOCK_TREE_CORNER=$$corner CLOCK_TREE_SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef | head -1) \
+	      $(OWN_OPENROAD) scripts/clock_tree_report.tcl > $(OWN_BUILD)/clock_tree_$${mode}_$$corner.txt 2>&1 || status=1; \
+	    grep -E "^(clock |ERROR)" $(OWN_BUILD)/clock_tree_$${mode}_$$corner.txt || status=1; \
+	  done; \
+	done; \
 	echo "=== own checks $$([ $$status -eq 0 ] && echo passed || echo FAILED), logs in $(OWN_BUILD)"; \
 	exit $$status

@@ -27,7 +27,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 set report [open $build_dir/synth_report.txt w]
-puts $report [format "logic cells %d (plan 31000, %.0f%%), of which %d flops" $logic_cells [expr {100.0 * $logic_cells / 31000}] $flops]
+puts $report [format "logic cells %d (first estimate 31000, %.0f%%), of which %d flops" $logic_cells [expr {100.0 * $logic_cells / 31000}] $flops]
 puts $report [format "logic area %.0f um2" $logic_area]
 puts $report "left out: $buffers buffers, $ties ties"
 close $report

@@ -53,12 +53,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.2f%%" \
   $cell_area $macro_area [expr {$core_width * $core_height}] [expr {100 * $utilization}]]
 
-# Before routing, the tree, repair and hold buffers are still to come, so a
-# placed design is held to the core that the flow sized for the routed cell
-# area, and may lie below the band but never above it.
+# The specification's utilization is a bound after routing, with no room
+# above it. Before routing, the tree, repair and hold buffers are still to
+# come, so a placed design must lie below it too. A routed design more than
+# the room below it would waste die area. The planned figure is the flow's
+# cell area target over the frozen core.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -73,10 +75,11 @@ if {abs($planned - $utilization_goal) > $utilization_room + 1e-9} {
   lappend misses [format "the core is sized for %.1f%%, outside %.0f%% +- %.0f points" \
     [expr {100 * $planned}] [expr {100 * $utilization_goal}] [expr {100 * $utilization_room}]]
 }
-if {$utilization > $utilization_goal + $utilization_room + 1e-9 || \
-    ($routed && $utilization < $utilization_goal - $utilization_room - 1e-9)} {
-  lappend misses [format "utilization is %.1f%%, outside %.0f%% +- %.0f points" \
-    [expr {100 * $utilization}] [expr {100 * $utilization_goal}] [expr {100 * $utilization_room}]]
+if {$utilization > $utilization_goal + 1e-9} {
+  lappend misses [format "utilization is %.2f%%, over %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_goal}]]
+} elseif {$routed && $utilization < $utilization_goal - $utilization_room - 1e-9} {
+  lappend misses [format "utilization is %.2f%%, more than %.0f points under %.1f%%" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_room}] [expr {100 * $utilization_goal}]]
 }
 
 # MACROS

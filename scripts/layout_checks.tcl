@@ -154,8 +154,8 @@ result [expr {$rows_checked > 0 && $empty_sites == 0}] empty_sites [format "%d r
   $rows_checked $empty_sites [expr {$first_empty ne "" ? ", first $first_empty" : ""}]]
 
 # UTILIZATION
-# Reported here and judged by the floorplan check.
-result 1 utilization [format "cells %.0f um2 and macros %.0f um2 over a core of %.1f x %.1f um, %.1f%%" \
+# Printed as a figure here and judged by the floorplan check.
+puts [format "figure utilization: cells %.0f um2 and macros %.0f um2 over a core of %.1f x %.1f um, %.2f%%" \
   $logic_area $macro_area [to_um [$core dx]] [to_um [$core dy]] [expr {100 * ($logic_area + $macro_area) / $core_area}]]
 
 # TOPMETAL2 SPACING
