@@ -408,3 +408,30 @@ proc mirror_cells {} {
   }
   utl::info FLW 142 "$mirrored of [llength $candidates] cells on a net's bounding box mirrored, wire length estimate [format %.1f [to_um $total_before]] to [format %.1f [to_um $total_after]] um."
 }
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Points {x y item} halved along their longer side until each part holds
+# at most the given number, and spans at most the given length. Parts are
+# even halves, or with full set, parts of exactly that number where they fit.
+proc fanout_parts {points fanout {span inf} {full 0}} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $points]
+  if {$count <= $fanout && ($count == 1 || max($width, $height) <= $span)} {
+    return [list $points]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {$count / 2}]
+  if {$full && $count > $fanout} {
+    set half [expr {$fanout * int(ceil($count / (2.0 * $fanout)))}]
+  }
+  return [concat [fanout_parts [lrange $sorted 0 $half-1] $fanout $span $full] \
+                 [fanout_parts [lrange $sorted $half end] $fanout $span $full]]
+}

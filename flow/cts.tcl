@@ -318,6 +318,15 @@ proc clock_split_pass {target span {only {}}} {
     }
 
     set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+
+    # On a global route's estimate, a buffer below the largest size is
+    # first sized up by one step, and split only once it is at the top.
+    set larger [expr {[llength $only] ? [clock_buffer_larger [get_name $cell]] : ""}]
+    if {$larger ne ""} {
+      estimated replace_cell [get_cells -of_objects $driver] $larger
+      incr inserted
+      continue
+    }
     lassign [pin_location $driver] driver_x driver_y
     set points {}
     foreach load $loads {
@@ -442,11 +451,6 @@ proc clock_origin {net} {
       return [list $driver "" $depth]
     }
   }
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
 # Leaf buffers by tree origin, with their depth below it
@@ -648,19 +652,6 @@ proc clock_stray_sinks {span fanout} {
 # (the kit allows eight). The loads of every clock driver over the limit
 # are halved along their longer side until each part fits, and each part
 # gets a buffer of its own, so every load keeps the same number of levels.
-proc fanout_parts {points fanout} {
-  if {[llength $points] <= $fanout} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -real -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [fanout_parts [lrange $sorted 0 $half-1] $fanout] [fanout_parts [lrange $sorted $half end] $fanout]]
-}
-
 proc clock_fanout_split {fanout} {
   set inserted 0
   foreach driver [get_pins -hierarchical *] {
@@ -702,6 +693,118 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     break
   }
 }
+
+# CLOCK BUFFER SIZES
+# The tree builder gives the root buffer's size (buf_16) to every level of
+# the small gated trees, and the splitting above puts a buf_8 or buf_16 at
+# every leaf. In run closure-7 the clock buffers took 69,400 um2, of which
+# 46,800 um2 drove sinks alone, and a leaf of eight flops within 60 um
+# needs a buf_4 at most. Buffers up to three levels above the sinks are
+# resized, in name order, to the smallest buffer that keeps the slew at
+# their loads and at their input within 0.10 ns on the placement estimate.
+# The trunk repeaters keep their sizes, because resizing them too took the
+# insertion delay from 4.1 to 6.7 ns on a global route of closure-7's tree.
+# The global-route passes below size up again where the routes run longer.
+set clock_size_target 0.10            ;# ns at the slow corner, placement estimate
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Clock buffers by name, with their levels above the sinks
+proc clock_buffer_heights {} {
+  set buffers [dict create]
+  foreach driver [get_pins -hierarchical */X] {
+    if {![sta::is_clock $driver]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set buffers [$inst getName] $inst
+    }
+  }
+  set heights [dict create]
+  foreach name [dict keys $buffers] {
+    dict set heights $name 0
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $buffers {
+      set height 0
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        set load_name [[$load getInst] getName]
+        if {$load_name ne $name && [dict exists $heights $load_name]} {
+          set height [expr {max($height, [dict get $heights $load_name] + 1)}]
+        }
+      }
+      if {$height != [dict get $heights $name]} {
+        dict set heights $name $height
+        set changed 1
+      }
+    }
+  }
+  return [list $buffers $heights]
+}
+
+proc clock_buffer_downsize {target levels} {
+  global clock_buffer_sizes
+  lassign [clock_buffer_heights] buffers heights
+  set order {}
+  dict for {name height} $heights {
+    if {$height < $levels} {
+      lappend order [list $height $name]
+    }
+  }
+  set area_before 0.0
+  set area_after 0.0
+  set resized 0
+  foreach entry [lsort -index 1 $order] {
+    set name [lindex $entry 1]
+    set inst [dict get $buffers $name]
+    set current [[$inst getMaster] getName]
+    set cell [sta::find_instance $name]
+    set pins [concat [get_pins $name/A] \
+      [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction==input"]]
+    set chosen $current
+    foreach size $clock_buffer_sizes {
+      if {$size eq $current} {
+        break
+      }
+      estimated replace_cell $cell $size
+      set worst 0.0
+      foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $target} {
+        set chosen $size
+        break
+      }
+    }
+    if {$chosen ne [get_name [get_lib_cells -of_objects $cell]]} {
+      estimated replace_cell $cell $chosen
+    }
+    if {$chosen ne $current} {
+      incr resized
+    }
+    set before [[ord::get_db] findMaster $current]
+    set after [[ord::get_db] findMaster $chosen]
+    set area_before [expr {$area_before + [to_um [$before getWidth]] * [to_um [$before getHeight]]}]
+    set area_after [expr {$area_after + [to_um [$after getWidth]] * [to_um [$after getHeight]]}]
+  }
+  utl::info FLW 229 [format "%d of %d clock buffers within %d levels of the sinks resized, %.0f um2 to %.0f um2." \
+    $resized [llength $order] $levels $area_before $area_after]
+}
+
+# The next size up of a clock buffer, or nothing for the largest
+proc clock_buffer_larger {cell_name} {
+  global clock_buffer_sizes
+  set index [lsearch -exact $clock_buffer_sizes $cell_name]
+  if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
+    return ""
+  }
+  return [lindex $clock_buffer_sizes $index+1]
+}
+
+estimate_parasitics -placement
+clock_buffer_downsize $clock_size_target 3
 global_connect
 clock_array_join
 array_group_join
@@ -823,14 +926,15 @@ detailed_placement
 # run eco-2's tree a global route gave 0.66 ns at index table 2's capture
 # flops at the slow corner). The clock nets are therefore checked on a
 # global route's estimate, and every clock net over 0.18 ns at the slow
-# corner there is split once more on the placement estimate. A buffer
+# corner there has its driver sized up one step, or split once more on the
+# placement estimate if the driver is already the largest buffer. A buffer
 # inserted on global route parasitics reroutes incrementally and took
 # minutes each, so the global route only picks the nets.
 set clock_route_target 0.18           ;# ns at the slow corner, global route estimate
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-for {set pass 1} {$pass <= 6} {incr pass} {
+for {set pass 1} {$pass <= 8} {incr pass} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
   set slow_nets {}
@@ -897,6 +1001,8 @@ detailed_placement
 mirror_cells
 check_placement -verbose
 write_db $build_dir/cts.odb
+source $project_root/scripts/cell_area.tcl
+report_cell_area cts $build_dir/cts_area.txt
 
 # REPORTS
 estimate_parasitics -placement

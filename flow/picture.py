@@ -13,9 +13,10 @@ REGION = (255, 0, 255)
 OUTLINE = (235, 235, 235)
 SLOT = (255, 255, 255)
 PALETTE = [
-    (230, 85, 75), (245, 160, 60), (240, 220, 80), (130, 200, 90), (70, 190, 170), (90, 160, 240),
-    (170, 120, 230), (235, 120, 190), (200, 200, 200), (160, 110, 70), (120, 230, 230), (255, 255, 255),
-    (110, 120, 255), (255, 200, 150), (60, 140, 60), (180, 180, 90),
+    ("red", (230, 60, 50)), ("orange", (245, 150, 40)), ("yellow", (240, 225, 70)), ("light green", (140, 215, 90)),
+    ("dark green", (40, 130, 50)), ("teal", (40, 170, 160)), ("cyan", (120, 235, 240)), ("blue", (60, 110, 240)),
+    ("violet", (160, 100, 230)), ("pink", (240, 130, 200)), ("brown", (150, 95, 50)), ("grey", (170, 170, 170)),
+    ("peach", (255, 200, 150)), ("olive", (150, 150, 40)), ("maroon", (130, 20, 60)), ("navy", (30, 40, 130)),
 ]
 
 
@@ -35,7 +36,6 @@ def main(listing, path):
     die = float(next(record[3] for record in records if record[0] == "die"))
     scale = SIZE / die
     pixels = [bytearray(BACKGROUND * SIZE) for _ in range(SIZE)]
-    units = {}
 
     def fill(box, colour):
         x1, y1, x2, y2 = (float(value) * scale for value in box)
@@ -44,6 +44,12 @@ def main(listing, path):
         for row in range(max(top, 0), min(bottom, SIZE)):
             for column in range(max(left, 0), min(right, SIZE)):
                 pixels[row][3 * column:3 * column + 3] = bytes(colour)
+
+    # Each unit takes a colour of its own, in name order.
+    names = sorted({record[5] for record in records if record[0] == "cell"})
+    if len(names) > len(PALETTE):
+        sys.exit(f"picture: {len(names)} units and only {len(PALETTE)} colours")
+    units = {name: PALETTE[index] for index, name in enumerate(names)}
 
     order = {"core": 0, "blockage": 1, "macro": 2, "pad": 3, "cell": 4}
     for record in sorted(records, key=lambda record: order.get(record[0], 5)):
@@ -57,9 +63,7 @@ def main(listing, path):
         elif kind == "pad":
             fill(record[1:5], PAD)
         elif kind == "cell":
-            unit = record[5]
-            colour = units.setdefault(unit, PALETTE[len(units) % len(PALETTE)])
-            fill(record[1:5], colour)
+            fill(record[1:5], units[record[5]][1])
 
     def outline(box, colour, dash=0):
         x1, y1, x2, y2 = (float(value) for value in box)
@@ -89,8 +93,8 @@ def main(listing, path):
             outline(record[1:5], SLOT, dash=6)
 
     png(path, pixels)
-    for unit, colour in sorted(units.items()):
-        print(f"{unit}: rgb{colour}")
+    for unit, (name, colour) in sorted(units.items()):
+        print(f"{unit}: {name}, rgb{colour}")
 
 
 if __name__ == "__main__":

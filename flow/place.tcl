@@ -9,36 +9,96 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# ARRAY NETS
-# The placer keeps its own repair buffers out of the array fence, so nets
-# that stay inside the array are held from repair until the placer is done.
-set array_group [[ord::get_db_block] findGroup array]
-set array_nets {}
-foreach inst [$array_group getInsts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
-      continue
-    }
-    set inside 1
-    foreach pin [$net getITerms] {
-      if {[[$pin getInst] getGroup] ne $array_group} {
-        set inside 0
-        break
-      }
-    }
-    if {$inside} {
-      $net setDoNotTouch 1
-      lappend array_nets $net
-    }
-  }
-}
-utl::info FLW 130 "[llength $array_nets] nets inside the array wait for repair."
-
 # GLOBAL PLACEMENT
 # A first pass by wirelength alone shows where the logic of each index
 # table control lies.
 global_placement -density 0.60 -pad_left 1 -pad_right 1
+
+# SHARED TIE CELLS
+# The floorplan's clean-up gives every tied pin a tie cell of its own, and
+# 6,748 of them took 49,000 um2 in run closure-7, about 5% of the cell area.
+# Most tie a flop's reset pin high, since the kit has no flop without one.
+# Once the first pass has put the cells near their loads, the pins that a
+# tie type serves in each group are split along their longer side into
+# parts of eight pins (the kit's fanout limit), halved again where a part
+# spans over 60 um, and each part keeps one tie at its centre. This runs
+# before the timing-driven pass, because the resizer stopped on the removed
+# ties' pins (ORD-2018) when it ran after it. Ties at SRAM and pad pins are
+# left alone, since the route stage gives every SRAM pin a tie of its own.
+set block [ord::get_db_block]
+set tie_span 60.0                     ;# um
+set tie_pins [dict create]
+set tie_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isCore]} {
+      set loads {}
+      break
+    }
+    lappend loads $iterm
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set group [$inst getGroup]
+  set key [list [$master getName] [expr {$group eq "NULL" ? "" : [$group getName]}]]
+  dict set tie_cells [$inst getName] [list $inst $output $loads $key]
+}
+set ties_before [dict size $tie_cells]
+foreach name [lsort [dict keys $tie_cells]] {
+  lassign [dict get $tie_cells $name] inst output loads key
+  foreach load $loads {
+    lassign [inst_centre [$load getInst]] x y
+    dict lappend tie_pins $key [list $x $y [list $load $name]]
+  }
+}
+set ties_after 0
+dict for {key points} $tie_pins {
+  foreach part [fanout_parts $points 8 $tie_span 1] {
+    set names [lsort -unique [lmap point $part {lindex $point 2 1}]]
+    lassign [dict get $tie_cells [lindex $names 0]] kept output
+    set net [$output getNet]
+    foreach point $part {
+      set load [lindex $point 2 0]
+      if {[$load getNet] ne $net} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    foreach name [lrange $names 1 end] {
+      lassign [dict get $tie_cells $name] inst other
+      set other_net [$other getNet]
+      if {[llength [$other_net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $other_net
+        dict unset tie_cells $name
+      }
+    }
+    set xs [lmap point $part {lindex $point 0}]
+    set ys [lmap point $part {lindex $point 1}]
+    $kept setLocation [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    incr ties_after
+  }
+}
+utl::info FLW 137 "$ties_before tie cells shared out as $ties_after, at most eight pins within $tie_span um each."
 
 # INDEX TABLE GATED REGISTERS
 # Each table pair has its own copy of the command register and the table
@@ -138,6 +198,32 @@ foreach copy {a b} {
   utl::info FLW 135 [format "%d gated flops, gates and ties of %s packed at (%.1f, %.1f)." \
     [dict size $gathered] [string trimright $prefix /] [to_um $centre_x] [to_um $centre_y]]
 }
+
+# ARRAY NETS
+# The placer keeps its own repair buffers out of the array fence, so nets
+# that stay inside the array are held from repair until the placer is done.
+set array_group [[ord::get_db_block] findGroup array]
+set array_nets {}
+foreach inst [$array_group getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set inside 1
+    foreach pin [$net getITerms] {
+      if {[[$pin getInst] getGroup] ne $array_group} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      $net setDoNotTouch 1
+      lappend array_nets $net
+    }
+  }
+}
+utl::info FLW 130 "[llength $array_nets] nets inside the array wait for repair."
 
 # Timing-driven mode runs with the scan flops in place, and the placer keeps
 # the buffers and sizes of its own repair passes.
@@ -335,6 +421,7 @@ utl::info FLW 136 [format "%d cells of the host reset synchronizer moved beside 
 foreach net $array_nets {
   $net setDoNotTouch 0
 }
+
 global_connect
 write_db $build_dir/place_global.odb
 
@@ -359,10 +446,16 @@ foreach inst [insts_under u_core/u_toeplitz/u_array/] {
 utl::info FLW 131 "$array_joined repair buffers joined the array fence."
 
 # DETAILED PLACEMENT
-detailed_placement
+# The SRAM pin ties that the placer leaves inside the array's fence move
+# up to 480 um out of it, and with the default reach of 240 um across and
+# 378 um up the legalizer gave up on a capture flop of index table 1
+# (DPL-0017) once the ties were shared.
+detailed_placement -max_displacement {1000 400}
 mirror_cells
 check_placement -verbose
 write_db $build_dir/place.odb
+source $project_root/scripts/cell_area.tcl
+report_cell_area place $build_dir/place_area.txt
 
 # REPORTS
 # Placement parasitics and ideal clocks, so setup is read at the slow
@@ -381,7 +474,8 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 3 >> $report
 
 # PICTURE
-# Cells are coloured by the unit that holds them.
+# Cells are coloured by the unit that holds them, or by their group, and
+# the capture strips share one colour.
 set boxes [open $build_dir/place_boxes.txt w]
 set block [ord::get_db_block]
 proc box_um {box} {
@@ -419,6 +513,9 @@ foreach inst [$block getInsts] {
     set unit [expr {[llength $path] > 2 ? [lindex $path 1] : "top"}]
     if {[$inst getGroup] ne "NULL"} {
       set unit [[$inst getGroup] getName]
+      if {[string match capture_* $unit]} {
+        set unit capture
+      }
     }
     puts $boxes "cell [box_um [$inst getBBox]] $unit"
   }

@@ -86,11 +86,9 @@ proc pin_point {iterm} {
 # CAPTURE STRIPS
 # The legalizer moves a cell of no group out of a capture strip into the
 # channel between the facing tables, which was 93% full in run closure-1.
-# Diodes on the captured read-data nets went up to 360 um away there (413 fF
-# on a pin limited to 64 fF), and the ECO pushed every decap cell out of the
-# strips. The diode beside a strip's buffer and the decap in a strip's gaps
-# therefore join the strip's group. Ties and input diodes stay out, since
-# over the flops' span the strip is already up to 94% full.
+# Cells there went up to 360 um away (413 fF on a pin limited to 64 fF),
+# and the ECO pushed every decap cell out of the strips. The decap in a
+# strip's gaps therefore joins the strip's group.
 set strips {}
 foreach group [$block getGroups] {
   if {[string match capture_* [$group getName]] && [$group getRegion] ne "NULL"} {
@@ -110,87 +108,100 @@ proc strip_join {inst} {
 }
 
 # MACRO PIN TIES
-# Every tied SRAM input gets a tie cell of its own at the pin. Ties left
-# where synthesis put them, or shared between pins, gave nets that ran
-# around the SRAM and broke the antenna rule at the pin.
-set ties_moved 0
-set ties_added 0
+# Tied SRAM inputs keep their tie beside the pins. Ties left where
+# synthesis put them, or shared across the macro, gave nets that ran
+# around the SRAM and broke the antenna rule at the pin. A tie of its own
+# at every one of the 1,568 tied pins took 11,400 um2 in run closure-7,
+# so neighbouring tied pins of a macro now share one, at most eight pins
+# within 25 um of edge, with the tie at the middle pin of the group.
+set tie_pin_span 25.0                 ;# um along the pin edge
+set ties_kept 0
+set ties_removed 0
+set tied_nets {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
+  set tied [dict create]
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
     set tie NULL
-    set loads 0
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
         set tie $pin
-      } elseif {[$pin isInputSignal]} {
-        incr loads
       }
     }
     if {$tie eq "NULL"} {
       continue
     }
-    set tie_cell [$tie getInst]
-    if {$loads > 1} {
-      set tie_cell [odb::dbInst_create $block [$tie_cell getMaster] sram_tie_$ties_added]
-      set tie_net [odb::dbNet_create $block sram_tie_net_$ties_added]
-      $iterm disconnect
-      $iterm connect $tie_net
-      [$tie_cell findITerm [[$tie getMTerm] getName]] connect $tie_net
-      incr ties_added
-    } else {
-      incr ties_moved
-    }
-    place_cell $tie_cell {*}[pin_point $iterm]
+    set box [$iterm getBBox]
+    dict lappend tied [[[$tie getInst] getMaster] getName] \
+      [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]] $iterm]
   }
-}
-utl::info FLW 304 "Tied SRAM inputs: $ties_moved ties moved to their pins, $ties_added ties added."
-
-# MACRO PIN DIODES
-# The SRAM abstracts carry no antenna values, so the router cannot protect
-# their pins. A diode goes at every SRAM input, and beside every gate that
-# an SRAM output drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  global diode_master diodes
-  set diode [odb::dbInst_create [ord::get_db_block] $diode_master macro_diode_$diodes]
-  [$diode findITerm A] connect $net
-  place_cell $diode $x $y
-  incr diodes
-  return $diode
-}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      add_diode $net {*}[pin_point $iterm]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          strip_join [add_diode $net {*}[[$load getInst] getLocation]]
+  dict for {master points} $tied {
+    foreach part [fanout_parts $points 8 $tie_pin_span 1] {
+      set iterms [lmap point [lsort -real -index 0 [lsort -real -index 1 $part]] {lindex $point 2}]
+      set middle [lindex $iterms [expr {[llength $iterms] / 2}]]
+      set net [$middle getNet]
+      set tie NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set tie [$pin getInst]
         }
       }
+      if {[llength [$net getITerms]] > 2} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_tie_$ties_kept]
+        set net [odb::dbNet_create $block sram_tie_net_$ties_kept]
+        foreach pin [$tie getITerms] {
+          if {[$pin isOutputSignal]} {
+            $pin connect $net
+          }
+        }
+      }
+      foreach iterm $iterms {
+        set old_net [$iterm getNet]
+        if {$old_net eq $net} {
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+        if {[llength [$old_net getITerms]] == 1} {
+          set old_tie [[lindex [$old_net getITerms] 0] getInst]
+          odb::dbInst_destroy $old_tie
+          odb::dbNet_destroy $old_net
+          incr ties_removed
+        }
+      }
+      place_cell $tie {*}[pin_point $middle]
+      lappend tied_nets $net $middle
+      incr ties_kept
     }
   }
+}
+utl::info FLW 304 "Tied SRAM inputs: $ties_kept ties at their pins, $ties_removed ties removed."
+
+# MACRO PIN DIODES
+# The tied SRAM pins had a checker ratio of 0 in run route-1, so each
+# shared tie net takes a diode at its middle pin. Every other SRAM pin
+# hangs on a short stub from a buffer at the pin, which the SRAM abstract's
+# gate and diffusion areas let the router's antenna repair judge. A diode
+# at each of them (808 in run closure-7) is therefore left out.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach {net iterm} $tied_nets {
+  set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+  [$diode findITerm A] connect $net
+  place_cell $diode {*}[pin_point $iterm]
+  incr diodes
 }
 global_connect
 array_group_join
 detailed_placement
 check_placement -verbose
-utl::info FLW 301 "$diodes diodes at SRAM pins."
+utl::info FLW 301 "$diodes diodes at tied SRAM pins."
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep the most free
@@ -211,7 +222,11 @@ lappend summary {*}[timing_summary "global route"]
 # Slew and fanout were repaired before the tree, to a tighter limit. A
 # second repair_design here legalizes after every batch in the fenced
 # array and takes over twenty minutes, so only timing is repaired.
-repair_timing -setup -repair_tns 100 -verbose
+# Setup is repaired to a margin, so that the detailed routes' detours and
+# the hold cells still to come leave it met before the ECO stage (closure-7
+# ended this repair at +0.006 ns and the ECO then took 0.09 ns).
+set route_setup_margin 0.10           ;# ns
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
@@ -227,7 +242,7 @@ estimate_parasitics -global_routing
 # The hold buffers and the new routes cost some setup, so setup gets a
 # second round. Its faster cells then break hold at SRAM inputs again, so
 # hold is repaired once more.
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $route_setup_margin -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
@@ -247,6 +262,8 @@ if {$setup_wns < -0.3} {
 }
 
 write_db $build_dir/route_global.odb
+source $project_root/scripts/cell_area.tcl
+report_cell_area global_route $build_dir/route_global_area.txt
 
 # ANTENNAS
 antenna_repair
@@ -373,6 +390,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 write_db $build_dir/route.odb
+report_cell_area route $build_dir/route_area.txt
 
 # REPORTS
 set violations 0
