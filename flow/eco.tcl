@@ -445,6 +445,97 @@ utl::info FLW 409 "$reverted resized cells moved over $eco_move_limit um and too
 if {$reverted} {
   detailed_placement
 }
+
+# NEW CELLS MOVED FAR
+# Repair puts a new buffer between its driver and its loads, and where no
+# gap is left there the legalizer takes it to the nearest one (a fanout
+# buffer 225.9 um off in run closure-7). Such a cell goes to the centre of
+# its loads instead, the decap within reach of that point is removed, and
+# the legalization runs again. A buffer that still lands over the limit is
+# taken out, and its loads go back on its input net.
+proc far_new_cells {} {
+  global free old_cells eco_move_limit
+  set far {}
+  dict for {name place} $free {
+    lassign $place inst x y
+    lassign [$inst getLocation] new_x new_y
+    if {![dict exists $old_cells $name] && [to_um [expr {abs($new_x - $x) + abs($new_y - $y)}]] > $eco_move_limit} {
+      lappend far $name
+    }
+  }
+  return $far
+}
+
+set far_cells [far_new_cells]
+set replaced 0
+foreach name $far_cells {
+  set inst [lindex [dict get $free $name] 0]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        lassign [inst_centre [$load getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  $inst setLocation $x $y
+  dict set free $name [list $inst $x $y]
+  set x0 [expr {$x - $reach}]
+  set x1 [expr {$x + [[$inst getMaster] getWidth] + $reach}]
+  set y0 [expr {$y - $row_height}]
+  set y1 [expr {$y + 2 * $row_height}]
+  foreach decap [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$decap getMaster] getName]]} {
+      continue
+    }
+    set box [$decap getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $decap
+      incr decap_removed
+    }
+  }
+  incr replaced
+}
+set removed_far 0
+if {$replaced} {
+  detailed_placement
+  foreach name [far_new_cells] {
+    set inst [lindex [dict get $free $name] 0]
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input_net [$input getNet]
+    set output_net [$output getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
+      continue
+    }
+    foreach load [$output_net getITerms] {
+      if {$load ne $output} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    dict unset free $name
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed_far
+  }
+}
+utl::info FLW 410 "[llength $far_cells] new cells moved over $eco_move_limit um, $replaced placed again at their loads, $removed_far buffers taken out."
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -510,6 +601,7 @@ lappend summary "cells added: $new_cells ($pin_buffers at macro pins), resized o
 lappend summary [format "longest legalization move: %.1f um (%s), %d cells over %.0f um" \
   $longest_move $longest_moved $long_moves $eco_move_limit]
 lappend summary "decap cells removed beside changed cells: $decap_removed, resized cells reverted after a long move: $reverted"
+lappend summary "new cells moved over $eco_move_limit um: [llength $far_cells], placed again at their loads: $replaced, buffers taken out: $removed_far"
 lappend summary "nets rerouted: [dict size $touched] ($destroyed had wires)"
 global_route -end_incremental
 
@@ -583,6 +675,8 @@ check_placement -verbose
 source $flow_dir/net_repair.tcl
 lappend summary $net_repair_summary
 write_db $build_dir/eco.odb
+source $project_root/scripts/cell_area.tcl
+report_cell_area eco $build_dir/eco_area.txt
 
 # REPORTS
 read_parasitics $build_dir/eco.odb
