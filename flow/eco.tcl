@@ -279,8 +279,10 @@ repair_design -slew_margin 0 -cap_margin 20 -verbose
 # round the macros (route-2: 458 um between pins, 1,701 um routed), and the
 # first ECO on the present design estimated +0.140 ns where signoff then
 # read -0.745 ns. Setup repair therefore aims at a margin of 1 ns on the
-# worst path only, by sizing and buffering.
-repair_timing -setup -setup_margin 1.0 -repair_tns 0 -skip_gate_cloning -skip_buffer_removal -verbose
+# worst path only, and by sizing and pin swaps alone. Buffering put a chain
+# of 31 buf_1 on one net across recon in trial t2, estimated at +0.632 ns
+# and routed at -1.046 ns.
+repair_timing -setup -setup_margin 1.0 -repair_tns 0 -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1

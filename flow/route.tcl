@@ -223,9 +223,10 @@ lappend summary {*}[timing_summary "global route"]
 # second repair_design here legalizes after every batch in the fenced
 # array and takes over twenty minutes, so only timing is repaired.
 # Setup is repaired to a margin, so that the detailed routes' detours and
-# the hold cells still to come leave it met before the ECO stage (closure-7
-# ended this repair at +0.006 ns and the ECO then took 0.09 ns).
-set route_setup_margin 0.10           ;# ns
+# the hold cells still to come leave it met before the ECO stage. Closure-7
+# ended this repair at +0.006 ns, and in trial t2 a margin of 0.10 ns left
+# +0.039 ns after detailed routing.
+set route_setup_margin 0.20           ;# ns
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 set before_hold [dict create]
 foreach inst [$block getInsts] {
