@@ -283,11 +283,16 @@ repair_design -slew_margin 0 -cap_margin 20 -verbose
 # of 31 buf_1 on one net across recon in trial t2, estimated at +0.632 ns
 # and routed at -1.046 ns.
 repair_timing -setup -setup_margin 1.0 -repair_tns 0 -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+
+# Hold is repaired to 0.08 ns on the estimate. In trial t2 a host input
+# path in shift mode was repaired to +0.047 ns with a margin of 0.03 ns and
+# read -0.009 ns once routed and extracted.
+set eco_hold_margin 0.08              ;# ns
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 hold_cells_to_sinks $before_hold
 
 # Loads that hold repair and sizing lengthened are split once more. The
@@ -298,7 +303,7 @@ set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 hold_cells_to_sinks $before_hold
 lappend summary {*}[timing_summary estimated]
 
