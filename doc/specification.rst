@@ -320,8 +320,12 @@ tag. The first synthesis gave 37,269 logic cells at 128 columns (run
 ``synth-1``), so the column count is set to 96, the setting nearest the
 plan's 31,000 cells in the accepted range, which gave 35,822 (run
 ``place-1``). At 96 columns the chain is paced by the hash at full detector
-rate, as the schedule table shows. SRAMs, clock
-gates, clock muxes and synchronizers sit behind wrappers.
+rate, as the schedule table shows. The RTL changes since then took
+synthesis to 37,912 logic cells at 96 columns (629,452 um2, 6,646 of them
+flops, run ``closure-7``), and that count is the planned size in place of
+the first estimate of 31,000. It leaves out the 2,091 buffers and 155 ties
+of synthesis, which the floorplan removes or replaces. SRAMs, clock gates,
+clock muxes and synchronizers sit behind wrappers.
 
 Memories
 --------
@@ -513,6 +517,62 @@ core and the space for the core ring rather than by the 22 pads a side.
 The RTL was frozen with this outline at commit ``926165d``, the RTL of runs
 ``route-2`` and ``signoff-2``. From freeze on, an RTL change needs a reason
 from a report, a review or a failing test, and the die size stays as it is.
+
+Area budget
+~~~~~~~~~~~
+
+At 56% of the frozen core the standard cells may take 902,362 um2 after
+routing. Release 1.2 routed 966,703 um2 (57.95%). The budget below takes
+each class from the account of that build (run ``area-1``) and from what
+the function and the kit need. The ties follow the kit's fanout limit of
+eight pins, the clock leaves need buf_2 or buf_4 for eight sinks within
+60 um, and the SRAM pins need a tie only where tied and a diode only on
+tie nets. The classes that the function or the checklist fix (flops, scan,
+gates, fanout repair, spares) keep their release 1.2 area, and the budget
+keeps about 12,000 um2 in hand.
+
+.. list-table:: Standard-cell area by class after routing (um2)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Budget
+   * - logic gates of synthesis
+     - 299,561
+     - 300,000
+   * - scan flops
+     - 422,859
+     - 423,000
+   * - clock gates
+     - 6,385
+     - 6,400
+   * - placement repair buffers (fanout, slew)
+     - 60,677
+     - 61,000
+   * - clock-tree buffers
+     - 69,435
+     - 34,000
+   * - ties
+     - 48,974
+     - 11,000
+   * - SRAM pin buffers
+     - 7,200
+     - 7,200
+   * - hold cells
+     - 21,767
+     - 26,000
+   * - spares
+     - 14,864
+     - 14,900
+   * - antenna diodes
+     - 14,550
+     - 5,000
+   * - setup repair and ECO cells
+     - 432
+     - 2,000
+   * - total
+     - 966,703
+     - 890,500
 
 Coordinates are from the core's lower-left corner, and the positions below
 are the plan's; the flow computes them from the core and macro sizes.
