@@ -252,3 +252,39 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean
      - 966,703
      - ``closure-7.rst``, ``release-1.2.rst``
+   * - area-1
+     - account of closure-7's cell area by class; trial t1 (shared ties, clock leaf sizes) through global route, stopped in detailed routing
+     - +0.009 (global route, repaired)
+     - 0.00
+     - +0.042 (global route)
+     - 0
+     -
+     - 900,984 (55.96%, global route)
+     - ``area-1.rst``
+   * - area-2
+     - trial t2 on t1's tree stage: shared SRAM pin ties, diodes on tie nets only, setup margin at global route; through the final stage
+     - -1.046 (after the ECO; +0.039 before it)
+     - -1.39
+     - +0.035
+     - 0
+     - router 0; 0 antenna nets after the ECO
+     - 887,419 (55.55%)
+     - ``area-2.rst``
+   * - area-3
+     - trial t3 on t1's placement: clock trunk buffered every 300 um, stopped after the tree stage
+     - -1.391 (tree stage, estimate)
+     - -11.18
+     - -0.670 (tree stage, estimate)
+     -
+     -
+     -
+     - ``area-3.rst``
+   * - closure-8
+     - make signoff of commit 5c0c0f5 from an empty build, its ECO and later stages from f4f8fb3; not a release
+     - +0.373
+     - 0.00
+     - +0.005 (shift slow; met in both modes)
+     - 0
+     - router 0; DRC clean; LVS clean; 1 antenna net; port skew in shift 1.775 ns against 1.5
+     - 888,443 (55.58%)
+     - ``closure-8.rst``
