@@ -586,7 +586,7 @@ are the plan's; the flow computes them from the core and macro sizes.
   and ``det_if`` and the sifter against the west edge. A first global
   placement finds the median place of each table pair's control logic. The
   flops on that copy's two gated clocks (command register and write
-  assembly), their clock gates and tie cells are packed in one block there
+  assembly) and their clock gates are packed in one block there
   and held while the second, timing-driven placement puts the logic around
   them, so that each gated clock tree stays one leaf wide.
 * The host reset synchronizer is placed beside the host-domain flop nearest
@@ -610,10 +610,16 @@ are the plan's; the flow computes them from the core and macro sizes.
   the macro. The hash buffer's and the seed RAM's pin edges face the array's
   fence, so their capture flops join the array's group instead and are
   placed at their pins just inside the fence. Each read-data pin drives a
-  small buffer in the strip at the pin, and its antenna diode, the decap in
-  the strip's gaps and any ECO cell placed there join the strip's group,
+  small buffer in the strip at the pin, and the buffer, the decap in the
+  strip's gaps and any ECO cell placed there join the strip's group,
   because the legalizer moves every other cell out of a region into the
   full channel between the facing tables.
+* Tie cells are shared. After the first global placement the tied pins of
+  each group take one tie for at most eight pins within 60 um. At each
+  SRAM, neighbouring tied pins share a tie at their middle pin, at most
+  eight within 25 um of the pin edge, and each such tie net has a diode at
+  that pin. Every other SRAM pin hangs on a short stub from a buffer at the
+  pin and is left to the router's antenna repair.
 * The array fills the slot between hash buffer and seed RAM, inside an
   exclusive fence. A buffer joins it when everything it drives lies in the
   array. An array cell may stand outside the slot only where one of its nets
