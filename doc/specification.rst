@@ -618,8 +618,9 @@ are the plan's; the flow computes them from the core and macro sizes.
   each group take one tie for at most eight pins within 60 um. At each
   SRAM, neighbouring tied pins share a tie at their middle pin, at most
   eight within 25 um of the pin edge, and each such tie net has a diode at
-  that pin. Every other SRAM pin hangs on a short stub from a buffer at the
-  pin and is left to the router's antenna repair.
+  that pin, as has every SRAM clock pin. Every other SRAM pin hangs on a
+  short stub from a buffer at the pin and is left to the router's antenna
+  repair.
 * The array fills the slot between hash buffer and seed RAM, inside an
   exclusive fence. A buffer joins it when everything it drives lies in the
   array. An array cell may stand outside the slot only where one of its nets

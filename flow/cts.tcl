@@ -705,6 +705,12 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 # The trunk repeaters keep their sizes, because resizing them too took the
 # insertion delay from 4.1 to 6.7 ns on a global route of closure-7's tree.
 # The global-route passes below size up again where the routes run longer.
+# In shift mode the detector and host domains' flops take the core clock
+# through their clock mux, behind a leaf of the core tree, and the port
+# skew limit of 1.5 ns holds them to the core's port registers. With their
+# buffers resized, the host output FIFO's synchronizer came 1.77 ns after
+# the mean (run closure-8), so the buffers on the way to those muxes and
+# behind them keep their sizes.
 set clock_size_target 0.10            ;# ns at the slow corner, placement estimate
 set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -744,12 +750,68 @@ proc clock_buffer_heights {} {
   return [list $buffers $heights]
 }
 
+# Clock buffers on the way to the detector and host domains' clock muxes,
+# and every clock buffer behind them, through gates too
+proc clock_domain_buffers {} {
+  set block [ord::get_db_block]
+  set kept [dict create]
+  foreach mux_name {u_core/u_clock_reset/u_det_clk_mux/u_mux u_core/u_clock_reset/u_host_clk_mux/u_mux} {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+      utl::error FLW 230 "No clock mux $mux_name."
+    }
+    set nets {}
+    foreach iterm [$mux getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {A0 A1 X}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend nets $net
+        continue
+      }
+      while {$net ne "NULL"} {
+        set driver NULL
+        foreach pin [$net getITerms] {
+          if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+          break
+        }
+        dict set kept [$driver getName] 1
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[$pin isOutputSignal] || [dict exists $kept [$inst getName]]} {
+          continue
+        }
+        if {[string match sg13g2_buf_* $master]} {
+          dict set kept [$inst getName] 1
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master]} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+  }
+  return $kept
+}
+
 proc clock_buffer_downsize {target levels} {
   global clock_buffer_sizes
   lassign [clock_buffer_heights] buffers heights
+  set kept [clock_domain_buffers]
   set order {}
   dict for {name height} $heights {
-    if {$height < $levels} {
+    if {$height < $levels && ![dict exists $kept $name]} {
       lappend order [list $height $name]
     }
   }
@@ -789,8 +851,8 @@ proc clock_buffer_downsize {target levels} {
     set area_before [expr {$area_before + [to_um [$before getWidth]] * [to_um [$before getHeight]]}]
     set area_after [expr {$area_after + [to_um [$after getWidth]] * [to_um [$after getHeight]]}]
   }
-  utl::info FLW 229 [format "%d of %d clock buffers within %d levels of the sinks resized, %.0f um2 to %.0f um2." \
-    $resized [llength $order] $levels $area_before $area_after]
+  utl::info FLW 229 [format "%d of %d clock buffers within %d levels of the sinks resized, %.0f um2 to %.0f um2, %d kept on the domain clocks." \
+    $resized [llength $order] $levels $area_before $area_after [dict size $kept]]
 }
 
 # The next size up of a clock buffer, or nothing for the largest

@@ -197,11 +197,33 @@ foreach {net iterm} $tied_nets {
   place_cell $diode {*}[pin_point $iterm]
   incr diodes
 }
+
+# An SRAM clock pin hangs on a split buffer that may stand well away from
+# it, and in run closure-8 the hash buffer's A_CLK net kept a Metal3 ratio
+# of 262 against 200 through four repair rounds, since the repair's diode
+# could not be placed by the pin. Each SRAM clock pin gets a diode at it.
+set clock_diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+    [$diode findITerm A] connect $net
+    place_cell $diode {*}[pin_point $iterm]
+    incr diodes
+    incr clock_diodes
+  }
+}
 global_connect
 array_group_join
 detailed_placement
 check_placement -verbose
-utl::info FLW 301 "$diodes diodes at tied SRAM pins."
+utl::info FLW 301 "$diodes diodes at tied SRAM pins and SRAM clock pins ($clock_diodes)."
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 carry most pin access, so they keep the most free

@@ -288,3 +288,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean; 1 antenna net; port skew in shift 1.775 ns against 1.5
      - 888,443 (55.58%)
      - ``closure-8.rst``
+   * - area-4
+     - trial t5 on closure-8's placement: domain clock buffers keep their sizes, a diode at every SRAM clock pin; through the final stage, antenna, clocks and slack checks alone
+     - +0.530
+     - 0.00
+     - -0.126 (shift slow)
+     - 0
+     - router 0; 0 antenna nets; port skew in shift 1.605 ns against 1.5
+     - 891,224 (55.66%)
+     - ``area-4.rst``

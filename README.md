@@ -134,16 +134,23 @@ Open, each in signoff/pending with its figure:
   (no signal or clock wire or via above Metal5).
 * Port skew in shift mode at the slow corner, 1.775 ns against 1.5 ns in
   run closure-8, at the host output FIFO's synchronizer, after the tree
-  stage had resized the clock buffers on the way to and behind the host
-  domain's clock mux. The flow now keeps their sizes (trial t5).
+  stage had resized the clock buffers near the sinks. The flow now keeps
+  the sizes of the buffers on the way to and behind the domain clock
+  muxes, and trial t5 then read 1.605 ns, so the cause is not yet removed.
 * One antenna net in run closure-8, the hash buffer's clock pin net at a
   Metal3 ratio of 262 against 200. The route stage now puts a diode at
-  every SRAM clock pin (trial t5).
+  every SRAM clock pin, and the antenna check passed on trial t5's
+  database.
+* Hold in shift mode on the scan input paths: met by 5 ps in closure-8,
+  and -0.126 ns in trial t5 from `host_in_data[0]` to the first scan flop
+  of a capture strip, which the ECO had repaired to +0.103 ns on its
+  estimate.
 * The floorplan check's array slot rule in run closure-8: a clock split
   buffer that `insert_buffer` named into the array's hierarchy drives hash
   control flops outside the array's fence. No fix has been made.
-* No release has been made from the present flow. Its next `make signoff`
-  from an empty build decides the three rows above.
+* No release has been made from the present flow, and no full sign-off
+  has run on it since closure-8. Trial t5 ran the antenna, clocks and slack
+  checks alone (runs/area-4.rst).
 
 Known weaknesses, which no check fails on:
 
@@ -168,8 +175,7 @@ Known weaknesses, which no check fails on:
   the slow corner in closure-8 (2.3 ns in closure-7). A trunk buffered
   every 300 um instead of 100 um unbalanced the tree (runs/area-3.rst), and
   the register trees are not balanced against each other.
-* Hold in shift mode was met by 5 ps in closure-8, and the hold cells
-  (26,976 um2) exceed their budget. Serial chains of placement repair
+* The hold cells (26,976 um2 in closure-8) exceed their budget. Serial chains of placement repair
   buffers (2,274 links, 18,743 um2) remain under the fanout limit of eight.
 * The flow was shown to repeat for builds on one machine at eight threads,
   in closure-8 through the routed database, though the global-route
