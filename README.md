@@ -20,7 +20,7 @@ magenta, cells coloured by unit. The filled GDS is in runs/closure-8/final.png.
 |---|---|---|---|
 | red | crosspoint array (fenced) | cyan | `host_if` |
 | orange | SRAM capture strips | blue | `index_tables` |
-| yellow | top level (clock and test buffers) | violet | `key_banks` |
+| yellow | top level (clock, spare and repair cells) | violet | `key_banks` |
 | light green | `clock_reset` | pink | `key_if` |
 | dark green | `det_if` | brown | `recon` |
 | teal | `hash_buffer` | grey | `seed_ram` |
@@ -29,11 +29,12 @@ magenta, cells coloured by unit. The filled GDS is in runs/closure-8/final.png.
 Release 1.2 (commit afed601, run closure-7) is the latest release. It is
 not signed off: sign-off's routing check counts the kit's signal bond pads
 on TopMetal2 as signal metal above Metal5, a fault of the check that the
-project's own check stands in for. Run closure-8 built the present flow,
-which meets the 56% utilization target at 55.58%, but it fails two
-sign-off items that release 1.2 passes (port skew in shift mode and one
-antenna net) and one own check (a misnamed clock buffer outside the array's
-slot), so it is not made a release.
+project's own check stands in for. Run closure-8 built the flow of commit
+f4f8fb3, which meets the 56% utilization target at 55.58%, but it fails
+two sign-off items that release 1.2 passes (port skew in shift mode and
+one antenna net) and one own check (a misnamed clock buffer outside the
+array's slot), so it is not made a release. The flow has changed since
+for two of them, judged by a trial alone.
 
 | Target | Release 1.2 (run closure-7) | Run closure-8 |
 |---|---|---|
