@@ -1,5 +1,5 @@
 area-2: SRAM pin ties and diodes, setup margin at global route, and the ECO's buffer chain
-=========================================================================================
+==========================================================================================
 
 Trial t2 took trial t1's tree-stage database (area-1.rst) through the
 route, ECO and final stages with three more changes in the route stage:
