@@ -342,3 +342,21 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; routing open on the tool row alone; DRC and LVS clean, 0 antenna nets; clock budgets met
      - 876,524 (55.22%)
      - ``closure-10.rst``
+   * - closure-11
+     - make signoff of commit b494d8b from an empty build (flow of 376e1ff), and a second build (closure-11b) identical through the final database and GDS, stopped in its sign-off; release 1.4 (commit 8974722 on this build)
+     - +0.672
+     - 0.00
+     - +0.016 (fast, both modes)
+     - 0
+     - router 0; DRC clean; LVS clean; 0 antenna nets; routing open on the tool row alone; clock budgets met; own clock slew 0.276 ns at the slow corner against 0.220 at one leaf driver
+     - 876,524 (55.22%)
+     - ``closure-11.rst``, ``release-1.4.rst``
+   * - t20 (closure-11.rst)
+     - ECO stage alone of b494d8b with a 0.08 ns hold margin on closure-11's routed database
+     - +0.837 (estimate)
+     - 0.00
+     - +0.080 (estimate, func fast)
+     -
+     - 236 hold cells, against 627 at 0.12 ns
+     - 870,117 (55.02%)
+     - ``closure-11.rst``
