@@ -66,7 +66,8 @@ runs/index.rst the table of runs.
 Closed and open
 ---------------
 
-Closed: the specification, interface note and review table; the
+Closed: the specification, interface note, review table and checklist
+record (doc/, with release 1.4's figures); the
 reference model and cases; the full RTL and testbench, whose bench,
 gate-level runs, coverage and mutants pass; the constraints by mode; the
 flow from synthesis to a GDS with seal ring and fill; the hand-off views
@@ -85,9 +86,10 @@ Open, each in signoff/pending with its figure:
   where that net was routed under the clock trunk rule that 376e1ff took
   out. A repeater on that branch or a nearer place for the leaf driver is
   the fix, and it is not made yet.
-* The integration notes and the checklist record in doc/ still give
-  release 1.3's figures (run closure-9). Release 1.4's figures are in
-  runs/closure-11.rst and runs/release-1.4.rst.
+* The integration notes (doc/integration.rst) still give release 1.3's
+  figures (run closure-9): static drop, current density per layer, output
+  margins and the view read-back. Release 1.4's figures are in the
+  checklist record, runs/closure-11.rst and runs/release-1.4.rst.
 
 Known weaknesses, which no check fails on:
 
