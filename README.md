@@ -26,8 +26,10 @@ magenta, cells coloured by unit. The filled GDS is in runs/closure-11/final.png.
 | teal | `hash_buffer` | grey | `seed_ram` |
 | peach | `sifter` | olive | `toeplitz` outside the array |
 
-Release 1.4 is the build of run closure-11. It is not signed off: sign-off
-is open only on its routing check's top-layer item, a `tool:` row, and the
+Release 1.4 is the build of run closure-11. It is not signed off: its
+release run reads `SIGNOFF FAIL saury_qkd (not signed off): 29 passed;
+failed: routing`, where the one failed item is the routing check's
+top-layer item, a `tool:` row (runs/release-1.4.rst), and the
 project's own clock slew check misses at one clock pin (0.276 ns against
 0.220 ns at the slow corner). Release 1.3's port skew miss in shift mode
 is closed by the clock distribution that the tree stage now builds from
