@@ -7,9 +7,10 @@ fresh clone with an empty build. A second build of ``b494d8b`` from empty
 matched it byte for byte through the final database and GDS. Commit
 ``8974722`` adds to ``b494d8b`` the figures that closure-11 recorded and
 removes the pending rows of closure-10, under which nothing failed in
-closure-11. Later commits add run records, the README and the own-check
-pending row ``clock_slew``, none of which a flow stage or a sign-off item
-reads.
+closure-11. Later commits add run records, the README, the checklist record,
+the own-check pending row ``clock_slew`` and a longer reason on the
+``tool:`` row. No flow stage reads them, and no sign-off item but the
+pending list's own reason text.
 
 The release run is ``signoff run signoff/saury_qkd.toml -j 11 --release
 --out build/signoff/release`` of ``8974722``, in a fresh clone beside the
