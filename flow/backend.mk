@@ -4,14 +4,14 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 BACKEND_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                 RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 
-CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/common.tcl flow/cts.tcl flow/scan_stitch.tcl \
+CTS_INPUTS = $(FLOW_BUILD)/place.odb flow/common.tcl flow/cts.tcl flow/clock_grid.tcl flow/scan_stitch.tcl \
              flow/spares.tcl flow/shift.tcl scripts/cell_area.tcl scripts/clock_tree_report.tcl \
              constraints/func.sdc constraints/shift.sdc
 ROUTE_INPUTS = $(FLOW_BUILD)/cts.odb flow/common.tcl flow/route.tcl flow/antenna_repair.tcl scripts/cell_area.tcl \
                scripts/clock_tree_report.tcl constraints/func.sdc constraints/shift.sdc
-ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/eco.tcl flow/net_repair.tcl flow/antenna_repair.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/route.odb flow/common.tcl flow/eco.tcl flow/clock_grid.tcl flow/net_repair.tcl flow/antenna_repair.tcl \
              scripts/cell_area.tcl constraints/func.sdc constraints/shift.sdc
-FINAL_INPUTS = $(FLOW_BUILD)/eco.odb flow/common.tcl flow/eco.tcl flow/antenna_repair.tcl flow/finish.tcl flow/shift.tcl \
+FINAL_INPUTS = $(FLOW_BUILD)/eco.odb flow/common.tcl flow/eco.tcl flow/clock_grid.tcl flow/antenna_repair.tcl flow/finish.tcl flow/shift.tcl \
                scripts/cell_area.tcl constraints/func.sdc constraints/shift.sdc
 GDS_INPUTS = $(FLOW_BUILD)/final.def flow/seal_fill.py
 

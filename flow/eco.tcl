@@ -179,9 +179,10 @@ utl::info FLW 402 "$fillers filler cells removed."
 set clock_leaf_slew_limit 0.18        ;# ns, slow corner
 set larger_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_upsized 0
+set clock_far_loads {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![dict exists $larger_buffer $master]} {
+  if {![dict exists $larger_buffer $master] && $master ne "sg13g2_buf_16"} {
     continue
   }
   set output [$inst findITerm X]
@@ -190,6 +191,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set worst 0.0
+  set over {}
   foreach load [$net getITerms] {
     if {![$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} {
       continue
@@ -198,14 +200,36 @@ foreach inst [$block getInsts] {
     if {$pin eq "NULL" || ![sta::is_clock $pin]} {
       continue
     }
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_leaf_slew_limit} {
+      lappend over $pin
+    }
   }
-  if {$worst > $clock_leaf_slew_limit} {
+  if {$worst <= $clock_leaf_slew_limit} {
+    continue
+  }
+  if {$master eq "sg13g2_buf_16"} {
+    lappend clock_far_loads $inst $over
+  } else {
     $inst swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
     incr clock_upsized
   }
 }
 utl::info FLW 407 "$clock_upsized clock buffers took the next larger size."
+
+# A buf_16 that still misses drives a route round a macro, which no size
+# can fix. In run closure-11 clkbuf_6_16_0_core_clk_core_regs reached a
+# leaf driver 290 um to its south, across index table 1, through 1,340 um
+# of wire round the table's east end, and that leaf read 0.276 ns at the
+# slow corner. The extraction gave the net 0.281 pF where the tree stage's
+# global route estimate had 0.155 pF, since the kit's Metal5 figure is
+# about half of the extracted one, so the tree stage had passed it. The
+# loads over the limit get a buf_8 at the middle of the path round the
+# macros, as the tree stage's splitting places it, which halves the wire
+# on each side. It goes in once the incremental global route has started,
+# so that its nets are routed with the other touched nets.
+source $flow_dir/clock_grid.tcl
 
 # REPAIR
 # Changed nets are estimated from placement, every other net keeps its
@@ -216,6 +240,20 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 est::set_parasitics_src placement
 global_route -start_incremental
+
+clock_grid_build
+set clock_repeaters 0
+foreach {inst loads} $clock_far_loads {
+  lassign [pin_location [sta::find_pin "[$inst getName]/X"]] driver_x driver_y
+  set points [lmap load $loads {pin_location $load}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  lassign [clock_split_location $driver_x $driver_y $x $y [in_array $loads]] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_clock_repeater_$clock_repeaters -net_name eco_clock_net_$clock_repeaters
+  utl::info FLW 411 [format "Clock repeater at (%.1f, %.1f) um for %d loads of %s." $x $y [llength $loads] [$inst getName]]
+  incr clock_repeaters
+}
 
 # Capacitance keeps 20% in hand for the same reason as setup below (six
 # flop outputs ended 14% over their 300 fF after the first ECO). Slew is
@@ -710,6 +748,26 @@ report_cell_area eco $build_dir/eco_area.txt
 # REPORTS
 read_parasitics $build_dir/eco.odb
 lappend summary {*}[timing_summary after]
+
+# Clock pins of cells and macros, worst over both modes and every corner
+set clock_worst 0.0
+set clock_worst_pin none
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {![$master isCore] && ![$master isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $clock_worst} {
+    set clock_worst $slew
+    set clock_worst_pin [get_full_name $pin]
+  }
+}
+lappend summary [format "clock pin slew after: %.3f ns at worst (%s), clock repeaters added: %d, clock buffers sized up: %d" \
+  $clock_worst $clock_worst_pin $clock_repeaters $clock_upsized]
 set violations 0
 set drc_file [open $build_dir/eco_drc.rpt]
 foreach line [split [read $drc_file] \n] {
