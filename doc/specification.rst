@@ -581,12 +581,15 @@ Tree
   round the macro) gets a buf_8 beside the pin.
 * The ECO reads the clock pins once more on the routed and extracted
   design. A clock buffer with a load over 0.18 ns at the slow corner takes
-  the next larger size, and a buf_16 that still misses gets a buf_8 for
-  those loads at the middle of the path round the macros. A route that
-  detours round a macro is longer than either estimate sees, and the kit's
-  Metal5 capacitance is about half of what the extraction gives (run
-  closure-11: 0.155 pF estimated and 0.281 pF extracted on one branch
-  across index table 1, 0.276 ns at its far leaf driver).
+  the next larger size. Where a buf_16 still misses, each far load that is
+  a clock buffer moves to the middle of the path round the macros between
+  the buf_16 and that buffer's own loads and takes at least a buf_8, so
+  the wire is halved without a stage more. A far load of another kind
+  gets a buf_8 repeater at the middle of the path. A route that detours
+  round a macro is longer than either estimate sees, and the kit's Metal5
+  capacitance is about half of what the extraction gives (run closure-11:
+  0.155 pF estimated and 0.281 pF extracted on one branch across index
+  table 1, 0.276 ns at its far leaf driver).
 * Latency balancing then evens out the depth that gates, splits and
   uneven clusters leave. On the global route's estimate the latest
   register arrival of each clock is its target, and every subtree whose

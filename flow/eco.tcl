@@ -224,11 +224,15 @@ utl::info FLW 407 "$clock_upsized clock buffers took the next larger size."
 # of wire round the table's east end, and that leaf read 0.276 ns at the
 # slow corner. The extraction gave the net 0.281 pF where the tree stage's
 # global route estimate had 0.155 pF, since the kit's Metal5 figure is
-# about half of the extracted one, so the tree stage had passed it. The
-# loads over the limit get a buf_8 at the middle of the path round the
-# macros, as the tree stage's splitting places it, which halves the wire
-# on each side. It goes in once the incremental global route has started,
-# so that its nets are routed with the other touched nets.
+# about half of the extracted one, so the tree stage had passed it.
+# A far load that is a clock buffer moves to the middle of the path round
+# the macros between the driver and the buffer's own loads, and takes at
+# least a buf_8, so the long wire is halved with no stage added. A buf_8
+# repeater at the middle of the wire put in front of such a leaf in trial
+# t21 added 0.2 ns to its branch and took the core clock's insertion to
+# 2.559 ns, over its 2.5 ns budget. Other far loads get that repeater.
+# The changes are made once the incremental global route has started, so
+# that their nets are routed with the other touched nets.
 source $flow_dir/clock_grid.tcl
 
 # REPAIR
@@ -242,16 +246,53 @@ est::set_parasitics_src placement
 global_route -start_incremental
 
 clock_grid_build
+proc clock_path_middle {from_x from_y to_x to_y fence_ok} {
+  set path [clock_grid_path [clock_grid_nearest $from_x $from_y 1] [clock_grid_nearest $to_x $to_y $fence_ok]]
+  set middle [clock_grid_point [lindex $path [expr {([llength $path] - 1) / 2}]]]
+  return [clock_grid_point [clock_grid_nearest {*}$middle $fence_ok]]
+}
+
+set clock_moved 0
 set clock_repeaters 0
 foreach {inst loads} $clock_far_loads {
   lassign [pin_location [sta::find_pin "[$inst getName]/X"]] driver_x driver_y
-  set points [lmap load $loads {pin_location $load}]
+  set repeated {}
+  foreach load $loads {
+    set leaf [sta::sta_to_db_inst [$load instance]]
+    set leaf_master [[$leaf getMaster] getName]
+    set output [$leaf findITerm X]
+    if {![string match sg13g2_buf_* $leaf_master] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      lappend repeated $load
+      continue
+    }
+    set points {}
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink getInst] ne $leaf} {
+        lappend points [inst_centre [$sink getInst]]
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set fence_ok [expr {[$leaf getGroup] ne "NULL" && [[$leaf getGroup] getName] eq "array"}]
+    lassign [clock_path_middle $driver_x $driver_y $x $y $fence_ok] x y
+    $leaf setLocation [um $x] [um $y]
+    if {$leaf_master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+    utl::info FLW 411 [format "Clock buffer %s moved to (%.1f, %.1f) um, the middle of its route from %s." \
+      [$leaf getName] $x $y [$inst getName]]
+    incr clock_moved
+  }
+  if {![llength $repeated]} {
+    continue
+  }
+  set points [lmap load $repeated {pin_location $load}]
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
   set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  lassign [clock_split_location $driver_x $driver_y $x $y [in_array $loads]] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+  lassign [clock_path_middle $driver_x $driver_y $x $y [in_array $repeated]] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $repeated -location [list $x $y] \
     -buffer_name eco_clock_repeater_$clock_repeaters -net_name eco_clock_net_$clock_repeaters
-  utl::info FLW 411 [format "Clock repeater at (%.1f, %.1f) um for %d loads of %s." $x $y [llength $loads] [$inst getName]]
+  utl::info FLW 412 [format "Clock repeater at (%.1f, %.1f) um for %d loads of %s." $x $y [llength $repeated] [$inst getName]]
   incr clock_repeaters
 }
 
@@ -421,7 +462,7 @@ set windows [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ([dict exists $old_cells $name]
-      && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName])} {
+      && [lrange [dict get $old_cells $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
     continue
   }
   set box [$inst getBBox]
@@ -484,7 +525,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[dict exists $old_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $old_cells $name] 0] eq [[$inst getMaster] getName]} {
+      && [lrange [dict get $old_cells $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
@@ -766,8 +807,8 @@ foreach pin [get_pins -hierarchical *] {
     set clock_worst_pin [get_full_name $pin]
   }
 }
-lappend summary [format "clock pin slew after: %.3f ns at worst (%s), clock repeaters added: %d, clock buffers sized up: %d" \
-  $clock_worst $clock_worst_pin $clock_repeaters $clock_upsized]
+lappend summary [format "clock pin slew after: %.3f ns at worst (%s), clock buffers moved: %d, clock repeaters added: %d, clock buffers sized up: %d" \
+  $clock_worst $clock_worst_pin $clock_moved $clock_repeaters $clock_upsized]
 set violations 0
 set drc_file [open $build_dir/eco_drc.rpt]
 foreach line [split [read $drc_file] \n] {
