@@ -360,3 +360,21 @@ after placement up to place-3 and after routing from signoff-1 on.
      - 236 hold cells, against 627 at 0.12 ns
      - 870,117 (55.02%)
      - ``closure-11.rst``
+   * - t21 (clock-2.rst)
+     - ECO and final stages alone on closure-11's routed database, a buf_8 repeater in front of each far load of a buf_16 clock net over 0.18 ns
+     - +0.661 (ECO extraction)
+     - 0.00
+     - +0.016 (fast, ECO extraction)
+     -
+     - router 0; worst clock pin slew 0.179 ns; core insertion 2.559 ns against 2.5, budget missed
+     - 876,451 (55.21%)
+     - ``clock-2.rst``
+   * - t22 (clock-2.rst)
+     - as t21, with the far leaf drivers moved to the middle of their route and sized to buf_8 instead
+     - +0.661 (ECO extraction)
+     - 0.00
+     - +0.016 (fast, ECO extraction)
+     -
+     - router 0; worst clock pin slew 0.179 ns; clock budgets met (core insertion 2.479 ns, skew 0.382 ns)
+     - 876,558 (55.22%)
+     - ``clock-2.rst``
