@@ -5,18 +5,18 @@ saury_qkd,bench_hash_columns,96
 saury_qkd,bench_hash_cycles,2886
 saury_qkd,bench_hash_output_bits,2048
 saury_qkd,bench_recon_cycles,1846
-saury_qkd,cell_area_um2,876524
+saury_qkd,cell_area_um2,876558
 saury_qkd,core_area_um2,3.29205e+06
 saury_qkd,die_area_um2,6.42116e+06
 saury_qkd,excepted_endpoints,7850
 saury_qkd,exceptions,16
 saury_qkd,hash_cycles_at_128_columns,2164.5
-saury_qkd,hold_slack_ns,0.01645
+saury_qkd,hold_slack_ns,0.016189
 saury_qkd,max_delays_ns,58.695
 saury_qkd,period_ns,8.695
-saury_qkd,power_mw,60.7842
+saury_qkd,power_mw,60.7851
 saury_qkd,reconciliation_lag_cycles,-1040
-saury_qkd,setup_slack_ns,0.672145
+saury_qkd,setup_slack_ns,0.661017
 saury_qkd,synth_cells,40224
 saury_qkd,timed_endpoints,37965
-saury_qkd,wire_length_um,3.42236e+06
+saury_qkd,wire_length_um,3.42219e+06
