@@ -378,3 +378,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; worst clock pin slew 0.179 ns; clock budgets met (core insertion 2.479 ns, skew 0.382 ns)
      - 876,558 (55.22%)
      - ``clock-2.rst``
+   * - closure-12
+     - make signoff of commit 2db1ab6 from an empty build, and a second build (closure-12b) identical through the final database and GDS, with its own sign-off; release 1.5 (commit b7d0615 on this build)
+     - +0.661
+     - 0.00
+     - +0.016 (fast, both modes)
+     - 0
+     - router 0; DRC clean; LVS clean; 0 antenna nets; routing open on the tool row alone; clock budgets met; own clock slew 0.179 ns at worst, every own check passed
+     - 876,558 (55.22%)
+     - ``closure-12.rst``, ``release-1.5.rst``
