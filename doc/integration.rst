@@ -9,7 +9,7 @@ port timing, clocks and resets, test mode, power and the hand-off views.
 Port behaviour and packets are in the interface note, and the algorithms
 in the specification.
 
-Every figure below comes from run ``closure-9`` of commit ``9affc8b``.
+Every figure below comes from run ``closure-12`` of commit ``2db1ab6``.
 
 Pads
 ----
@@ -236,8 +236,8 @@ on every output.
 
 The 10 pF board load lies above the output pad's own Liberty limit, though
 inside its delay tables, so sign-off times the output pads on the tables
-and does not judge their pad-side slew. In run closure-9 the outputs keep
-2.400 ns of setup margin and 6.629 ns of hold margin at the slow corner.
+and does not judge their pad-side slew. In run closure-12 the outputs keep
+3.029 ns of setup margin and 6.140 ns of hold margin at the slow corner.
 
 Resets and start-up
 -------------------
@@ -294,7 +294,7 @@ The 16 chains hold 6,646 flops, each chain within one functional domain:
 14 chains of 439 or 440 flops on ``core_clk``, chain 1 of 260 on
 ``det_clk`` and chain 13 of 232 on ``host_clk``. The project's scan flush
 check passes a pattern through all 16 chains of the final netlist (run
-closure-9).
+closure-12).
 
 Power
 -----
@@ -322,9 +322,9 @@ ring only.
 
 Full load is the sustained run of the testbench (``test=workload``) from
 215,526 to 305,466 ns, in which sifting, reconciliation and the hash are all
-busy. Sign-off's power check puts the chip at 61.6 mW there, at the typical
-corner, of which 18.96 mW is in the pads (run closure-9). The IR analysis
-leaves the pads' own current out and feeds the remaining 42.6 mW to the grid
+busy. Sign-off's power check puts the chip at 60.8 mW there, at the typical
+corner, of which 18.98 mW is in the pads (run closure-12). The IR analysis
+leaves the pads' own current out and feeds the remaining 41.8 mW to the grid
 from the supply pads' pins on TopMetal2.
 
 Static IR drop
@@ -333,7 +333,7 @@ Static IR drop
 The specification allows 2% per rail at 1.25 times full-load power, which
 sign-off applies as 1.6% at full-load power.
 
-.. list-table:: Static drop (run closure-9)
+.. list-table:: Static drop (run closure-12)
    :header-rows: 1
 
    * - Net
@@ -341,13 +341,13 @@ sign-off applies as 1.6% at full-load power.
      - Worst place
      - 1.25 times, scaled
    * - ``VDD``
-     - 3.90 mV (0.325%)
-     - ``u_core/clksplit22888`` at (1193.24, 831.15)
-     - 4.88 mV (0.41%)
+     - 3.44 mV (0.287%)
+     - ``clkdelay24070`` at (1198.05, 1194.65)
+     - 4.30 mV (0.36%)
    * - ``VSS``
-     - 2.91 mV (0.243%)
-     - ``ANTENNA_231`` at (1602, 1213.38)
-     - 3.64 mV (0.30%)
+     - 2.92 mV (0.243%)
+     - ``clkbuf_3_3_0_core_clk_core_regs`` at (1024.56, 1046.67)
+     - 3.65 mV (0.30%)
 
 The full-load figures are sign-off's ``ir`` check. No analysis was run at
 1.25 times full load. The last column is the full-load drop scaled by 1.25,
@@ -361,11 +361,11 @@ Current density
 ``scripts/current_density.py`` scales the branch currents of sign-off's IR
 analysis by 1.25 and divides each by the width of the supply metal, or the
 number of cuts, under it. The limits are the ``DCCURRENTDENSITY`` values of
-the technology LEF. In run closure-9 the check read that run's database and
-the currents of its ``ir`` check, and each of the 1,000,178 branches was
+the technology LEF. In run closure-12 the check read that run's database and
+the currents of its ``ir`` check, and each of the 984,019 branches was
 matched to a supply shape or carries under 1 uA.
 
-.. list-table:: Worst branch per layer at 1.25 times full load (run closure-9)
+.. list-table:: Worst branch per layer at 1.25 times full load (run closure-12)
    :header-rows: 1
 
    * - Layer
@@ -374,53 +374,53 @@ matched to a supply shape or carries under 1 uA.
      - Limit
      - Place (um)
    * - Metal1
-     - 0.30
-     - 0.061 mA in 0.2 um
+     - 0.32
+     - 0.0595 mA in 0.185 um
      - 1 mA/um
-     - ``VDD`` rail at (2015.37, 923.06)
+     - ``VSS`` rail at (1944.06, 1356.52)
    * - Via1 to Via4
      - 0.02
-     - 0.0841 mA in 10 cuts
+     - 0.0769 mA in 10 cuts
      - 0.4 mA/cut
-     - ``VSS`` via stack at (1583.2, 1213.38)
+     - ``VSS`` via stack at (1507.6, 1213.38)
    * - Metal2
      - 0.02
-     - 0.00962 mA in 0.29 um
+     - 0.00947 mA in 0.29 um
      - 2 mA/um
      - ``VSS`` at (2179.18, 979.02), east of the core
    * - Metal3
      - 0.06
-     - 2.27 mA in 18 um
+     - 2.23 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (309, 1946), west core ring
    * - Metal4
      - 0.06
-     - 1.99 mA in 15.8 um
+     - 1.96 mA in 15.8 um
      - 2 mA/um
      - ``VDD`` at (287.9, 1946), west core ring
    * - Metal5
      - 0.06
-     - 2.27 mA in 18 um
+     - 2.23 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (289, 1946), west core ring
    * - TopVia1
      - 0.03
-     - 0.152 mA in 4 cuts
+     - 0.15 mA in 4 cuts
      - 1.4 mA/cut
      - ``VDD`` at (381.6, 1858.76)
    * - TopMetal1
      - 0.03
-     - 8.05 mA in 18 um
+     - 7.89 mA in 18 um
      - 15 mA/um
      - ``VSS`` ring at (2225, 1437), level with ``u_vss_east1``
    * - TopVia2
      - 0.02
-     - 1.89 mA in 10 cuts
+     - 1.86 mA in 10 cuts
      - 10 mA/cut
      - ``VDD`` at (335.5, 1893.72), west core ring
    * - TopMetal2
      - 0.02
-     - 1.96 mA in 5 um
+     - 1.91 mA in 5 um
      - 16 mA/um
      - ``VDD`` strap at (2115.5, 1214.3)
 
@@ -476,10 +476,10 @@ The read-back runs in four sessions, and any failure stops the target:
   netlist with shapes, placed as often as the netlist names it.
 * ``views_pinout.log``: the pinout check of section "Pads".
 
-On closure-9's views the read-back gave 66 ports (70 in the supply
+On closure-12's views the read-back gave 66 ports (70 in the supply
 netlist), 896 spare cells in 64 clusters (two flops, two multiplexers, six
-gates and four tie cells each), and 53,130 netlist cells of 60 kinds and
-880,320 metal fill cells placed in the GDS. When these checks were added,
+gates and four tie cells each), and 52,354 netlist cells of 60 kinds and
+883,453 metal fill cells placed in the GDS. When these checks were added,
 each was seen to fail on a spoiled copy: a supply netlist with one
 cluster's multiplexers renamed and one spare input cut from its tie cell, a
 shift SDC without its clock, a GDS with the seal ring and one NAND gate
@@ -488,26 +488,18 @@ removed, and a pinout table with two signals of one row swapped.
 Known limits
 ------------
 
-Run closure-9 is not signed off. Its sign-off reads ``SIGNOFF OPEN
-saury_qkd (not signed off): 26 passed; open: routing, clocks``. Release 1.3
-is commit ``3709a96`` on this build.
+Run closure-12 is not signed off. Its sign-off reads ``SIGNOFF OPEN
+saury_qkd (not signed off): 27 passed; open: routing``. Release 1.5 is
+commit ``b7d0615`` on this build.
 
-Two items stay open:
+The one open item is the routing check's top-layer item. It counts the 66
+signal bond pads as signal metal on TopMetal2, because the kit's I/O LEF
+draws each signal pad's pin from Metal2 up to TopMetal2. The project's
+``signal_layers`` check stands in for it and found no wire or via above
+Metal5 on any of the 51,222 signal and clock nets in run closure-12.
 
-* The routing check's top-layer item counts the 66 signal bond pads as
-  signal metal on TopMetal2, because the kit's I/O LEF draws each signal
-  pad's pin from Metal2 up to TopMetal2. The project's ``signal_layers``
-  check stands in for it and found no wire or via above Metal5 on any of
-  the 51,995 signal and clock nets in run closure-9.
-* Port skew in ``shift`` at the slow corner is 1.632 ns against 1.5 ns.
-  Scan enable reaches every flop, so every register counts, and the hash
-  buffer's 32 port B capture flops receive the scan clock 1.632 ns after
-  the mean of all registers. Setup and hold in ``shift``, the port paths
-  included, are met (13.48 ns of setup slack at the slow corner), but the
-  item is not.
-
-The project's own checks have no miss in run closure-9. Clock slew is
-0.190 ns at worst against 0.220 ns, core utilization is 55.64% against
+The project's own checks have no miss in run closure-12. Clock slew is
+0.179 ns at worst against 0.220 ns, core utilization is 55.22% against
 56%, and no cell of the array lies outside its slot. DRC found the layout
 clean on the full deck of 863 rules with density.
 
@@ -520,7 +512,7 @@ The views have limits of their own:
   at -40 C.
 * Both netlists leave out the physical-only cells: core fillers, decap,
   pad fillers, corners and the 84 bond pads. Sign-off's LVS compared all
-  174,570 instances of the database, these included (run closure-9), so an
+  173,598 instances of the database, these included (run closure-12), so an
   LVS run on ``saury_qkd_pg.v`` must ignore them.
 * Sign-off's antenna check does not reach the inputs of
   ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate
