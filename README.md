@@ -10,11 +10,11 @@ Toeplitz hash into a final key of up to 2,048 bits that leaves only on the
 key port. The chip has eleven SRAMs and 84 pads and is signed off as one flat
 level, `saury_qkd`. It is not signed off yet.
 
-![placed design](runs/closure-11/place.png)
+![placed design](runs/closure-12/place.png)
 
-The placed design of run closure-11: macros outlined in white, the array's
+The placed design of run closure-12: macros outlined in white, the array's
 slot between hash buffer and seed RAM dashed, fences and capture strips in
-magenta, cells coloured by unit. The filled GDS is in runs/closure-11/final.png.
+magenta, cells coloured by unit. The filled GDS is in runs/closure-12/final.png.
 
 | Colour | Cells | Colour | Cells |
 |---|---|---|---|
@@ -26,72 +26,59 @@ magenta, cells coloured by unit. The filled GDS is in runs/closure-11/final.png.
 | teal | `hash_buffer` | grey | `seed_ram` |
 | peach | `sifter` | olive | `toeplitz` outside the array |
 
-Release 1.4 is the build of run closure-11. It is not signed off: its
+Release 1.5 is the build of run closure-12. It is not signed off: its
 release run reads `SIGNOFF FAIL saury_qkd (not signed off): 29 passed;
 failed: routing`, where the one failed item is the routing check's
-top-layer item, a `tool:` row (runs/release-1.4.rst), and the
-project's own clock slew check misses at one clock pin (0.276 ns against
-0.220 ns at the slow corner). Release 1.3's port skew miss in shift mode
-is closed by the clock distribution that the tree stage now builds from
-the floorplan (specification, section "Clock distribution").
+top-layer item, a `tool:` row (runs/release-1.5.rst).
+Every other sign-off item and every own check passes, the clock slew
+check that release 1.4 missed included.
 
-| Target | Release 1.4 (run closure-11) | Release 1.3 (run closure-9) |
+| Target | Release 1.5 (run closure-12) | Release 1.4 (run closure-11) |
 |---|---|---|
-| setup at 8.695 ns, slow corner, extracted | met, +0.672 ns | met, +0.505 ns |
-| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | met, +0.011 ns at worst (fast) |
+| setup at 8.695 ns, slow corner, extracted | met, +0.661 ns | met, +0.672 ns |
+| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | met, +0.016 ns at worst (fast) |
 | hash cycles per block at 128 columns, at most 2,200 | 2,164.5 (2,886 at 96 columns) | the same |
 | hash output bits, at least 2,048 | 2,048 | 2,048 |
 | reconciliation no slower than the hash | 1,846 against 2,886 cycles | the same |
 | planned size 37,912 logic cells at 96 columns (first estimate 31,000) | 37,911 after synthesis | the same |
-| utilization at most 56% of the frozen square core | met, 55.22% (876,524 um2 of cells); core 1,814.4 um, die 2,534 um | met, 55.64% (890,457 um2) |
-| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | 0.33% (3.90 mV) at 61.6 mW |
-| current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | worst 0.30 of the limit (Metal1) |
+| utilization at most 56% of the frozen square core | met, 55.22% (876,558 um2 of cells); core 1,814.4 um, die 2,534 um | met, 55.22% (876,524 um2) |
+| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | the same |
+| current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | the same |
 | DRC and LVS clean without waiver | both clean | both clean |
 | no antenna violation | none | none |
-| decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | 22.7%, no empty site |
-| no cell over 200 um from a spare cluster | 161.0 um at most, own check | 161.0 um at most |
-| clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | sign-off met; own check missed, 0.276 ns slow and 0.221 ns typical at one pin, 0.182 ns fast | met; met, 0.190 ns |
-| clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.386, 2.482, 0.310 and 0.066 ns | missed: 2.644, 4.861, 0.832 and 0.534 ns |
-| port skew at port registers | met in both modes (shift 0.496 ns) | missed in shift, 1.632 ns against 1.5 ns |
+| decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | the same |
+| no cell over 200 um from a spare cluster | 161.0 um at most, own check | the same |
+| clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | both met; own check 0.179 ns slow, 0.139 ns typical, 0.112 ns fast | sign-off met; own check missed, 0.276 ns slow and 0.221 ns typical at one pin |
+| clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.382, 2.479, 0.310 and 0.066 ns | met: 0.386, 2.482, 0.310 and 0.066 ns |
+| port skew at port registers | met in both modes (shift 0.496 ns) | the same |
 | slew, capacitance and fanout | met | met |
 | signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row | the same |
 | bench, gate-level runs, coverage, mutants | all 12 bench entries (18 runs) pass on RTL and netlists; 98.8% lines, 97.6% branches; 27 of 30 and 20 of 20 mutants caught | the same |
-| model check of the reconciliation exchange | not run again | 20 of 20 cases (run model-5, outside CI) |
+| model check of the reconciliation exchange | not run again | not run again (20 of 20 cases in run model-5, outside CI) |
 
-The release 1.4 figures come from run closure-11 (runs/closure-11.rst and
+The release 1.5 figures come from run closure-12 (runs/closure-12.rst and
 runs/signoff.csv from its `--record`), one `make signoff` of commit
-b494d8b in a fresh clone with an empty build, and a second build of the
-same commit matched it byte for byte through the GDS. runs/release-1.4.rst
-holds the release run and the comparison with release 1.3, and
-runs/index.rst the table of runs.
+2db1ab6 in a fresh clone with an empty build. A second build of the same
+commit matched it byte for byte through the GDS and passed its own
+sign-off run. runs/release-1.5.rst holds the release run and the
+comparison with release 1.4, and runs/index.rst the table of runs.
 
 Closed and open
 ---------------
 
-Closed: the specification, interface note, review table and checklist
-record (doc/, with release 1.4's figures); the
+Closed: the specification, interface note, integration notes, review
+table and checklist record (doc/, with release 1.5's figures); the
 reference model and cases; the full RTL and testbench, whose bench,
 gate-level runs, coverage and mutants pass; the constraints by mode; the
 flow from synthesis to a GDS with seal ring and fill; the hand-off views
 (`make views`); the clock distribution and its budgets; and every
-sign-off and own check of release 1.4 but the two below.
+sign-off and own check of release 1.5 but the one below.
 
-Open, each in signoff/pending with its figure:
-
-* The routing check's top-layer item is a `tool:` row: it counts the 66
-  signal bond pads, which the kit's pads draw on TopMetal2, as signal metal
-  above Metal5. signoff 1.6d read the same 66 nets again in closure-11.
-  The project's `signal_layers` check stands in and passes.
-* The own clock slew check misses at one pin, the input of a leaf driver
-  that the tree stage placed 290 um from its driver (0.276 ns at the slow
-  corner, 0.221 ns at typical, against 0.220 ns). It passed in closure-10,
-  where that net was routed under the clock trunk rule that 376e1ff took
-  out. A repeater on that branch or a nearer place for the leaf driver is
-  the fix, and it is not made yet.
-* The integration notes (doc/integration.rst) still give release 1.3's
-  figures (run closure-9): static drop, current density per layer, output
-  margins and the view read-back. Release 1.4's figures are in the
-  checklist record, runs/closure-11.rst and runs/release-1.4.rst.
+Open, in signoff/pending with its reason: the routing check's top-layer
+item is a `tool:` row. It counts the 66 signal bond pads, which the kit's
+pads draw on TopMetal2, as signal metal above Metal5. signoff 1.6d read
+the same 66 nets again in closure-12. The project's `signal_layers` check
+stands in and passes.
 
 Known weaknesses, which no check fails on:
 
@@ -116,22 +103,25 @@ Known weaknesses, which no check fails on:
   slow corner. At the fast corner a delay cell and a buffer scale
   differently, and closure-10's one hold miss was a scan link between
   flops 0.22 ns apart in clock arrival there.
-* Core insertion is 2.482 ns against its 2.5 ns budget, 18 ps in hand.
-* The ECO's hold margin of 0.12 ns costs hold cells: 627 in closure-11,
+* Core insertion is 2.479 ns against its 2.5 ns budget, 21 ps in hand.
+* The tree stage judges clock slew on the kit's wire model, whose Metal5
+  capacitance is about half of the extracted one, so a branch routed
+  round a macro is first seen at the ECO. The ECO's fix for a far load
+  that is not a clock buffer, a repeater, has not run in any build.
+* The ECO's hold margin of 0.12 ns costs hold cells: 627 in closure-12,
   where trial t20 left 236 at 0.08 ns on the same routes.
-* The worst setup paths (+0.672 ns) all start at one host decoder flop
+* The worst setup paths (+0.661 ns) all start at one host decoder flop
   and cross about 1.2 mm to recon's event queue, 2.3 to 2.8 ns of them in
   repair buffers.
 * Serial chains of placement repair buffers (2,278 links, 18,716 um2 in
-  closure-11) remain under the fanout limit of eight.
+  closure-12) remain under the fanout limit of eight.
 * The flow was shown to repeat for builds on one machine at eight threads,
-  in closure-11 through the final database and GDS, and in closure-10 and
-  closure-8 through the routed database. Another thread count or tool
-  version can take another course.
-* The ECO's placing again of far-moved new cells at their loads was not
-  exercised: no new cell moved over 50 um in closure-8, closure-9 or the
-  trials. In closure-9 one capture-strip flop moved 54.2 um along its
-  strip in the ECO's legalization.
+  in closure-12 and closure-11 through the final database and GDS. Another
+  thread count or tool version can take another course.
+* In the ECO, 19 new cells landed over 50 um from their place in
+  closure-12's legalization. Each was placed again at its loads, still
+  landed too far, and was taken out, its loads going back on its input
+  net. Which repairs they were was not read.
 * A second ECO round on the extracted routes stopped in the legalization
   in trial e6, for a cause that was not found, so the ECO runs once.
 
