@@ -2,7 +2,7 @@ CONFIG  := signoff/saury_qkd.toml
 THREADS ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test ci function cases check-cases model-test model early signoff clean
+.PHONY: all test ci function cases check-cases model-test model formal early signoff clean
 
 all: place
 
@@ -13,6 +13,10 @@ model-test:
 # Murphi models of the reconciliation exchange and pipeline, outside CI.
 model:
 	MODEL_BUILD=$(abspath build/model) bash model/murphi/run.sh
+
+# Proofs of the mutants that no bench run kills, outside CI.
+formal:
+	bash formal/run.sh
 
 cases:
 	$(PYTHON) model/gen_cases.py

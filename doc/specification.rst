@@ -864,47 +864,173 @@ Mutants that no bench run kills
 -------------------------------
 
 The sign-off mutant draw leaves a few mutants alive. With the index tables'
-control split per table pair, the full draw catches 27 of 30 and the
-control draw 20 of 20, and the first three rows below are the survivors.
+control split per table pair, the full draw catches 27 of 30 and the control
+draw 20 of 20, and the first three rows below are the survivors.
 The last two rows are the survivors of the earlier draw (26 of 30 and 19
 of 20 at commit ``b7d1f70``), which the present draw does not pick. A new
 survivor of the split, pair B's write count taken from the header, is
-killed by the out-of-range writes to permutation B in ``backpressure``. We
-looked for a killing run for each row and found none. The reasons come
-from reading the RTL, and none of them is proved.
+killed by the out-of-range writes to permutation B in ``backpressure``.
+
+We looked for a killing bench run for each row and found none, so no bench
+check was added. Two of the present survivors are proved to leave every
+value that another unit takes unchanged in the cycles in which it takes
+it, for every input sequence that the assumptions below allow. The reset
+synchronizer mutant is neither killed nor proved. The reasons for the last
+two rows come from reading the RTL and are not proved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 16 60
 
    * - Mutant
-     - Why no legal sequence shows it
+     - Verdict
+     - Reason
    * - ``index_table_ram``: the read register also loads on a write
-     - The gather samples the read register three cycles after its own
-       read, in the cycle that the register loads from that read. A write
-       would have to hit the gathered table in the same cycle, but that
-       permutation stays selected and ready until the next pass 2 starts,
-       so ``index_tables`` drops such a write as ``IN_USE``. A write to the
-       other permutation goes to other tables.
+     - proved (``table_ram.sby``, ``table_collision.sby``)
+     - The read register then takes the written word two cycles after each
+       write. The gather samples it only in the third cycle after its own
+       read, when it holds that read's word in both copies. Only a write
+       in the cycle of a gather read of the same table would show, and
+       ``index_tables`` drops every ``TABLE_WRITE`` to a permutation that
+       the gather can use.
    * - core reset synchronizer, first stage stuck at 1
-     - The core release moves one cycle earlier, and the stream resets and
-       FIFO sides release after it as before. The interface gives no
-       cycle-exact latency from a reset's end, and the first host word
-       reaches the core at least three host cycles after the release.
+     - survivor
+     - The core leaves reset one ``core_clk`` cycle earlier, while the
+       stream resets and the FIFO sides release as before. Neither this
+       document nor the interface note gives a cycle-exact latency from a
+       reset's end to any port, and the first host word reaches the core at
+       least three host cycles after the release. No legal sequence kills
+       it, and there is no equivalence to prove, because the outputs do
+       move by one cycle.
    * - ``hash_buffer``: port A write enable stuck at 1
-     - Address and data of port A load only with a write, so the extra
-       writes repeat the last word with its own value. They could differ
-       only after a core reset cut a write short, and recon writes all 128
-       words of a slot before it hands the slot on.
+     - proved (``hash_buffer.sby``)
+     - Port A then repeats the last loaded address and data in every cycle.
+       That changes a word only from a random start or after a core reset
+       has cut a write short, and recon writes every word of a slot before
+       the hash reads it.
    * - ``index_tables``: last word of ``TABLE_WRITE`` never seen
+     - survivor
      - A table write also needs the ``TABLE_WRITE`` type and an index of 2
        or more. The decoder sends every header before its payload, so the
        next such word belongs to a later ``TABLE_WRITE`` whose header has
        cleared the write state already.
    * - host input FIFO: ``full`` stuck at 0
+     - survivor
      - ``host_if`` writes the FIFO only when its own ready flop allows, which
        it computes from a copy of the write pointer. The FIFO's ``full``
        drives only an unconnected ready output.
+
+Proofs of the surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proofs run under SymbiYosys with Yosys and the slang front end, from
+``formal/run.sh`` (``make formal``), which is not part of CI. The script
+makes each mutated copy from the RTL file with sed, renames its module and
+fails when the substitution changes another number of lines than expected.
+Each miter drives the original unit and the mutated copy with the same
+inputs and asserts that the value another unit takes is equal in the cycles in
+which that unit takes it. These cycles were read from the consumer's RTL.
+
+Every run steps both clock phases (``multiclock on``), so the kit's
+latch-based clock gate is modelled as a latch open while the clock is low.
+Each input comes from a flop and changes only after a rising edge, and the
+reset is low in the first cycle and otherwise free. The reset therefore
+asserts at the start of a cycle in the proofs. The unit's flops sample
+nothing inside a cycle, so an assertion at any other point of the cycle
+acts the same.
+
+We took these abstractions:
+
+* Each SRAM macro is replaced by a plain behavioural memory with the
+  macro's pins. It follows the kit's model, including the write-through on
+  a write with ``A_REN`` high and the old word for a port-B read that meets
+  a port-A write of the same word. The BIST pins are ignored, since the
+  design ties them inactive.
+* The memory is compared at one word whose address is free but fixed for
+  the run, and a read of that word is what the assertion checks. Because
+  the address is arbitrary, this covers every word.
+* In the collision proof the index table macro's read data are left free,
+  as the property concerns requests only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Proof
+     - Engine
+     - Claim and assumptions
+   * - ``table_ram.sby`` (task ``mutant``)
+     - smtbmc, Yices, k-induction
+     - ``index_table_ram`` and its mutant give the same ``rdata`` in the
+       third cycle after every request with ``en`` high and ``we`` low
+       (the gather's ``fetch_pipe[2]`` and ``index_tables``'
+       ``rd_table_q[2]``). The copies start with the same memory word. No
+       other assumption is needed.
+   * - ``table_collision.sby`` (task ``prove``)
+     - ABC PDR
+     - In the original ``index_tables``, no table has its write and a
+       gather read in the same cycle, from the reset on. Pass 2 starts only
+       with ``perm_ready`` (interface note, "Permutations", and recon's
+       ``ST_PERM_WAIT``). The gather reads only after a pass 2 has started
+       since the reset (this document, "Memories", and ``recon_gather``'s
+       active flag). A payload word carries its header's type and aux, a
+       header never carries ``cmd_drop``, and no payload word follows a
+       dropped count word (interface note, "Host input packets", and the
+       decoder's RTL).
+   * - ``hash_buffer.sby`` (task ``mutant``)
+     - smtbmc, Yices, k-induction
+     - ``hash_buffer`` and its mutant give the same ``buf_b_rdata`` in the
+       third cycle after every read (toeplitz's ``word_token[3]``). A word
+       is assumed to be read only after a write of it was requested in an
+       earlier cycle since the last core reset (interface note,
+       "Where requests meet" and "Starting and resets", and this document,
+       "Memories"). Both copies' port-A flops may start with different
+       contents.
+
+The two index table proofs together cover the first mutant. The step
+between them was read from the RTL and not proved. ``index_tables`` routes
+a table's ``rdata`` to the gather only through ``rd_table_q[2]``, three
+cycles after a read with that table selected.
+
+Each proof was also run on a bad input, where it must fail. ``make formal``
+passes only when the proofs pass and these runs fail at the output
+assertion (``output_equal``) or at a collision assertion (``_apart``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Run
+     - Bad input
+   * - ``table_ram.sby`` ``bad``
+     - the read register never loads
+   * - ``table_ram.sby`` ``collide``
+     - the mutant, with a write in the cycle of a gather read counted as a
+       gather read
+   * - ``table_collision.sby`` ``bad``
+     - the control's ``IN_USE`` check removed
+   * - ``hash_buffer.sby`` ``bad``
+     - port A's write enable stuck at 0
+   * - ``hash_buffer.sby`` ``free_reads``
+     - the mutant, with reads of words not written since the reset allowed
+
+The bad runs are bounded (``mode bmc``, 16 steps of half a cycle, 40 for
+``table_collision``) and leave the induction invariants out. The two miters
+are proved by k-induction at 16 steps, with invariants asserted in the
+harness, and ``table_collision`` by PDR. All eight runs took 23 s on two
+cores. The proofs took 6 s (``hash_buffer``), 10 s (``table_ram``) and 3 s
+(``table_collision``), and each bad run failed within 1 s, at step 7 or 9.
+
+These limits remain:
+
+* The behavioural memories follow the kit's simulation model. The macro's
+  own behaviour for a port-B read that meets a port-A write of the same
+  word was not read from its datasheet. With the hash buffer mutant, port A
+  keeps writing the last word written to a slot while the hash reads that
+  slot, so such a collision would occur on silicon.
+* The assumptions rest on this document, the interface note and the RTL of
+  recon, the gather, toeplitz and the decoder, which were read but are not
+  part of the proofs.
 
 Model check of the reconciliation exchange
 ------------------------------------------
