@@ -2,7 +2,7 @@ CONFIG  := signoff/saury_qkd.toml
 THREADS ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test ci function cases check-cases model-test model formal early signoff clean
+.PHONY: all test ci function cases check-cases model-test model formal early signoff clean reset-crossings reset-bench
 
 all: place
 
@@ -27,12 +27,29 @@ check-cases:
 function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# RESET-DOMAIN CROSSINGS
+# The netlist query fails on a crossing that the specification's table does not list.
+reset-crossings: synth
+	$(PYTHON) scripts/reset_crossings.py $(FLOW_BUILD)/results/1_synth.v --work build/reset_crossings
+
+# The signoff testbench under a top that forces the crossing registers at each host and detector
+# reset. It fails unless every run passes and every cover point is reached.
+# The first two are the sign-off entries as they stand, forcing nothing, to count what they reach.
+RESET_TESTS  ?= exchange_tag_after_send,host_reset_crossings:count:8 det_reset,det_reset_crossings:count:4 \
+                host_reset_crossings:output host_reset_crossings:key host_reset_crossings:pointer \
+                host_reset_crossings:input:120 det_reset_crossings:detector host_reset host_reset_replay \
+                host_reset_block_end
+RESET_ROUNDS ?= 64
+
+reset-bench:
+	bash scripts/reset_bench.sh build/reset_bench $(RESET_ROUNDS) $(RESET_TESTS)
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts those that passed.
 test: ci
 
 ci:
-	bash scripts/ci_steps.sh model-test check-cases function ci-flow early
+	bash scripts/ci_steps.sh model-test check-cases function ci-flow reset-crossings early
 
 early: place-global
 	signoff run $(CONFIG) -j $(THREADS) --early build/flow/place_global.odb --out build/signoff/early

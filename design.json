@@ -86,7 +86,7 @@
       "+test=workload",
       "+test=high_error",
       "+test=seed_change",
-      "+test=det_reset",
+      "+test=det_reset,det_reset_crossings",
       "+test=host_reset,host_reset_replay",
       "+test=all_resets,host_reset_block_end",
       "+test=peer_order",
@@ -94,7 +94,7 @@
       "+test=backpressure",
       "+test=verify_fail,core_reset",
       "+test=exchange,pipeline_three_stale_events,discard_ring,perm_timing",
-      "+test=exchange_tag_after_send"
+      "+test=exchange_tag_after_send,host_reset_crossings"
     ]
   },
   "spec": "doc/specification.rst",

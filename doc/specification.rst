@@ -673,6 +673,205 @@ synchronizers. A FIFO between two domains is cleared when either side
 resets, and holds its write and read ports closed until both sides are out
 of reset.
 
+Reset-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset asserts without regard to the clock of the flops it clears, so a
+register that it clears can change in the middle of a cycle of another
+reset's flops that read it. The stream resets ``host_stream_rst`` and
+``det_stream_rst`` are not among these, because they pass a two-flop
+synchronizer under ``core_rst_n`` on both edges and reach the units two or
+three core cycles after the pin falls. A crossing is a register or reset net
+of one reset whose value reaches the D pin or clock-gate enable of a flop
+that some pin leaves running while that reset is asserted, through logic
+without a synchronizer. Test mode is left out, since the reset pins then act
+directly on every flop.
+
+``scripts/reset_crossings.py`` finds them in the synthesized netlist
+(``make reset-crossings``). It takes the reset of each flop from its
+``RESET_B`` pin back through buffers and the test muxes with ``test_mode``
+at 0, the pins that assert each reset from the reset synchronizers, and the
+synchronizers from the netlist's ``qkd_sync`` and ``qkd_reset_sync``
+instances. It fails on any crossing that the table below does not list. A
+destination register is listed when it starts with a name in the fourth
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Destination reset
+     - Destination registers
+     - At the assertion
+     - Relied on
+     - Bench run
+   * - ``host_core_rst_n``
+     - ``u_host_if.u_out_fifo.wr_rst_n``, ``u_host_if.u_out_fifo.wr_ptr``, ``u_host_if.u_out_fifo.u_rd_gray_sync.sync_out``
+     - ``core_rst_n``, ``none``
+     - ``u_host_if.u_arbiter``, ``u_host_if.u_events.pop_q``, ``u_host_if.u_mask``, ``u_recon``, ``u_toeplitz.slot_tag_open``, ``u_host_if.u_out_fifo.g_entry``
+     - ``out_ready`` falls at any point of the cycle. The arbiter, the event
+       queue's pop register, the mask queue and recon's packet register each
+       take the word in flight as written or as not written.
+     - The word is lost either way, since the FIFO is cleared. The stream
+       reset follows before ``out_ready`` can rise again, returns the arbiter
+       to idle, clears the mask queue and ends recon's packet. The pop enters
+       ``pop_q`` alone, and an event counted as sent is sent again after
+       ``REPLAY``.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_key_if.u_fifo.wr_rst_n``, ``u_key_if.u_fifo.wr_ptr``, ``u_key_if.u_fifo.u_rd_gray_sync.sync_out``
+     - ``core_rst_n``, ``none``
+     - ``u_toeplitz``, ``u_key_if.u_fifo.g_entry``
+     - ``key_byte_ready`` falls. The hash counts the byte in flight as taken
+       or keeps it, and the last byte of a key can set ``done_event`` and
+       ``last_key_open``.
+     - The byte is lost either way. At the stream reset the hash abandons
+       the block whose key is being sent and, while ``last_key_open`` is
+       set, the last complete key.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_key_if.fifo_core_rst_n``, ``u_key_if.u_fifo.u_rd_gray_sync.sync_out``
+     - ``core_rst_n``
+     - ``u_key_if.key_rd_ptr``
+     - The enable falls while the synchronized read pointer clears, so
+       ``key_rd_ptr`` keeps its value, takes the last pointer or takes 0.
+     - ``key_rd_ptr`` does not take 0. Nothing in the RTL excludes that
+       capture, and 0 is where a 256-byte key ends, see below.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_key_if.key_wr_ptr``
+     - ``none``
+     - ``u_toeplitz.last_key_end``
+     - A key whose last byte is counted in this cycle records the end from
+       the old or the cleared write pointer.
+     - ``last_key_open`` is judged at the stream reset, two cycles later,
+       and ``key_rd_ptr`` does not meet a wrong end before then.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_host_if.u_in_fifo.rd_valid``, ``u_host_if.u_in_fifo.rd_data``
+     - ``core_rst_n``, ``none``
+     - ``u_host_if.u_decoder``, ``u_host_if.own_valid``, ``u_host_if.own_block``, ``u_host_if.own_reason``, ``u_host_if.own_type``
+     - ``in_valid`` falls and ``in_data`` clears. The decoder takes the word
+       at the port or leaves it, and can take it with cleared data.
+     - The stream reset clears the decoder. A word taken here belongs to a
+       packet from before the reset, which the interface note lets the chip
+       lose. A header taken with cleared data is not covered, see below.
+     - ``host_reset_crossings``
+   * - ``host_rst_n``
+     - ``u_host_if.u_in_fifo.wr_rst_n``, ``u_host_if.u_in_fifo.wr_ptr``, ``u_host_if.u_in_fifo.u_rd_gray_sync.sync_out``, ``u_host_if.host_in_ready``
+     - ``none``
+     - ``u_host_if.u_in_fifo.g_entry``
+     - An input FIFO entry takes the word in flight or not.
+     - The cleared pointers free the entry, so it is never read.
+     - ``host_reset_crossings``
+   * - ``det_core_rst_n``
+     - ``u_det_if.u_fifo.rd_valid``, ``u_det_if.u_fifo.rd_data``
+     - ``core_rst_n``, ``none``
+     - ``u_sifter``, ``u_host_if.u_basis``
+     - ``entry_valid`` falls and ``entry_data`` clears. The sifter takes the
+       entry in flight, and a basis word with it, or leaves both.
+     - The detector stream reset follows, flushes the sifter's mask state,
+       clears the basis queue and abandons the open block.
+     - ``det_reset_crossings``
+   * - ``det_rst_n``
+     - ``u_det_if.u_fifo.wr_rst_n``, ``u_det_if.u_fifo.wr_ptr``, ``u_det_if.u_fifo.u_rd_gray_sync.sync_out``, ``u_det_if.dropped``, ``u_det_if.u_started_sync.sync_out``
+     - ``none``
+     - ``u_det_if.u_fifo.g_entry``
+     - A detector FIFO entry takes the cycle in flight or not.
+     - The cleared pointers free the entry, so it is never read.
+     - ``det_reset_crossings``
+   * - ``core_rst_n``
+     - every register it clears (``*``)
+     - ``none``
+     - every register without reset (``*``)
+     - A register without reset can load a value of the cleared state.
+     - The core reset clears every register that reads these, and each is
+       loaded again before it is read. This is not checked here.
+     - ``core_reset``, ``all_resets``
+
+The bench runs ``host_reset_crossings`` and ``det_reset_crossings`` start
+from a core reset for each pair of rounds, run segment 0 and then segment 1,
+and assert the reset in mid-traffic in each. A host round places the reset a
+swept number of core cycles after a mark seen at the pins:
+
+* the take of a one-word packet, two to six cycles before the reset, which
+  spans the decoder's take of the word, the two writes of its ``DROPPED``
+  event and the event's pop;
+* the first byte of a burst at the key port, while the burst is still
+  written into the key FIFO;
+* the header of a ``PARITY`` packet, while recon writes its words;
+* the first word after a 600 ns hold of the host output, while queued mask
+  words are written as fast as the host reads them;
+* the ``HASH_DONE`` of a 256-byte key whose last 20 bytes wait in the key
+  FIFO.
+
+After each reset the bench checks that every event arrives once across
+``REPLAY``, that every block gets its outcome by the interface note, and
+that no kept key loses or repeats a byte. A detector round resets in the
+first block of the segment while entries flow into the sifter and checks
+the ``ABANDONED`` event and the count of mask words. In sign-off the host run
+has eight rounds and the detector run four. Counted by the probe below on
+the same two sign-off entries, the eight host rounds meet two host output
+FIFO writes in flight, one of them with the event pop, one key FIFO write
+and one input word taken, and three of the four detector rounds meet an
+entry taken by the sifter.
+
+A reset that falls near a clock edge can leave each destination flop with
+the old or the new value. The bench cannot see this, so ``make
+reset-bench`` runs the same tests under ``tb/saury_qkd_reset_tb.sv``. In the
+first core cycle of each host or detector reset it forces the destination
+inputs of one crossing per run to their value from before or after the
+assertion, taking each combination in turn, and it counts what was in
+flight. A crossing is forced in its own run because the bench stops soon
+after its first error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing forced
+     - Rounds
+     - Combinations reached
+     - Result on the frozen RTL
+   * - host output FIFO write
+     - 64
+     - arbiter against event queue, mask queue and recon, four each
+     - pass
+   * - key FIFO write
+     - 64
+     - ``key_byte_ready`` against ``key_wr_ptr`` at the hash, four
+     - pass
+   * - ``key_rd_ptr``
+     - 64
+     - held, last pointer, 0, with and without the last key open
+     - fail
+   * - input FIFO read
+     - 120
+     - ``in_valid`` against ``in_data`` at the decoder, four
+     - fail
+   * - detector FIFO read
+     - 64
+     - ``entry_valid`` against ``entry_data`` at the sifter, four
+     - pass
+
+Both failures are faults of the RTL at a reset crossing. They were not
+fixed, since the RTL is frozen.
+
+* ``key_rd_ptr`` loads the synchronized read pointer while
+  ``fifo_core_rst_n`` is high. A host reset drops the enable and clears the
+  pointer at once, so a capture of the cleared pointer with the enable still
+  high gives 0. With a 256-byte key complete and 20 of its bytes still in the
+  key FIFO, the last key's end is also 0, ``last_key_open`` clears before
+  the stream reset, and the key is neither sent whole nor abandoned. The
+  bench reports block 8 with 236 of 256 key bytes out and no ``ABANDONED``.
+* The input FIFO's read register clears with ``host_core_rst_n``. When the
+  decoder takes a header with ``in_valid`` from before and ``in_data`` from
+  after the assertion, it reads type 0 and reports ``DROPPED`` (malformed,
+  type 0, block 0) for a packet that the host never sent.
+
+The probe's cover point for recon's own event queue being full when
+``rst_host_n`` falls is not reached by any of these runs.
+
 Limits
 ------
 

@@ -65,6 +65,8 @@ module saury_qkd_tb;
   localparam int S_STALE_EVENTS   = 15;
   localparam int S_REPLAY         = 16;
   localparam int S_BLOCK_END      = 17;
+  localparam int S_HOST_CROSSINGS = 18;
+  localparam int S_DET_CROSSINGS  = 19;
 
   localparam int DET_OFF     = 0;
   localparam int DET_RUN     = 1;
@@ -2044,6 +2046,173 @@ module saury_qkd_tb;
     end
   endtask
 
+  // RESETS ACROSS TRANSFERS
+  // Each pair of rounds starts from a core reset and runs segment 0, then segment 1, with a host or
+  // detector reset in mid-traffic in each. Every other host round puts the reset two to six core
+  // cycles after the host's one-word packet is taken, which spans the decoder's take of the word,
+  // the two writes of its DROPPED event and the event's pop. The rounds between take turns at the first byte of a burst at the
+  // key port, while the burst is still written into the key FIFO, the header of a PARITY packet,
+  // the end of a hold of the host output, after which queued mask words are written as fast as
+  // the host reads, and the HASH_DONE of a key whose last bytes wait in the key FIFO. There the
+  // offset grows by one core cycle every eighth round. The detector reset falls in the first block
+  // of the segment, while entries flow from the detector FIFO into the sifter.
+  localparam int CROSS_ROUNDS_HOST = 8;
+  localparam int CROSS_ROUNDS_DET  = 4;
+  localparam int CROSS_SPAN        = 6;
+
+  function automatic void clear_round();
+    for (int b = 0; b < 16; b++) begin
+      clear_block(b);
+      block_void[b] = 1'b0;
+      block_lost[b] = 1'b0;
+      block_bytes[b] = 0;
+      key_matched[b] = 0;
+      block_recon_cycles[b] = 0;
+      block_hash_cycles[b] = 0;
+      block_key_end[b] = 0.0;
+    end
+    key_log.delete();
+    key_log_epoch.delete();
+    key_epoch = 0;
+    online_keys = 1'b1;
+    online_block = 0;
+    segments_run = 0;
+    abandon_cause = 0;
+    abandoned_det_block = NONE;
+    last_hashed_block = NONE;
+    lenient_from = 1 << 30;
+  endfunction
+
+  task automatic host_reset_across(int round);
+    int first_key;
+    int kind;
+    int offset;
+    int count;
+    int idle;
+    logic [15:0] junk;
+    realtime mark;
+    string what;
+    first_key = NONE;
+    for (int b = segment_first; b < segment_first + segment_blocks && first_key == NONE; b++)
+      if (key_length(b) > 0) first_key = b;
+    if (first_key == NONE) begin
+      fail($sformatf("host_reset_crossings case has no key in the segment from block %0d", segment_first));
+      return;
+    end
+    kind = (round % 2 == 0) ? 0 : 1 + (round / 2) % 4;
+    offset = (kind == 0) ? 2 + (round / 2) % 5 : (round / 8) % CROSS_SPAN;
+
+    // Away from the mask marks the stream stops once the key has started, so that the host has
+    // every mask word and knows the open block when the reset falls.
+    if (kind != 2 && kind != 3) begin
+      while (block_bytes[first_key] < 8) @(posedge host_clk);
+      det_pause = 1'b1;
+      while (mask_words < det_slots / 16) @(posedge host_clk);
+    end
+    case (kind)
+      0: begin
+        while (block_bytes[first_key] < 16) @(posedge host_clk);
+        junk = {4'd15, 4'd0, 8'h70 + 8'(round)};
+        open_packet(4'd15, 4'd0, 8'h70 + round);
+        close_urgent();
+        expect_drop(MALFORMED, 15, 8'h70 + round, 1'b1);
+        do @(posedge host_clk); while (!(in_transfer && host_in_data == junk));
+        mark = $realtime;
+        #(mark + offset * core_period - $realtime);
+        what = $sformatf("a one-word packet taken at %0.1f ns", mark);
+      end
+      1: begin
+        while (block_bytes[first_key] < 16) @(posedge host_clk);
+        count = key_log.size();
+        idle = 0;
+        while (key_log.size() == count || idle < 3) begin
+          if (key_log.size() != count) idle = 0;
+          else idle = idle + 1;
+          count = key_log.size();
+          @(posedge host_clk);
+        end
+        what = "the first byte of a key burst";
+      end
+      2: begin
+        while (!(rx_busy && rx_header[15:12] == T_PARITY && rx_body.size() < 4)) @(posedge host_clk);
+        what = "a PARITY header";
+      end
+      3: begin
+        wait_slots(1024);
+        out_hold = 1'b1;
+        #600.0;
+        out_hold = 1'b0;
+        mark = last_output_time;
+        while (last_output_time == mark) @(posedge host_clk);
+        what = "the first word after a 600 ns hold of the host output";
+      end
+      default: begin
+        while (block_bytes[first_key] < key_length(first_key) - 20) @(posedge host_clk);
+        key_hold = 1'b1;
+        while (!block_hash_done[first_key]) @(posedge host_clk);
+        what = $sformatf("HASH_DONE of block %0d with %0d bytes held", first_key,
+                         key_length(first_key) - block_bytes[first_key]);
+      end
+    endcase
+    @(posedge core_clk);
+    if (kind != 0) #(offset * core_period);
+    #0.3;
+    $display("%0.1f ns: host reset %0d core cycles after %s", $realtime, offset, what);
+    judge_host_reset((segment_first == 0) ? 8 : NONE);
+    wait_settled(segment_file, 1'b0);
+    host_cycles(100);
+  endtask
+
+  task automatic det_reset_across(int round);
+    int sent;
+    int count;
+    wait_slots(1024 + 96 * round);
+    @(posedge core_clk);
+    #(round * core_period + 0.3);
+    sent = det_slots;
+    lenient_from = det_slots - 128;
+    basis_enable = 1'b0;
+    // a BASIS packet still on its way in meets the reset and is dropped
+    expect_drop(NOT_STARTED, T_BASIS, 0, 1'b1);
+    abandon_cause = 1;
+    abandoned_det_block = NONE;
+    count = started_count;
+    $display("%0.1f ns: detector reset %0d core cycles after a core edge, %0d slots sent", $realtime, round, sent);
+    pulse_resets(1'b0, 1'b1, 1'b0, 200.0, (segment_first == 0) ? 8 : spare_number());
+    wait_started(count + 1);
+    while (abandoned_det_block == NONE) @(posedge host_clk);
+    if (abandoned_det_block != segment_first)
+      fail($sformatf("ABANDONED names block %0d, the open block is %0d", abandoned_det_block, segment_first));
+    if (16 * mask_words < sent - 128 || 16 * mask_words > sent + 15)
+      fail($sformatf("segment %0d reported %0d mask words for %0d slots", segment_file, mask_words, sent));
+    host_cycles(100);
+  endtask
+
+  task automatic run_reset_crossings(bit host);
+    int rounds;
+    rounds = host ? CROSS_ROUNDS_HOST : CROSS_ROUNDS_DET;
+    if ($value$plusargs("cross_rounds=%d", rounds)) $display("%0d rounds", rounds);
+    watchdog_ns = 1.0e6 + 2.0e5 * rounds;
+    for (int round = 0; round < rounds; round++) begin
+      if (round % 2 == 0) begin
+        if (round > 0) begin
+          check_keys();
+          check_blocks();
+          pulse_resets(1'b1, 1'b0, 1'b0, 200.0, NONE);
+          clear_round();
+        end
+        setup_chip();
+        start_segment(0);
+      end else begin
+        online_keys = 1'b1;
+        online_block = 8;
+        begin_segment(1);
+      end
+      if (host) host_reset_across(round);
+      else det_reset_across(round);
+    end
+  endtask
+
   // RESULTS
   function automatic void check_keys();
     int position;
@@ -2131,6 +2300,7 @@ module saury_qkd_tb;
   // domains, because sign-off takes at most twelve bench runs.
   function automatic void clear_run_state();
     stop_time = 0.0;
+    watchdog_ns = 2.0e6;
     scan_phase = 1'b0;
     reset_samples = 0;
     key_epoch = 0;
@@ -2269,6 +2439,8 @@ module saury_qkd_tb;
       "pipeline_three_stale_events": scenario = S_STALE_EVENTS;
       "host_reset_replay":           scenario = S_REPLAY;
       "host_reset_block_end":        scenario = S_BLOCK_END;
+      "host_reset_crossings":        scenario = S_HOST_CROSSINGS;
+      "det_reset_crossings":         scenario = S_DET_CROSSINGS;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -2284,7 +2456,8 @@ module saury_qkd_tb;
       fail($sformatf("unknown test %s", name));
       return;
     end
-    case_name = (case_given != "") ? case_given : (scenario == S_CORE_RESET) ? "all_resets" : name;
+    case_name = (case_given != "") ? case_given : (scenario == S_CORE_RESET) ? "all_resets"
+                : (scenario == S_HOST_CROSSINGS) ? "host_reset" : (scenario == S_DET_CROSSINGS) ? "det_reset" : name;
     random_state = 32'h2545_f491 + 7919 * scenario;
 
     folder = {"tests/cases/", case_name, "/"};
@@ -2338,6 +2511,8 @@ module saury_qkd_tb;
           S_STALE_EVENTS:   run_stale_events();
           S_REPLAY:         run_replay();
           S_BLOCK_END:      run_block_end();
+          S_HOST_CROSSINGS: run_reset_crossings(1'b1);
+          S_DET_CROSSINGS:  run_reset_crossings(1'b0);
           default:          run_plain();
         endcase
         #3000.0;
