@@ -21,7 +21,8 @@ signoff: final gds
 
 # OWN CHECKS
 # What signoff does not measure, on the final files and the signoff run's
-# currents. Each log keeps the whole output, and the PASS and MISS lines
+# currents, and the reset-domain crossings on the synthesized netlist and
+# the RTL. Each log keeps the whole output, and the PASS and MISS lines
 # are shown. The clock tree report shows its figures per clock for each
 # mode at the slow and fast corners, and judges the clock budgets at the
 # slow corner.
@@ -49,6 +50,14 @@ own-checks:
 	$(OWN_ENV) FLOORPLAN_ODB=$(FLOW_BUILD)/final.odb $(OWN_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(OWN_BUILD)/check_floorplan.log 2>&1 || status=1; \
 	grep -E "^(MISS|cells|check_floorplan)" $(OWN_BUILD)/check_floorplan.log; \
+	echo "=== reset_crossings"; \
+	$(PYTHON) scripts/reset_crossings.py $(FLOW_BUILD)/results/1_synth.v --work $(OWN_BUILD)/reset_crossings \
+	  > $(OWN_BUILD)/reset_crossings.log 2>&1 || status=1; \
+	grep -E "^reset-crossings" $(OWN_BUILD)/reset_crossings.log; \
+	echo "=== reset_bench"; \
+	bash scripts/reset_bench.sh $(OWN_BUILD)/reset_bench $(RESET_ROUNDS) $(RESET_TESTS) \
+	  > $(OWN_BUILD)/reset_bench.log 2>&1 || status=1; \
+	grep -E "^reset-bench" $(OWN_BUILD)/reset_bench.log; \
 	echo "=== clock_tree_report"; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
