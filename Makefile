@@ -38,7 +38,7 @@ reset-crossings: synth
 RESET_TESTS  ?= exchange_tag_after_send,host_reset_crossings:count:8 det_reset,det_reset_crossings:count:4 \
                 host_reset_crossings:output host_reset_crossings:key host_reset_crossings:pointer \
                 host_reset_crossings:input:120 det_reset_crossings:detector host_reset host_reset_replay \
-                host_reset_block_end
+                host_reset_block_end host_reset_queue_full
 RESET_ROUNDS ?= 64
 
 reset-bench:

@@ -84,17 +84,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=high_error",
-      "+test=seed_change",
+      "+test=high_error,seed_change",
       "+test=det_reset,det_reset_crossings",
-      "+test=host_reset,host_reset_replay",
+      "+test=host_reset,host_reset_replay,host_reset_queue_full",
       "+test=all_resets,host_reset_block_end",
       "+test=peer_order",
       "+test=perm_rewrite",
       "+test=backpressure",
       "+test=verify_fail,core_reset",
       "+test=exchange,pipeline_three_stale_events,discard_ring,perm_timing",
-      "+test=exchange_tag_after_send,host_reset_crossings"
+      "+test=exchange_tag_after_send,host_reset_crossings",
+      "+test=tag_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,7 +132,6 @@ module saury_qkd_reset_tb;
     string note;
     string unit;
     host_asserts++;
-    if (`CORE.u_recon.ev_count == 3'd4) queue_full_hits++;
     if (!sampled()) begin
       unsampled++;
       $display("%0.1f ns: RESET PROBE host reset within 0.05 ns of a core edge, not forced", $realtime);
@@ -217,7 +216,6 @@ module saury_qkd_reset_tb;
       if (`CORE.u_toeplitz.last_key_open) note = {note, " with the last key open"};
     end
     if (ev_pop_q && !out_write) note = {note, " event pop without a write"};
-    if (`CORE.u_recon.ev_count == 3'd4) note = {note, ", recon event queue full"};
     $display("%0.1f ns: RESET PROBE host reset,%s", $realtime, note);
 
     @(posedge bench.core_clk);
@@ -272,6 +270,25 @@ module saury_qkd_reset_tb;
 
   // A core reset pulled with the others clears every side at once, so it is not a crossing.
   always @(negedge bench.rst_host_n) if (bench.rst_core_n && !bench.scan_phase) host_assert();
+
+  // RECON EVENT QUEUE AT A HOST RESET
+  // Recon loads its ABANDONED events one a cycle after the stream reset reaches it, so the
+  // queue is watched for 32 core cycles from the assertion, and an assertion counts once.
+  always @(negedge bench.rst_host_n) begin
+    bit full;
+    full = 1'b0;
+    if (bench.rst_core_n && !bench.scan_phase) begin
+      repeat (32) begin
+        @(posedge bench.core_clk);
+        #0.01;
+        if (`CORE.u_recon.ev_count == 3'd4) full = 1'b1;
+      end
+      if (full) begin
+        queue_full_hits++;
+        $display("%0.1f ns: RESET PROBE recon event queue full after the host reset", $realtime);
+      end
+    end
+  end
   always @(negedge bench.rst_det_n) if (bench.rst_core_n && !bench.scan_phase) det_assert();
 
   // COVER REPORT

@@ -67,6 +67,8 @@ module saury_qkd_tb;
   localparam int S_BLOCK_END      = 17;
   localparam int S_HOST_CROSSINGS = 18;
   localparam int S_DET_CROSSINGS  = 19;
+  localparam int S_QUEUE_FULL     = 20;
+  localparam int S_TAG_WAIT       = 21;
 
   localparam int DET_OFF     = 0;
   localparam int DET_RUN     = 1;
@@ -219,6 +221,8 @@ module saury_qkd_tb;
   int          ready_high_samples = 0;
   bit          out_random = 1'b0;
   bit          out_hold = 1'b0;
+  int          out_pace = 0;           // host reads one output word in this many cycles
+  int          out_budget = -1;        // output words the host still reads, -1 for no limit
   bit          key_random = 1'b0;
   bit          key_hold = 1'b0;
 
@@ -305,6 +309,16 @@ module saury_qkd_tb;
   bit      b_committed = 1'b0;
   bit      early_tag_due = 1'b0;
   int      early_tag_drop = NONE;     // index of the expected drop of an early peer TAG
+
+  // BLOCK NUMBERS AFTER A HOST RESET
+  // Rounds that restart a segment reuse the case blocks under new chip numbers, so the
+  // per-block arrays stay indexed by case block and only packet headers are translated.
+  localparam int RESTART_STEP = 16;   // more than the eight blocks of a case file
+  int      chip_shift = 0;            // chip number less case block, modulo 256
+  bit      closed_number [0:255];     // chip numbers that the host closed at a host reset
+  int      closed_outcome [0:255];    // the one event that a closed block may still get
+  bit      closed_recon_done [0:255]; // RECON_DONE taken, before or after the close
+  int      closed_events = 0;
 
   // CLOCKS
   initial begin
@@ -400,6 +414,17 @@ module saury_qkd_tb;
     return 1'b0;
   endfunction
 
+  function automatic int chip_block(int number);
+    return (number + chip_shift) & 255;
+  endfunction
+
+  // case block of a chip number, NONE outside the running segment's numbers
+  function automatic int case_block(int chip);
+    int number;
+    number = (chip - chip_shift) & 255;
+    return (number < 16) ? number : NONE;
+  endfunction
+
   function automatic bit block_final(int number);
     return block_abandoned[number] || block_void[number] || block_failed[number] || block_discarded[number]
            || block_hash_done[number] || block_lost[number];
@@ -457,7 +482,7 @@ module saury_qkd_tb;
   endfunction
 
   function automatic void send_peer_parity(int number, int pass, int target);
-    open_packet(T_PARITY, 4'(pass), target);
+    open_packet(T_PARITY, 4'(pass), chip_block(target));
     for (int w = 0; w < 32; w++) add_word(record(number, R_PARITY + 64 * (pass - 1) + 32 + w));
     close_packet();
   endfunction
@@ -467,21 +492,21 @@ module saury_qkd_tb;
     int count;
     base = R_SYNDROME + 258 * (pass - 1) + 129;
     count = int'(record(number, base)) + extra;
-    open_packet(T_SYNDROME, 4'(pass), number);
+    open_packet(T_SYNDROME, 4'(pass), chip_block(number));
     add_word(16'(count));
     for (int w = 0; w < (count + 3) / 4; w++) add_word((w < 128) ? record(number, base + 1 + w) : 16'd0);
     close_packet();
   endfunction
 
   function automatic void send_peer_tag(int number);
-    open_packet(T_TAG, 4'd0, number);
+    open_packet(T_TAG, 4'd0, chip_block(number));
     add_word(record(number, R_PEER_TAG));
     add_word(record(number, R_PEER_TAG + 1));
     close_packet();
   endfunction
 
   function automatic void send_length(int number, int bits);
-    open_packet(T_LENGTH, 4'd0, number);
+    open_packet(T_LENGTH, 4'd0, chip_block(number));
     add_word(16'(bits));
     close_packet();
   endfunction
@@ -551,7 +576,8 @@ module saury_qkd_tb;
       if (packet_position == packet.size()) packet_sent();
     end
     in_transfer = 1'b0;
-    host_out_ready = out_hold ? 1'b0 : out_random ? (next_random() % 4 != 0) : 1'b1;
+    host_out_ready = (out_hold || out_budget == 0) ? 1'b0 : out_random ? (next_random() % 4 != 0)
+                     : (out_pace > 1) ? (host_edges % out_pace == 0) : 1'b1;
     key_ready = key_hold ? 1'b0 : key_random ? 1'(next_random() % 2) : 1'b1;
     if (!rst_host_n || !rst_core_n) begin
       host_in_valid = reset_probe;
@@ -606,6 +632,7 @@ module saury_qkd_tb;
       basis_header_time = $realtime + 0.5;
     end
     if (host_out_valid && host_out_ready) begin
+      if (out_budget > 0) out_budget = out_budget - 1;
       last_output_time = $realtime;
       receive_word(host_out_data);
     end
@@ -639,9 +666,11 @@ module saury_qkd_tb;
       rx_busy = 1'b0;
       case (rx_header[15:12])
         T_MASK:     receive_mask();
-        T_PARITY:   receive_parity(int'(rx_header[7:0]), int'(rx_header[11:8]));
-        T_SYNDROME: receive_syndrome(int'(rx_header[7:0]), int'(rx_header[11:8]));
-        T_TAG:      receive_tag(int'(rx_header[7:0]));
+        T_PARITY:   if (open_number(int'(rx_header[7:0]), "PARITY"))
+                      receive_parity(case_block(int'(rx_header[7:0])), int'(rx_header[11:8]));
+        T_SYNDROME: if (open_number(int'(rx_header[7:0]), "SYNDROME"))
+                      receive_syndrome(case_block(int'(rx_header[7:0])), int'(rx_header[11:8]));
+        T_TAG:      if (open_number(int'(rx_header[7:0]), "TAG")) receive_tag(case_block(int'(rx_header[7:0])));
         default:    take_event(int'(rx_header[11:8]), int'(rx_header[7:0]), rx_body[0]);
       endcase
     end
@@ -682,6 +711,18 @@ module saury_qkd_tb;
   endfunction
 
   // RECONCILIATION PACKETS
+  function automatic bit open_number(int chip, string what);
+    if (closed_number[chip]) begin
+      fail($sformatf("%s for block %0d, which the host closed at a host reset", what, chip));
+      return 1'b0;
+    end
+    if (case_block(chip) == NONE) begin
+      fail($sformatf("%s for block %0d, which no segment holds", what, chip));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit known_block(int number, string what);
     if (number >= 16 || !in_segment(number)) begin
       fail($sformatf("%s for block %0d, which no segment holds", what, number));
@@ -838,7 +879,7 @@ module saury_qkd_tb;
       send_length(number, int'(record(number, R_M)));
       expect_drop(UNEXPECTED, T_LENGTH, number, 1'b0);
     end
-    if (outcome_of(number) == 1) expect_drop(UNEXPECTED, T_LENGTH, number, 1'b1);
+    if (outcome_of(number) == 1) expect_drop(UNEXPECTED, T_LENGTH, chip_block(number), 1'b1);
     block_tag_sent[number] = 1'b1;
   endfunction
 
@@ -903,7 +944,46 @@ module saury_qkd_tb;
   endfunction
 
   // EVENTS
+  // A block that the host closed at a host reset takes at most one outcome and is not opened again.
+  function automatic void take_closed_outcome(int code, int chip, logic [15:0] detail);
+    $display("%0.1f ns: event %0d for block %0d, closed at a host reset, detail %04h", $realtime, code, chip, detail);
+    closed_events = closed_events + 1;
+    // A RECON_DONE that waited in the chip across the reset still arrives, once.
+    if (code == EV_RECON_DONE) begin
+      if (closed_recon_done[chip])
+        fail($sformatf("second RECON_DONE for block %0d, closed at a host reset", chip));
+      else if (int'(detail) >= 2355)
+        fail($sformatf("RECON_DONE for block %0d after %0d cycles, not less than a block period of 2,355", chip, detail));
+      closed_recon_done[chip] = 1'b1;
+      return;
+    end
+    if (!(code inside {EV_ABANDONED, EV_VERIFY_FAILED, EV_DISCARDED}))
+      fail($sformatf("event %0d for block %0d, which the host closed at a host reset", code, chip));
+    else if (closed_outcome[chip] != NONE)
+      fail($sformatf("event %0d for block %0d, closed at a host reset, after its outcome %0d", code, chip,
+                     closed_outcome[chip]));
+    else
+      closed_outcome[chip] = code;
+    if (code == EV_ABANDONED) begin
+      abandoned_events = abandoned_events + 1;
+      if (abandon_cause == 0 || int'(detail) != abandon_cause)
+        fail($sformatf("ABANDONED block %0d with cause %0d, none or cause %0d expected", chip, detail, abandon_cause));
+    end
+  endfunction
+
   function automatic void receive_event(int code, int number, logic [15:0] detail);
+    if (code inside {EV_ABANDONED, EV_VERIFY_FAILED, EV_DISCARDED, EV_HASH_DONE, EV_RECON_DONE}) begin
+      if (closed_number[number]) begin
+        take_closed_outcome(code, number, detail);
+        return;
+      end
+      if (case_block(number) == NONE && chip_shift != 0) begin
+        fail($sformatf("event %0d for block %0d, which neither the running segment nor a closed one holds",
+                       code, number));
+        return;
+      end
+      if (case_block(number) != NONE) number = case_block(number);
+    end
     case (code)
       EV_STARTED: begin
         // The host skips a number after a host reset, so a late answer to a START from before it is told apart.
@@ -1841,6 +1921,67 @@ module saury_qkd_tb;
     block_end_epoch[b] = 0;
   endfunction
 
+  // RESTART AFTER A HOST RESET
+  // The host closes every block of the running segment that has not ended, under its chip
+  // number, and the next START goes RESTART_STEP past the segment's first number. The blocks
+  // that the chip can have opened are bounded by the bases sent, and each must lie behind the
+  // new number in the modulo-256 order.
+  function automatic int close_segment();
+    int first;
+    int next;
+    int kept;
+    int last;
+    int ahead;
+    first = chip_block(segment_first);
+    next = (first + RESTART_STEP) & 255;
+    kept = 0;
+    for (int w = 0; w < bases_reserved / 16 && w < 8192; w++)
+      kept = kept + $countones((segment_file == 0) ? mask0[w] : mask1[w]);
+    last = segment_first + kept / 4096;
+    ahead = (next - chip_block(last)) & 255;
+    if (ahead == 0 || ahead >= 128)
+      fail($sformatf("START %0d is not past block %0d, which the bases sent can have opened", next, chip_block(last)));
+    for (int b = segment_first; b < segment_first + 8; b++) begin
+      if (!block_final(b)) begin
+        closed_number[chip_block(b)] = 1'b1;
+        closed_outcome[chip_block(b)] = NONE;
+        closed_recon_done[chip_block(b)] = block_recon_done[b];
+      end
+      clear_block(b);
+    end
+    $display("%0.1f ns: blocks %0d to %0d closed at the host reset, next START %0d", $realtime, first,
+             chip_block(last), next);
+    return next;
+  endfunction
+
+  // Host reset with START past the closed blocks. The new STARTED is awaited, and so is an
+  // ABANDONED for each of the segment's first blocks, as many as were sifted.
+  task automatic restart_after_reset(int sifted, string round_name);
+    int count;
+    int next;
+    int first;
+    int waited;
+    bit missing;
+    first = chip_block(segment_first);
+    count = started_count;
+    abandon_cause = 2;
+    next = close_segment();
+    pulse_resets(1'b0, 1'b0, 1'b1, 200.0, next);
+    chip_shift = (next - segment_first) & 255;
+    out_hold = 1'b0;
+    wait_started(count + 1);
+    waited = 0;
+    do begin
+      missing = 1'b0;
+      for (int b = 0; b < sifted; b++) missing = missing || closed_outcome[(first + b) & 255] == NONE;
+      if (missing) @(posedge host_clk);
+      waited++;
+    end while (missing && waited < 2000);
+    for (int b = 0; b < sifted; b++)
+      if (closed_outcome[(first + b) & 255] != EV_ABANDONED)
+        fail($sformatf("block %0d not abandoned by the host reset in %s", (first + b) & 255, round_name));
+  endtask
+
   // Block 0 waits for the peer's PARITY pass 1 while block 1 is sifted, and the host reset
   // reaches the core at a different core cycle around the end of block 1 in each round.
   // RESET_LEAD puts rst_host_n low so that the core sees the stream reset in the cycle in which
@@ -1853,11 +1994,11 @@ module saury_qkd_tb;
     setup_chip();
     parity_hold_block = 0;
     for (int round = 0; round < 8; round++) begin
-      for (int b = 0; b < 16; b++) clear_block(b);
       parity_held = 1'b0;
       watch_slot = slot_of_kept(0, 8192);
       watch_time = -1.0;
-      start_segment(0);
+      if (round == 0) start_segment(0);
+      else begin_segment(0);
 
       // The host output is held, and six one-word drops and an early peer SYNDROME of block 0 are
       // sent, so that events wait in the chip when the reset comes.
@@ -1869,7 +2010,7 @@ module saury_qkd_tb;
         expect_drop(MALFORMED, 15, 8'h70 + i, 1'b1);
       end
       send_peer_syndrome(0, 1, 0);
-      expect_drop(UNEXPECTED, T_SYNDROME, 0, 1'b1);
+      expect_drop(UNEXPECTED, T_SYNDROME, chip_block(0), 1'b1);
       while (watch_time < 0.0) @(posedge det_clk);
       reset_time = watch_time + RESET_LEAD + (round - 3) * core_period;
       if (reset_time < $realtime) begin
@@ -1879,14 +2020,14 @@ module saury_qkd_tb;
       #(reset_time - $realtime);
       $display("%0.1f ns: host reset %0d core cycles from the end of block 1, last line at %0.1f ns",
                $realtime, round - 3, watch_time);
-      abandon_cause = 2;
-      pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
-      out_hold = 1'b0;
-      #10000.0;
-      for (int b = 0; b < 2; b++)
-        if (!block_abandoned[b]) fail($sformatf("block %0d not abandoned by the host reset in round %0d", b, round));
-      if (block_parity1[1]) fail($sformatf("PARITY pass 1 of block 1 after the host reset in round %0d", round));
+      if (block_parity1[1]) fail($sformatf("PARITY pass 1 of block 1 before the host reset in round %0d", round));
+      restart_after_reset(2, $sformatf("round %0d", round));
     end
+
+    // the segment after the last reset runs to its end
+    parity_hold_block = NONE;
+    begin_segment(0);
+    wait_settled(0, 1'b1);
   endtask
 
   // EVENTS HELD IN THE CHIP ACROSS A HOST RESET
@@ -1988,11 +2129,11 @@ module saury_qkd_tb;
     setup_chip();
     parity_hold_block = 0;
     for (int round = 0; round < 8; round++) begin
-      for (int b = 0; b < 16; b++) clear_block(b);
       parity_held = 1'b0;
       watch_slot = slot_of_kept(0, 3 * 4096);
       watch_time = -1.0;
-      start_segment(0);
+      if (round == 0) start_segment(0);
+      else begin_segment(0);
 
       // four events of this round that the host reads before the hold
       for (int i = 0; i < 4; i++) begin
@@ -2010,9 +2151,9 @@ module saury_qkd_tb;
         expect_drop(MALFORMED, 15, 8'h70 + i, 1'b1);
       end
       send_peer_syndrome(0, 1, 0);
-      expect_drop(UNEXPECTED, T_SYNDROME, 0, 1'b1);
+      expect_drop(UNEXPECTED, T_SYNDROME, chip_block(0), 1'b1);
       send_peer_parity(1, 1, 1);
-      expect_drop(UNEXPECTED, T_PARITY, 1, 1'b1);
+      expect_drop(UNEXPECTED, T_PARITY, chip_block(1), 1'b1);
       while (watch_time < 0.0) @(posedge det_clk);
       offset = round - 2;
       reset_time = watch_time + RESET_LEAD + offset * core_period;
@@ -2026,24 +2167,205 @@ module saury_qkd_tb;
       // The input FIFO holds at most eight words, so the packets ahead of them were decoded.
       taken = words_taken - mark;
       for (int i = 0; i < 10 && i < taken - 8; i++) drop_optional[first_junk + i] = 1'b0;
-      abandon_cause = 2;
-      pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
-      out_hold = 1'b0;
-      #10000.0;
+      for (int b = 1; b < 3; b++)
+        if (block_parity1[b]) fail($sformatf("PARITY pass 1 of block %0d before the host reset in round %0d", b, round));
+      restart_after_reset(3, $sformatf("round %0d", round));
 
-      // events from before the reset that reached the host only after it
-      owed = fresh_events - abandoned_events - settled_events;
+      // events from before the reset that reached the host only after it, less the new STARTED
+      owed = fresh_events - abandoned_events - settled_events - 1;
       $display("%0.1f ns: host reset %0d core cycles from the end of block 2, %0d earlier events still in the chip",
                $realtime, offset, owed);
       // Eight events fill the output FIFO and the event queue, so recon's own events wait from the ninth on.
       if (offset >= 0 && offset <= 1 && owed > 8)
         $display("abandon window reached: block 2 ends in the reset's first core cycles with %0d earlier events queued",
                  owed);
-      for (int b = 0; b < 3; b++)
-        if (!block_abandoned[b]) fail($sformatf("block %0d not abandoned by the host reset in round %0d", b, round));
-      for (int b = 1; b < 3; b++)
-        if (block_parity1[b]) fail($sformatf("PARITY pass 1 of block %0d after the host reset in round %0d", b, round));
     end
+
+    // the segment after the last reset runs to its end
+    parity_hold_block = NONE;
+    begin_segment(0);
+    wait_settled(0, 1'b1);
+  endtask
+
+  // EVENT QUEUES FULL AT A HOST RESET
+  // Words the host reads until the output FIFO ends with the packet that waits behind the mask
+  // packets. Every mask word is queued, and the eight words that were in the FIFO when the host
+  // stopped reading have been read, so each MASK packet from here takes up to 16 queued words.
+  // The first is due at any size because the packet in progress started long ago. Later ones
+  // need four words at full read rate, and fewer words left over go after the waiting packet.
+  function automatic int reads_to_waiting_packet(int size);
+    int unread;
+    int words;
+    int part;
+    bit aged;
+    words = 0;
+    if (rx_busy) begin
+      if (rx_header[15:12] != T_MASK)
+        fail($sformatf("host output packet %04h in progress where a MASK packet was expected", rx_header));
+      words = rx_need - rx_body.size();
+    end
+    unread = det_slots / 16 - mask_words - (rx_busy ? rx_need : 0);
+    aged = 1'b1;
+    while (unread >= 4 || (aged && unread > 0)) begin
+      part = (unread > 16) ? 16 : unread;
+      words = words + 1 + part;
+      unread = unread - part;
+      aged = 1'b0;
+    end
+    if (words + size <= 8)
+      fail($sformatf("the packet behind the mask packets entered the output FIFO %0d words early", 8 - words - size));
+    return words + size - 8;
+  endfunction
+
+  // The host reads slowly from the pass-2 SYNDROME of block 0 on, so the TAG of block 0 waits
+  // behind mask packets while blocks 1 to 3 are sifted. Short of the end of block 3 the detector
+  // pauses and the host stops reading, and four one-word drops fill the event queue. The host
+  // then reads exactly up to the TAG, so that RECON_DONE of block 0 stays in recon's own queue.
+  // The reset comes at the end of block 3, when recon's queue takes its three ABANDONED events.
+  task automatic run_queue_full();
+    localparam realtime RESET_LEAD = 43.5;
+    localparam int PAUSE_LEAD = 64;  // slots short of the end of block 3
+    realtime reset_time;
+    real offset;
+    int reads;
+    int first_junk;
+    int unread;
+    int seen;
+    int settled_events;
+    int first;
+    int waited;
+    setup_chip();
+    for (int round = 0; round < 3; round++) begin
+      watch_slot = slot_of_kept(0, 4 * 4096);
+      watch_time = -1.0;
+      if (round == 0) start_segment(0);
+      else begin_segment(0);
+
+      // one word in three host cycles is slower than the mask words come
+      while (!block_syndrome2[0]) @(posedge host_clk);
+      out_pace = 3;
+      while (det_slots < watch_slot - PAUSE_LEAD && !block_tag[0]) @(posedge det_clk);
+      if (block_tag[0]) fail($sformatf("TAG of block 0 read before the end of block 3 in round %0d", round));
+
+      // Pause with bases past the end of block 3. Bases may run no more than 511 slots ahead of
+      // the mask words read, so single words are read while they fall short.
+      det_pause = 1'b1;
+      out_hold = 1'b1;
+      host_cycles(20);
+      for (int i = 0; i < 24 && bases_delivered < watch_slot + 16; i++) begin
+        out_budget = 1;
+        out_hold = 1'b0;
+        while (out_budget != 0) @(posedge host_clk);
+        out_hold = 1'b1;
+        host_cycles(20);
+      end
+      if (bases_delivered < watch_slot + 16)
+        fail($sformatf("bases sent up to slot %0d, short of the end of block 3 at %0d", bases_delivered, watch_slot));
+      basis_enable = 1'b0;
+      wait_packet_done();
+
+      // The index tables report a drop one cycle after the other units, so each table packet lets
+      // the next word in before the decoder holds, and the event queue ends with four entries.
+      first_junk = drop_reason.size();
+      for (int i = 0; i < 2; i++) begin
+        send_simple(T_TABLE_COMMIT, 4'd3, 0);
+        expect_drop(MALFORMED, T_TABLE_COMMIT, 0, 1'b0);
+        open_packet(4'd15, 4'd0, 8'h70 + i);
+        close_packet();
+        expect_drop(MALFORMED, 15, 8'h70 + i, 1'b0);
+      end
+      wait_sent();
+      host_cycles(200);
+
+      // read up to the TAG
+      for (int i = 0; i < 8; i++) begin
+        out_budget = 1;
+        out_hold = 1'b0;
+        while (out_budget != 0) @(posedge host_clk);
+        out_hold = 1'b1;
+        host_cycles(2);
+      end
+      reads = reads_to_waiting_packet(4);
+      out_budget = reads;
+      out_hold = 1'b0;
+      while (out_budget != 0) @(posedge host_clk);
+      out_hold = 1'b1;
+      out_budget = -1;
+      host_cycles(50);
+
+      // rest of block 3 and the reset
+      det_pause = 1'b0;
+      while (watch_time < 0.0) @(posedge det_clk);
+      offset = 0.5 * round;
+      reset_time = watch_time + RESET_LEAD + offset * core_period;
+      if (reset_time < $realtime) begin
+        fail($sformatf("host reset of round %0d due at %0.1f ns, already passed", round, reset_time));
+        reset_time = $realtime;
+      end
+      #(reset_time - $realtime);
+      unread = 0;
+      for (int i = 0; i < 4; i++) unread = unread + int'(drop_seen[first_junk + i] == 0);
+      $display("%0.1f ns: host reset %0.2f core cycles from the end of block 3, %0d events not read: %0d DROPPED and the RECON_DONE of block 0 behind its TAG",
+               $realtime, offset, unread + 1, unread);
+      if (block_tag[0] || block_parity1[1])
+        fail($sformatf("TAG of block 0 or PARITY of block 1 read before the host reset in round %0d", round));
+      settled_events = fresh_events - abandoned_events;
+      first = chip_block(0);
+      out_pace = 0;
+      restart_after_reset(4, $sformatf("round %0d", round));
+      waited = 0;
+      while (!closed_recon_done[first] && waited < 200) begin
+        @(posedge host_clk);
+        waited++;
+      end
+      if (!closed_recon_done[first])
+        fail($sformatf("no RECON_DONE of block %0d after the host reset in round %0d", first, round));
+
+      // Equal TABLE_COMMIT reports share one entry, so they are counted together.
+      seen = drop_seen[first_junk] + drop_seen[first_junk + 2];
+      if (seen != 2 || drop_seen[first_junk + 1] != 1 || drop_seen[first_junk + 3] != 1)
+        fail($sformatf("DROPPED reports of the one-word packets in round %0d: %0d for the two TABLE_COMMIT, %0d and %0d for the others, one each expected",
+                       round, seen, drop_seen[first_junk + 1], drop_seen[first_junk + 3]));
+      $display("%0.1f ns: %0d events from before the reset read after it, %0d sent again and ignored", $realtime,
+               fresh_events - abandoned_events - settled_events - 1, replayed);
+    end
+
+    // the segment after the last reset runs to its end
+    begin_segment(0);
+    wait_settled(0, 1'b1);
+  endtask
+
+  // TAG WAITING BEHIND THE MASK PACKETS
+  // The host reads one output word in three host cycles from the pass-2 SYNDROME of block 1 on,
+  // slower than the mask words come, so a MASK packet is due at every packet boundary and the
+  // TAG of block 1 waits. Blocks 2 and 3 wait for reconciliation meanwhile, and block 4 fills
+  // the bank slot that block 1 left. The detector stops at the end of block 4, which ends a
+  // detector cycle in this case, and resumes once block 2 has left reconciliation and freed a
+  // bank slot. Every block must still be reconciled once, in block order.
+  task automatic run_tag_wait();
+    int waited;
+    setup_chip();
+    start_segment(0);
+    while (!block_syndrome2[1]) @(posedge host_clk);
+    out_pace = 3;
+    det_stop_at = (slot_of_kept(0, 5 * 4096) / 4 + 1) * 4;
+    while (det_slots < det_stop_at && !block_tag[1]) @(posedge det_clk);
+    if (block_tag[1]) fail("TAG of block 1 read before block 4 was complete");
+    $display("%0.1f ns: block 4 complete with the TAG of block 1 still unread", $realtime);
+    out_pace = 0;
+    waited = 0;
+    while (!block_recon_done[2] && waited < 5000) begin
+      @(posedge host_clk);
+      waited++;
+    end
+    if (!block_recon_done[2]) fail("no RECON_DONE of block 2 within 100 us of the end of block 4");
+    det_stop_at = 1 << 30;
+    waited = 0;
+    while (!segment_settled(0, 1'b1) && waited < 15000) begin
+      @(posedge host_clk);
+      waited++;
+    end
+    if (!segment_settled(0, 1'b1)) fail("segment not settled within 300 us of the end of block 4");
   endtask
 
   // RESETS ACROSS TRANSFERS
@@ -2348,6 +2670,8 @@ module saury_qkd_tb;
     key_pending = 1'b0;
     out_random = 1'b0;
     out_hold = 1'b0;
+    out_pace = 0;
+    out_budget = -1;
     key_random = 1'b0;
     key_hold = 1'b0;
     started_count = 0;
@@ -2417,6 +2741,13 @@ module saury_qkd_tb;
     b_committed = 1'b0;
     early_tag_due = 1'b0;
     early_tag_drop = NONE;
+    chip_shift = 0;
+    closed_events = 0;
+    for (int c = 0; c < 256; c++) begin
+      closed_number[c] = 1'b0;
+      closed_outcome[c] = NONE;
+      closed_recon_done[c] = 1'b0;
+    end
   endfunction
 
   function automatic bit choose_scenario(string name);
@@ -2441,6 +2772,8 @@ module saury_qkd_tb;
       "host_reset_block_end":        scenario = S_BLOCK_END;
       "host_reset_crossings":        scenario = S_HOST_CROSSINGS;
       "det_reset_crossings":         scenario = S_DET_CROSSINGS;
+      "host_reset_queue_full":       scenario = S_QUEUE_FULL;
+      "tag_wait":                    scenario = S_TAG_WAIT;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -2457,7 +2790,8 @@ module saury_qkd_tb;
       return;
     end
     case_name = (case_given != "") ? case_given : (scenario == S_CORE_RESET) ? "all_resets"
-                : (scenario == S_HOST_CROSSINGS) ? "host_reset" : (scenario == S_DET_CROSSINGS) ? "det_reset" : name;
+                : (scenario == S_HOST_CROSSINGS) ? "host_reset" : (scenario == S_DET_CROSSINGS) ? "det_reset"
+                : (scenario == S_QUEUE_FULL || scenario == S_TAG_WAIT) ? "workload" : name;
     random_state = 32'h2545_f491 + 7919 * scenario;
 
     folder = {"tests/cases/", case_name, "/"};
@@ -2513,6 +2847,8 @@ module saury_qkd_tb;
           S_BLOCK_END:      run_block_end();
           S_HOST_CROSSINGS: run_reset_crossings(1'b1);
           S_DET_CROSSINGS:  run_reset_crossings(1'b0);
+          S_QUEUE_FULL:     run_queue_full();
+          S_TAG_WAIT:       run_tag_wait();
           default:          run_plain();
         endcase
         #3000.0;
