@@ -869,8 +869,12 @@ fixed, since the RTL is frozen.
   after the assertion, it reads type 0 and reports ``DROPPED`` (malformed,
   type 0, block 0) for a packet that the host never sent.
 
-The probe's cover point for recon's own event queue being full when
-``rst_host_n`` falls is not reached by any of these runs.
+The probe also watches recon's own event queue for 32 core cycles after
+each host reset asserts. It is full in all three rounds of
+``host_reset_queue_full``, where recon's ``RECON_DONE`` of block 0 waits
+behind its ``TAG`` and the reset loads ``ABANDONED`` for blocks 1 to 3, the
+last of which the sifter completes in the reset's first core cycle. No
+other run fills it.
 
 Limits
 ------
@@ -1058,6 +1062,39 @@ static drop is at most 2% per rail at 1.25 times full-load power, which is
 LEF's DC limits at 1.25 times. Full load is the testbench's sustained run.
 TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside
 them for over 50 um.
+
+Faults of the frozen RTL
+------------------------
+
+Three bench runs show faults of the frozen RTL. They stay failing, each
+with a row in the pending list, until a functional ECO fixes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Fault
+     - Seen as
+   * - ``tag_wait`` (sign-off bench)
+     - Recon queues sifted blocks in two entries, but the key-bank slots let
+       three sifted blocks wait while a reconciled block's ``TAG`` waits on a
+       host output that is read slowly. The third block overwrites the
+       first entry of the queue. A host may read the output at any rate, so
+       the traffic is legal.
+     - ``PARITY`` pass 1 of block 4 before the ``SYNDROME`` pass 2 of block 3,
+       and blocks 1 and 4 never finish
+   * - ``host_reset_crossings`` under the reset probe (``make reset-bench``)
+     - ``key_rd_ptr`` can capture 0 from its clearing synchronizer at a host
+       reset, see "Reset-domain crossings"
+     - a 256-byte key neither sent whole nor abandoned
+   * - ``host_reset_crossings`` under the reset probe
+     - the decoder can take a header whose valid is from before the host
+       reset and whose data is already cleared
+     - ``DROPPED`` for a packet that the host never sent
+
+While ``tag_wait`` fails, the sign-off mutant check cannot judge any mutant,
+because it needs every run to pass with no mutant on.
 
 Mutants that no bench run kills
 -------------------------------
