@@ -1278,8 +1278,11 @@ silent, the RTL of ``recon``, ``index_tables``, ``host_if``, ``toeplitz`` and
 interface note, section "Starting and resets", and the models follow that
 text. They are checked with Rumur on two threads by ``model/murphi/run.sh``
 (``make model``), which is not part of CI. Each case sets a few constants of
-one model and names its expected verdict. A case that fails to compile,
-times out after 300 s or gives another verdict fails the run. An expected
+one model and names its expected verdict. The script first generates and
+compiles every case, as many at once as it has threads, and then runs the
+verifiers one after the other. It compiles with ``-O1``, because with
+``-O2`` the compiler took more time than the faster search saved. A case that fails to compile, times out
+after 300 s or gives another verdict fails the run. An expected
 error must also carry its own message.
 
 * ``exchange.m`` holds the packets between chip, host and peer. The chip
@@ -1302,10 +1305,10 @@ error must also carry its own message.
 ``exchange.m`` checks that no peer packet is taken before the chip has sent
 its own or taken again after it, that the chip and the peer use the same
 permutation and table content in pass 2, that the host keeps only keys the
-chip delivered, and that every state can still reach one where all blocks
-are settled. The host acts on each event by the rules of the interface note,
-and an event that it does not expect, a repeated outcome included, is an
-error. ``pipeline.m`` checks that each bank slot has exactly one role, that
+chip delivered, that every state can still reach one where all blocks
+are settled, and in the replay cases that the host takes every event once.
+The host acts on each event by the rules of the interface note, and an
+event that it does not expect, a repeated outcome included, is an error. ``pipeline.m`` checks that each bank slot has exactly one role, that
 the gather reads a ready table which no write touches, and that no block
 sifted before a host reset is reconciled after it. Every state with no
 enabled rule is a deadlock.
@@ -1313,24 +1316,91 @@ enabled rule is a deadlock.
 Events across a host reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``exchange.m`` does not model ``REPLAY`` or the event numbers. In a host
-reset the host output loses its packets and mask words, while every event
-that the host has not read stays queued in order, so the host reads each
-queued event exactly once. This stands for the numbered replay because the
-host's drop count is exact as long as the chip sends again every event that
-the host may not have read. An event counts as sent only once both of its
-words are in the host output queue, which holds eight words, so at most four
-sent events can be unread at the reset, and the chip sends the last four
-again. The events that the host drops are then exactly those it already
-holds. We took this argument from the interface note and the RTL of
-``host_if``. The models do not check it.
+With ``REPLAY`` set, ``exchange.m`` numbers the events and checks that the
+host takes each of them once across a host reset. The chip holds its event
+queue, the host output queue and a record of the last events it wrote into
+that queue. An event leaves the event queue, takes its number and enters the
+record in one step, once both of its words are in the host output queue.
+``host_if_events`` pops its entry on the second word, so this is the
+chip's own count. The numbers start from 0 at a core reset, and ``REPLAY``
+and the ``ABANDONED`` event of a detector reset take none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Model
+     - RTL
+   * - event queue
+     - four events from the units; after a replay it holds the sent-again events in front, eight at most
+     - ``host_if_events`` ring of eight, a push only while fewer than four wait
+   * - host output queue
+     - four entries, an event in each (two words); every other packet also takes one entry
+     - ``qkd_async_fifo`` of eight words, a word counted until the host has taken it from the port
+   * - record of written events
+     - the last ``KEPT_EVENTS`` (4) written since the last host reset
+     - the ring's last four entries behind the read pointer, counted by ``sent``
+
+The output queue cannot hold more than four events, so no more than four
+written events can be unread at a reset, and the record of four covers
+them. An event that the host has read in part is discarded by the host and
+is still in the record. The model counts a packet other than an event as one
+entry, fewer words than it has, so events can follow packets more closely
+than in the chip.
+
+A host reset clears the output queue. The recorded events go back in front
+of the queued ones with their numbers, and the chip sends ``REPLAY`` first
+with the number of the first of them (in the ``block`` field, as in the
+RTL). A core reset clears the queue, the record and the count, and
+``REPLAY`` with number 0 follows it, since the host stream reset stays
+asserted for two core cycles after the core reset. The host keeps the number
+of the next event, and sets it to 0 when it asserts the core reset. On
+``REPLAY`` with number n it drops the next (expected - n) modulo ``EV_IDS``
+events and goes on counting.
+
+The model counts numbers modulo 5 (``EV_IDS``), where the chip counts
+modulo 256. The host drops between none and four events, one for each
+recorded event that it had already read, and five is the smallest modulus
+that tells these five counts apart. With four, a replay of four events that
+the host holds reads as nothing to drop, and ``exchange_replay_four_numbers``
+shows the repeat.
+
+The check uses a ghost number for each written event, counted modulo 16,
+far more than the events that can be in flight. The host asserts that an
+event it drops is one it has already taken (else "event lost"), and that an
+event it takes is the next one (else "event taken twice" or "event lost").
+The invariant "no written event is lost" adds that once the output queue is
+empty and no drop is pending, the host has taken every event written. An
+event that enters the event queue is written unless a core reset clears it
+or it is a replaced ``STARTED`` (below), so a lost event shows as a gap in
+the ghost numbers. A one-off run with the
+settings of ``exchange_replay``, in which the host left ``HASH_DONE`` out of
+its count, failed on that invariant after 1,161 states.
+
+The full queue needs more events than one block gives, so the replay cases
+start with four ``DROPPED`` events (``STALE_EVENTS``) of ``CONFIG`` packets
+sent before the run. ``exchange_replay_full`` stops at the first host reset
+that meets four unread events in the output queue and more in the event
+queue, which shows that ``exchange_replay`` reaches that state.
+
+The other cases run without ``REPLAY`` and keep the earlier shortcut. There
+the events queue in the output queue itself, and a host reset drops its
+packets and mask words and keeps its events in order. This is what a correct
+replay gives, which the replay cases check at their size.
 
 The exceptions of the interface note are modelled. The ``ABANDONED`` event of
 a detector reset travels with the mask words and is lost in a host reset.
-A ``STARTED`` that is the last event written, for the block the sifter has
+A ``STARTED`` that is the last event queued, for the block the sifter has
 open, may be replaced by that block's ``ABANDONED``, as for a ``START`` taken
-in the core cycle before the reset. A ``START`` in the input queue at the
-reset is lost without ``DROPPED``.
+in the core cycle before the reset. In the replay cases it is taken out of
+the event queue before it has a number, as the RTL never queues it. A
+``START`` in the input queue at the reset is lost without ``DROPPED``.
+
+In the replay cases a ``STARTED`` can wait in the event queue while mask
+words pass it. There the sifter completes a block only once the host has
+read the ``STARTED`` of its segment, because the front end holds
+``det_valid`` low until then. Without ``REPLAY`` the ``STARTED`` enters the
+output queue at once, ahead of any mask word.
 
 With the settings of ``exchange_tag_after_send``, one-off assertions (not
 kept as cases) showed that the model reaches a lost ``STARTED``, a late
@@ -1364,6 +1434,14 @@ knows that block from the bases it has sent, and the model gives it that
 number. ``ABANDON_FIRST = false`` lets the chip take ``START`` before the
 reset's ``ABANDONED`` events are queued.
 
+``REPLAY`` turns on the numbered events of the section above.
+``KEPT_EVENTS = 3`` keeps one event too few for a replay, ``DROP_FEWER = 1``
+has the host drop one repeat too few, and ``EV_IDS = 4`` counts the numbers
+modulo 4. ``FULL_WITNESS`` stops the search at a host reset that meets four
+unread events in the output queue and at least one more in the event queue.
+Every case of ``exchange.m`` completes one block (``BLOCK_BUDGET = 1``) unless
+the table says two.
+
 .. list-table::
    :header-rows: 1
 
@@ -1371,10 +1449,10 @@ reset's ``ABANDONED`` events are queued.
      - Settings
      - Expected
    * - ``exchange``
-     - RTL as it stands, all three resets, one block
+     - RTL as it stands, all three resets, no settle proof
      - pass
    * - ``exchange_two_blocks``
-     - all three resets, no early forward, no ``PERM_SELECT`` or rewrite, no settle proof
+     - two blocks, host and detector resets, no early forward, no ``PERM_SELECT`` or rewrite, no settle proof
      - pass
    * - ``exchange_tag_at_push``
      - as ``exchange``, ``TAG`` taken once the block is pushed (the frozen RTL)
@@ -1389,7 +1467,7 @@ reset's ``ABANDONED`` events are queued.
      - host reset only, no early forward, no settle proof
      - pass
    * - ``exchange_start_at_next``
-     - as ``exchange_tag_after_send``, ``START_RULE = 0`` (deliberate fault)
+     - two blocks, as ``exchange_tag_after_send``, ``START_RULE = 0`` (deliberate fault)
      - error, ``STARTED`` taken for the wrong ``START``
    * - ``exchange_start_one_past``
      - as ``exchange_tag_after_send``, ``START_RULE = 1``
@@ -1398,7 +1476,7 @@ reset's ``ABANDONED`` events are queued.
      - as ``exchange_tag_after_send``, ``ABANDON_FIRST = false``
      - pass
    * - ``exchange_one_past_before_abandon``
-     - as ``exchange_tag_after_send``, ``START_RULE = 1`` and ``ABANDON_FIRST = false`` (deliberate fault)
+     - two blocks, as ``exchange_tag_after_send``, ``START_RULE = 1`` and ``ABANDON_FIRST = false`` (deliberate fault)
      - error, mask words of a block that is not open
    * - ``exchange_detector_reset``
      - detector reset only, no settle proof
@@ -1412,14 +1490,35 @@ reset's ``ABANDONED`` events are queued.
    * - ``exchange_no_pass_check``
      - as ``exchange_repeat``, recon ignores the pass field (deliberate fault)
      - error, peer packet taken again
+   * - ``exchange_replay``
+     - ``REPLAY``, four stale events, host reset only, no ``PERM_SELECT`` or rewrite
+     - pass
+   * - ``exchange_replay_full``
+     - as ``exchange_replay``, ``FULL_WITNESS``
+     - error, a host reset meets a full output queue and more queued events
+   * - ``exchange_replay_three_kept``
+     - as ``exchange_replay``, ``KEPT_EVENTS = 3`` (deliberate fault)
+     - error, event lost
+   * - ``exchange_replay_drop_fewer``
+     - as ``exchange_replay``, ``DROP_FEWER = 1`` (deliberate fault)
+     - error, event taken twice
+   * - ``exchange_replay_four_numbers``
+     - as ``exchange_replay``, ``EV_IDS = 4`` (deliberate fault)
+     - error, event taken twice
+   * - ``exchange_replay_core_reset``
+     - as ``exchange_replay`` with the core reset too, no early forward, no settle proof
+     - pass
+   * - ``exchange_replay_detector_reset``
+     - ``REPLAY``, four stale events, detector reset only, no early forward, no ``PERM_SELECT`` or rewrite
+     - pass (fails on the fault below, a known miss)
    * - ``pipeline``
-     - two blocks, two events waiting at the start
+     - one block, two events waiting at the start
      - pass
    * - ``pipeline_no_table_delay``
-     - no entry register in ``index_tables``
+     - two blocks, no entry register in ``index_tables``
      - pass
    * - ``pipeline_four_stale_events``
-     - two blocks, four events waiting at the start
+     - one block, four events waiting at the start
      - pass
    * - ``pipeline_three_stale_events``
      - three blocks, three events waiting at the start, no commands
@@ -1428,7 +1527,7 @@ reset's ``ABANDONED`` events are queued.
      - as ``pipeline_three_stale_events``, a block completed in the reset's first cycle is queued (the frozen RTL)
      - error, block from before a host reset reconciled after it
    * - ``pipeline_no_in_use``
-     - ``index_tables`` takes every ``TABLE_WRITE`` (deliberate fault)
+     - two blocks, ``index_tables`` takes every ``TABLE_WRITE`` (deliberate fault)
      - error, gather reads a table under write
 
 The four ``START`` cases show what each of the two protections is worth. A
@@ -1447,8 +1546,8 @@ chip sifts it.
 
 A ``pass`` case that fails on a fault listed in ``model/murphi/known_faults``,
 with the error text given there, is reported as a known miss. It still
-counts as failed, so ``make model`` fails while a fault stands. The list is
-empty now.
+counts as failed, so ``make model`` fails while a fault stands. The list
+holds one fault now, the fourth below, for ``exchange_replay_detector_reset``.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1461,33 +1560,44 @@ What the models leave out
 * Seeds, ``CONFIG``, ``BASIS`` and mask flow control. The key port is not
   modelled, so a partly sent key is never abandoned and ``ABANDONED`` never
   follows ``HASH_DONE``. ``RECON_DONE`` and ``SEED_STOPPED`` are not
-  modelled.
-* ``REPLAY``, the event numbers and the host's drop count (see above). The
-  output queue's word count and the four events kept for a replay are not
-  modelled, so a queue that could hold more unread events than the chip
-  sends again would go unseen.
+  modelled. A ``DROPPED`` for ``BASIS`` (``NOT_STARTED``) is not modelled,
+  so a host that holds a block open which the chip has left learns nothing.
+* The numbered replay is checked only in the ``exchange_replay`` cases, with
+  one block, without ``PERM_SELECT`` or the table rewrite, and never with all
+  three resets in one case. The other cases use the shortcut of the section
+  above. Each replay case has exactly one host reset, so a second host reset
+  during a replay, which the RTL handles by keeping the old count, is not
+  covered. The host reads whole packets, so its discarding of a part-read
+  packet is the same as not reading it.
+* Every packet other than an event takes one entry of the output queue, and
+  the arbiter's order (mask words, marker, reconciliation packet, event) is
+  not modelled. Any order is allowed instead.
 * The sifter of ``exchange.m`` completes blocks whether or not the host has
   read ``STARTED``, while the front end holds ``det_valid`` low until then.
-  This gives more orders than the chip can produce.
+  This gives more orders than the chip can produce. The replay cases wait
+  for the read (see above).
 * Block numbers do not wrap within a run, so the modulo-256 compare is not
   exercised.
 * The hash buffer has two slots in ``exchange.m``.
-* Each reset strikes at most once, so a second host reset during a replay
-  is not covered.
-* No case has two blocks, early forwarding and a table change together with
-  a host reset, because such a run did not finish in 300 s in a trial, even
-  without the settle proof. ``exchange`` has all of them with one block.
-  ``exchange_two_blocks`` has two blocks and all three resets, without early
-  forwarding, without ``PERM_SELECT`` and the rewrite, and without the settle
-  proof. With a host reset alone, ``exchange_tag_after_send`` drops the
-  table change and ``exchange_host_reset_tables`` drops early forwarding
-  and the settle proof.
-* The settle proof (Rumur ``liveness``) does not run in
-  ``exchange_two_blocks``, ``exchange_host_reset_tables`` or
-  ``exchange_detector_reset``. It did not finish in 300 s for the last of
-  them and was left out of the other two to stay within the limit. There
-  only deadlock detection runs, so a cycle of states that never settles
-  would go unseen.
+* Each reset strikes at most once.
+* The whole set must finish within five minutes on two threads, of which the
+  compiler takes about half. To stay within that we cut the cases of run
+  ``model-5`` down. ``exchange_events_lost``, ``exchange_tag_after_send``,
+  ``exchange_host_reset_tables``, ``exchange_start_one_past``,
+  ``exchange_start_before_abandon``, ``exchange_detector_reset``,
+  ``exchange_core_reset``, ``exchange_repeat``, ``exchange_no_pass_check``,
+  ``pipeline`` and ``pipeline_four_stale_events`` now complete one block
+  instead of two. ``exchange`` and ``exchange_tag_at_push`` lost the settle
+  proof, and ``exchange_two_blocks`` its core reset, which had made it ten
+  million states. The only pass case with two blocks and a host reset is now
+  ``exchange_two_blocks``, without early forwarding, table changes and the
+  settle proof, and no case has two blocks and a core reset. Every verdict
+  of run ``model-5`` is unchanged.
+* The settle proof (Rumur ``liveness``) does not run in ``exchange``,
+  ``exchange_two_blocks``, ``exchange_host_reset_tables``,
+  ``exchange_detector_reset`` or ``exchange_replay_core_reset``. There only
+  deadlock detection runs, so a cycle of states that never settles would go
+  unseen.
 * ``pipeline_three_stale_events`` and ``pipeline_queued_into_reset`` send no
   table or selection commands, so the gather and write checks are not
   exercised with three blocks. In a trial with commands the first of them
@@ -1536,137 +1646,227 @@ The models rely on these host rules. We propose them for the interface note.
   chip took it is dropped by the chip and not sent again. A ``LENGTH``
   dropped for a block that has already failed verification or been
   discarded is not sent again.
+* The host sets the number of its next event to 0 when it asserts
+  ``rst_core_n``, since the chip counts from 0 after a core reset.
+
+For the replay cases we read these points from the RTL of ``host_if``, as
+the interface note does not give them.
+
+* An event takes its number when its second word enters the host output
+  queue, where ``host_if_arbiter`` pops the event queue. An event whose first
+  word alone is in the queue at a host reset is sent whole after it.
+* The record of written events starts empty at every host reset, so the
+  events sent again are recorded again as they go out.
+* ``REPLAY`` follows a core reset because the host stream reset leaves its
+  synchronizer asserted for two core cycles after ``rst_core_n``.
+* After a replay the event queue can hold eight events, and the units push
+  again only once fewer than four wait. The decoder holds while three or
+  more wait.
 
 Results
 ~~~~~~~
 
-.. list-table:: Run ``model-5`` (Rumur 2025.02.02, two threads)
+.. list-table:: Run ``model-6`` (Rumur 2025.02.02, two threads)
    :header-rows: 1
 
    * - Case
      - Expected
      - Verdict
      - States
+     - Rules fired
      - Time (s)
    * - ``exchange``
      - pass
      - pass
      - 1,402,298
-     - 63
+     - 4,075,601
+     - 28
    * - ``exchange_two_blocks``
      - pass
      - pass
-     - 10,297,748
-     - 149
+     - 765,716
+     - 2,111,356
+     - 16
    * - ``exchange_tag_at_push``
      - error
      - error: peer ``TAG`` taken before the chip sent its own
-     - 55,641
-     - 19
+     - 49,901
+     - 123,128
+     - 1
    * - ``exchange_events_lost``
      - error
      - error: deadlock
-     - 366,306
-     - 18
+     - 8,160
+     - 16,728
+     - 0
    * - ``exchange_tag_after_send``
      - pass
      - pass
-     - 396,688
-     - 30
+     - 4,311
+     - 9,013
+     - 0
    * - ``exchange_host_reset_tables``
      - pass
      - pass
-     - 4,679,715
-     - 80
+     - 44,811
+     - 108,161
+     - 1
    * - ``exchange_start_at_next``
      - error
      - error: ``STARTED`` taken for the wrong ``START``
      - 46
-     - 20
+     - 61
+     - 0
    * - ``exchange_start_one_past``
      - pass
      - pass
-     - 396,688
-     - 29
+     - 4,311
+     - 9,013
+     - 1
    * - ``exchange_start_before_abandon``
      - pass
      - pass
-     - 1,286,241
-     - 61
+     - 9,419
+     - 20,763
+     - 0
    * - ``exchange_one_past_before_abandon``
      - error
      - error: mask words of a block that is not open
-     - 2,319
-     - 9
+     - 146
+     - 228
+     - 0
    * - ``exchange_detector_reset``
      - pass
      - pass
-     - 8,016,893
-     - 96
+     - 51,539
+     - 135,752
+     - 1
    * - ``exchange_core_reset``
      - pass
      - pass
-     - 1,964,714
-     - 61
+     - 31,771
+     - 81,833
+     - 1
    * - ``exchange_repeat``
      - pass
      - pass
-     - 3,907,606
-     - 145
+     - 29,725
+     - 71,616
+     - 2
    * - ``exchange_no_pass_check``
      - error
      - error: peer packet of an earlier step taken again
-     - 393
-     - 8
+     - 158
+     - 252
+     - 0
+   * - ``exchange_replay``
+     - pass
+     - pass
+     - 113,000
+     - 328,603
+     - 6
+   * - ``exchange_replay_full``
+     - error
+     - error: a host reset meets a full output queue and more queued events
+     - 257
+     - 426
+     - 0
+   * - ``exchange_replay_three_kept``
+     - error
+     - error: event lost
+     - 526
+     - 896
+     - 0
+   * - ``exchange_replay_drop_fewer``
+     - error
+     - error: event taken twice
+     - 59
+     - 95
+     - 0
+   * - ``exchange_replay_four_numbers``
+     - error
+     - error: event taken twice
+     - 1,026
+     - 1,774
+     - 0
+   * - ``exchange_replay_core_reset``
+     - pass
+     - pass
+     - 200,014
+     - 576,715
+     - 4
+   * - ``exchange_replay_detector_reset``
+     - pass
+     - error: ``ABANDONED`` for a block the host never opened (known miss)
+     - 52
+     - 95
+     - 0
    * - ``pipeline``
      - pass
      - pass
-     - 343,111
-     - 40
+     - 44,240
+     - 918,135
+     - 7
    * - ``pipeline_no_table_delay``
      - pass
      - pass
      - 70,749
-     - 7
+     - 1,114,018
+     - 8
    * - ``pipeline_four_stale_events``
      - pass
      - pass
-     - 483,148
-     - 59
+     - 68,807
+     - 1,508,786
+     - 11
    * - ``pipeline_three_stale_events``
      - pass
      - pass
      - 4,685
-     - 2
+     - 16,477
+     - 0
    * - ``pipeline_queued_into_reset``
      - error
      - error: invariant "no block from before a host reset is reconciled after it" failed
-     - 1,286
-     - 2
+     - 1,079
+     - 2,623
+     - 0
    * - ``pipeline_no_in_use``
      - error
      - error: invariant "the gather reads a ready table that no write touches" failed
-     - 10,994
+     - 23,185
+     - 461,515
      - 3
 
-The run ends with ``model: 20 of 20 cases met their expectation, 0 failed (0
-known misses on RTL faults, 0 unexpected)`` and exits with status 0. It took
-16 minutes on a shared machine. ``exchange_two_blocks`` is the case closest
-to the 300 s limit.
+The run ends with ``model: 26 of 27 cases met their expectation, 1 failed
+(1 known misses on RTL faults, 0 unexpected), 200 s in all`` and exits with
+status 1, because ``exchange_replay_detector_reset`` fails on the open fault
+below. Compiling the 27 verifiers, two at a time, took 110 s of the 200 s,
+and ``make model`` took 3 min 20 s on a machine that other jobs shared. The
+times in the table are those of the verifiers alone, in whole seconds as the
+script counts them. ``exchange`` is the longest case. The same cases built
+with ``-O2`` took 307 s in all, 251 s of it compiling, in a run just before.
 
 ``exchange_tag_after_send`` and ``exchange_start_one_past`` reach the same
-number of states. A one-off assertion showed that the two ``START`` rules
-give different numbers after the reset. We take it that, with the chip's
-order kept, the two runs differ only in how the new blocks are numbered, but
-did not prove it. States of an error case are those explored up to
-the error, and they vary from run to run with the thread schedule. Times
-include generating and compiling the verifier.
+number of states. A one-off assertion in run ``model-5`` showed that the two
+``START`` rules give different numbers after the reset. We take it that,
+with the chip's order kept, the two runs differ only in how the new blocks
+are numbered, but did not prove it. States of an error case are those
+explored up to the error, and they vary from run to run with the thread
+schedule.
+
+With one block, four stale events are the fewest at which a host reset
+meets a full output queue. In one-off runs of ``exchange_replay_full`` with
+three, two and one stale events the search ended without the error, at
+112,467, 103,478 and 88,037 states. With two blocks and no stale event the
+search did not finish in 300 s.
 
 Faults found
 ~~~~~~~~~~~~
 
-The models found three faults in the frozen RTL. All three are fixed, and
-each keeps its old behaviour as a case that must fail.
+The models found four faults. The first three were in the frozen RTL and
+are fixed, and each keeps its old behaviour as a case that must fail. The
+fourth is open.
 
 1. ``toeplitz`` took a peer ``TAG`` (and a ``LENGTH``) as soon as recon
    had pushed the block into the hash buffer. This happened while recon was
@@ -1699,12 +1899,28 @@ each keeps its old behaviour as a case that must fail.
    reset's first cycle, and three events wait. Fixed: a block completed from
    the reset's first cycle until recon has queued its ``ABANDONED`` events is
    abandoned with the others (bench run ``host_reset_block_end``).
+4. The ``ABANDONED`` event of a detector reset can reach the host before the
+   ``STARTED`` of the same block. In the trace of
+   ``exchange_replay_detector_reset`` two of the four stale events have been
+   written and two wait in the event queue. The host sends ``START`` for
+   block 0, the chip takes it and queues ``STARTED`` behind the two, and the
+   detector reset strikes. Its ``ABANDONED`` (cause 1) travels with the mask
+   words, which ``host_if_arbiter`` takes ahead of queued events, so it
+   enters the host output before the ``STARTED``. The host reads the two
+   stale events and then the ``ABANDONED`` for block 0, which it does not
+   hold open. Under the interface note it ignores it, and it then opens
+   block 0 on the ``STARTED``, while the chip's sifter has already left the
+   block. In the chip this needs the ``STARTED`` to wait in the event queue
+   for the few core cycles until the marker is queued, for instance behind
+   a full host output queue. The cases without ``REPLAY`` cannot show it,
+   because their ``STARTED`` enters the output queue at once. No bench run
+   covers it, and neither the RTL nor the interface note has been changed.
 
 Modelling errors
 ~~~~~~~~~~~~~~~~
 
-Two counterexamples of earlier runs were faults of the model, and both are
-fixed.
+Three counterexamples of earlier runs were faults of the model, and all
+three are fixed.
 
 * At a host reset, the model's host closed a block whose equal ``TAG`` it
   had forwarded early, before it had read the chip's ``TAG``, while the chip
@@ -1715,3 +1931,10 @@ fixed.
   Besides, no host in the model ever sent a packet of the wrong pass, so
   the deliberate fault could not show. ``exchange_repeat`` now sends a
   taken pass-1 packet again, and the chip's check names the step it took.
+* The first run of ``exchange_replay`` ended on "mask words of a block that
+  is not open". The host reset struck with two stale events unread, the
+  replay sent them again, the chip took ``START`` for block 0 and the sifter
+  completed block 0 while its ``STARTED`` waited in the event queue. The
+  host read the mask words of block 0 first. The front end holds
+  ``det_valid`` low until the host has read ``STARTED``, so the chip cannot
+  do this. The sifter of the replay cases now waits for that read.

@@ -22,6 +22,16 @@ const
   ABANDON_FIRST : true;   -- case: the decoder waits for the ABANDONED events of a host reset
   LATE_SELECT   : false;  -- case: host may send PERM_SELECT after pass 1 of its block
   NO_PASS_CHECK : false;  -- case: recon ignores the pass field (deliberate fault)
+  REPLAY        : false;  -- case: events are numbered, and the chip sends REPLAY and its kept events after a reset
+  EV_IDS        : 5;      -- case: event numbers, counted modulo this
+  EV_DEPTH      : 4;      -- event queue, events not yet written
+  KEPT_EVENTS   : 4;      -- case: events written to the host output that the chip keeps for a replay
+  STALE_EVENTS  : 0;      -- case: DROPPED events of earlier CONFIG packets queued at the start
+  DROP_FEWER    : 0;      -- case: the host drops this many fewer events after REPLAY (deliberate fault)
+  FULL_WITNESS  : false;  -- case: stop at a host reset that meets a full output queue and more queued events
+  SEQ_IDS       : 16;     -- ghost event numbers, far beyond the events in flight
+  EV_SLOTS      : REPLAY ? EV_DEPTH + KEPT_EVENTS : 1;
+  KEPT_SLOTS    : REPLAY ? KEPT_EVENTS : 1;
 
 type
   block_t : 0..BLOCK_IDS-1;
@@ -32,12 +42,15 @@ type
   ver_t   : 0..3;
   slot_t  : 0..HASH_SLOTS-1;
   budget_t: 0..BLOCK_BUDGET;
+  evnum_t : 0..EV_IDS-1;
+  seq_t   : 0..SEQ_IDS-1;
 
   kind_t : enum {
     K_START, K_PARITY, K_SYNDROME, K_TAG, K_LENGTH, K_TWRITE, K_TCOMMIT, K_SELECT,
-    K_STARTED, K_MASK_END, K_ABANDONED, K_DROPPED, K_VFAIL, K_DISCARDED, K_HASH_DONE
+    K_STARTED, K_MASK_END, K_ABANDONED, K_DROPPED, K_VFAIL, K_DISCARDED, K_HASH_DONE,
+    K_REPLAY, K_CONFIG
   };
-  reason_t : enum { R_UNEXPECTED, R_IN_USE };
+  reason_t : enum { R_UNEXPECTED, R_IN_USE, R_MALFORMED };
 
   msg_t : record
     kind   : kind_t;
@@ -50,6 +63,7 @@ type
     dkind  : kind_t;      -- dropped packet type
     reason : reason_t;
     late   : boolean;     -- ghost: START or STARTED sent after the host reset
+    seq    : seq_t;       -- ghost: number of a written event, modulo SEQ_IDS
   end;
 
   out_q_t : record
@@ -59,6 +73,15 @@ type
   in_q_t : record
     n   : 0..IN_DEPTH;
     m   : array [0..IN_DEPTH-1] of msg_t;
+  end;
+  -- Without REPLAY both hold one unused entry, to keep the verifier small.
+  ev_q_t : record
+    n   : 0..EV_SLOTS;
+    m   : array [0..EV_SLOTS-1] of msg_t;
+  end;
+  kept_t : record
+    n   : 0..KEPT_SLOTS;
+    m   : array [0..KEPT_SLOTS-1] of msg_t;
   end;
   sift_t : enum { S_IDLE, S_RUN };
   phase_t : enum { P_IDLE, P_PAR_SEND, P_PAR_WAIT, P_SYN_SEND, P_SYN_WAIT,
@@ -101,6 +124,13 @@ var
   -- CHANNELS
   to_host : out_q_t;
   to_chip : in_q_t;
+
+  -- EVENT QUEUE
+  events       : ev_q_t;                      -- not yet written, events sent again first
+  kept         : kept_t;                      -- last events written, oldest first
+  ev_next      : evnum_t;                     -- number of the next event written
+  ev_seq       : seq_t;                       -- ghost: the same modulo SEQ_IDS
+  replay_due   : boolean;
 
   -- SIFTER
   sift      : sift_t;
@@ -166,6 +196,9 @@ var
   h_select    : boolean;                       -- the one PERM_SELECT is still to send
   h_rewrite   : boolean;                       -- the one table rewrite is still to do
   h_restart   : boolean;                       -- host reset over, START not yet sent
+  h_expect    : evnum_t;                       -- number of the next event
+  h_drop      : 0..EV_IDS-1;                   -- events still to drop after REPLAY
+  h_taken     : seq_t;                         -- ghost: events taken, modulo SEQ_IDS
 
 -- FUNCTIONS
 -- Numbers never wrap in a run, so the modulo-256 window is a plain compare here.
@@ -203,31 +236,83 @@ begin
   undefine m;
 end;
 
-procedure emit(kind : kind_t; b : block_t);
+-- The ABANDONED of a detector reset travels with the mask words, so it is no queued event.
+function is_event(m : msg_t) : boolean;
+begin
+  return m.kind != K_PARITY & m.kind != K_SYNDROME & m.kind != K_TAG & m.kind != K_MASK_END &
+         m.kind != K_REPLAY & !(m.kind = K_ABANDONED & m.flag);
+end;
+
+function new_msg(kind : kind_t; b : block_t) : msg_t;
 var m : msg_t;
 begin
-  assert to_host.n < OUT_DEPTH "output queue overflow";
   undefine m;
   m.kind := kind;
   m.blk := b;
+  return m;
+end;
+
+procedure write_out(m : msg_t);
+begin
+  assert to_host.n < OUT_DEPTH "output queue overflow";
   to_host.m[to_host.n] := m;
   to_host.n := to_host.n + 1;
 end;
 
-procedure emit_pass(kind : kind_t; b : block_t; p : pass_t);
+procedure deliver(m : msg_t);
 begin
-  emit(kind, b);
-  to_host.m[to_host.n - 1].pass := p;
+  if REPLAY & is_event(m) then
+    assert events.n < EV_DEPTH "event queue overflow";
+    events.m[events.n] := m;
+    events.n := events.n + 1;
+  else
+    write_out(m);
+  endif;
+end;
+
+-- room for one more event from a unit
+function event_room() : boolean;
+begin
+  if REPLAY then return events.n < EV_DEPTH; else return to_host.n < OUT_DEPTH; endif;
+end;
+
+-- The decoder holds while three or more events wait.
+function decoder_room() : boolean;
+begin
+  if REPLAY then return events.n < EV_DEPTH - 1; else return to_host.n < OUT_DEPTH; endif;
+end;
+
+procedure emit(kind : kind_t; b : block_t);
+begin
+  deliver(new_msg(kind, b));
+end;
+
+procedure emit_pass(kind : kind_t; b : block_t; p : pass_t);
+var m : msg_t;
+begin
+  m := new_msg(kind, b);
+  m.pass := p;
+  deliver(m);
+end;
+
+procedure emit_flag(kind : kind_t; b : block_t; f : boolean);
+var m : msg_t;
+begin
+  m := new_msg(kind, b);
+  m.flag := f;
+  deliver(m);
 end;
 
 procedure emit_drop(m : msg_t; r : reason_t);
+var d : msg_t;
 begin
-  emit(K_DROPPED, m.blk);
-  to_host.m[to_host.n - 1].dkind := m.kind;
-  to_host.m[to_host.n - 1].reason := r;
+  d := new_msg(K_DROPPED, m.blk);
+  d.dkind := m.kind;
+  d.reason := r;
   if m.kind = K_PARITY | m.kind = K_SYNDROME then
-    to_host.m[to_host.n - 1].pass := m.pass;
+    d.pass := m.pass;
   endif;
+  deliver(d);
 end;
 
 procedure send(m : msg_t);
@@ -255,16 +340,8 @@ begin
   to_host.n := to_host.n - 1;
 end;
 
--- The ABANDONED of a detector reset travels with the mask words, so it is no queued event.
-function is_event(m : msg_t) : boolean;
-begin
-  return m.kind != K_PARITY & m.kind != K_SYNDROME & m.kind != K_TAG & m.kind != K_MASK_END &
-         !(m.kind = K_ABANDONED & m.flag);
-end;
-
--- Host FIFOs lose packets and mask words, queued events stay in order. REPLAY and the
--- event numbers are not modelled: the host drops exactly the events it already holds,
--- so it reads every queued event once.
+-- Without REPLAY the host FIFOs lose packets and mask words and the queued events stay in
+-- order. This stands for a replay after which the host drops exactly the events it holds.
 procedure keep_events();
 var q : out_q_t;
 begin
@@ -281,17 +358,88 @@ begin
   to_host := q;
 end;
 
+-- The kept events go back ahead of the queued ones and keep their numbers. REPLAY names
+-- the first of them.
+procedure replay_events();
+var q : ev_q_t;
+begin
+  undefine q;
+  q.n := 0;
+  for i : 0..KEPT_SLOTS-1 do
+    if i < kept.n then
+      q.m[q.n] := kept.m[i];
+      q.n := q.n + 1;
+    endif;
+  endfor;
+  for i : 0..EV_SLOTS-1 do
+    if i < events.n then
+      q.m[q.n] := events.m[i];
+      q.n := q.n + 1;
+    endif;
+  endfor;
+  events := q;
+  ev_next := (ev_next + EV_IDS * KEPT_EVENTS - kept.n) % EV_IDS;
+  ev_seq := (ev_seq + SEQ_IDS - kept.n) % SEQ_IDS;
+  replay_due := true;
+  undefine kept;
+  kept.n := 0;
+  undefine to_host;
+  to_host.n := 0;
+end;
+
+procedure keep_written(m : msg_t);
+begin
+  if kept.n = KEPT_EVENTS then
+    for i : 0..KEPT_SLOTS-1 do
+      if i < KEPT_SLOTS-1 then kept.m[i] := kept.m[i+1]; endif;
+    endfor;
+    kept.n := kept.n - 1;
+  endif;
+  kept.m[kept.n] := m;
+  undefine kept.m[kept.n].seq;
+  kept.n := kept.n + 1;
+end;
+
+-- ghost: a was written before b, within half the ghost range
+function before(a : seq_t; b : seq_t) : boolean;
+begin
+  return (b + SEQ_IDS - a) % SEQ_IDS > 0 & (b + SEQ_IDS - a) % SEQ_IDS <= SEQ_IDS / 2;
+end;
+
 -- the STARTED of a START taken in the core cycle just before a host reset
 function started_last() : boolean;
 begin
-  return to_host.n > 0 & sift = S_RUN &
-         to_host.m[to_host.n - 1].kind = K_STARTED & to_host.m[to_host.n - 1].blk = open_blk;
+  if REPLAY then
+    return events.n > 0 & sift = S_RUN &
+           events.m[events.n - 1].kind = K_STARTED & events.m[events.n - 1].blk = open_blk;
+  else
+    return to_host.n > 0 & sift = S_RUN &
+           to_host.m[to_host.n - 1].kind = K_STARTED & to_host.m[to_host.n - 1].blk = open_blk;
+  endif;
 end;
 
 procedure drop_last_out();
 begin
-  undefine to_host.m[to_host.n - 1];
-  to_host.n := to_host.n - 1;
+  if REPLAY then
+    undefine events.m[events.n - 1];
+    events.n := events.n - 1;
+  else
+    undefine to_host.m[to_host.n - 1];
+    to_host.n := to_host.n - 1;
+  endif;
+end;
+
+function started_unread() : boolean;
+begin
+  return exists i : 0..EV_SLOTS-1 do i < events.n & events.m[i].kind = K_STARTED endexists |
+         exists i : 0..OUT_DEPTH-1 do i < to_host.n & to_host.m[i].kind = K_STARTED endexists;
+end;
+
+-- four events written and unread in a full output queue, and more queued
+function full_at_reset() : boolean;
+begin
+  return to_host.n = OUT_DEPTH & events.n > 0 &
+         forall i : 0..OUT_DEPTH-1 do is_event(to_host.m[i]) endforall;
 end;
 
 procedure clear_hview(b : block_t);
@@ -392,6 +540,26 @@ begin
   to_host.n := 0;
   undefine to_chip;
   to_chip.n := 0;
+  undefine events;
+  events.n := 0;
+  if REPLAY then
+    for i : 0..EV_DEPTH-1 do
+      if i < STALE_EVENTS then
+        events.m[i] := new_msg(K_DROPPED, 0);
+        events.m[i].dkind := K_CONFIG;
+        events.m[i].reason := R_MALFORMED;
+        events.n := events.n + 1;
+      endif;
+    endfor;
+  endif;
+  undefine kept;
+  kept.n := 0;
+  ev_next := 0;
+  ev_seq := 0;
+  replay_due := false;
+  h_expect := 0;
+  h_drop := 0;
+  h_taken := 0;
   sift := S_IDLE;
   undefine open_blk;
   budget := BLOCK_BUDGET;
@@ -447,8 +615,11 @@ begin
 end;
 
 -- CHIP: SIFTER
+-- With numbered events the STARTED can wait in the event queue, so the sifter also waits
+-- until the host has read it, as the front end holds det_valid low until then.
 rule "sifter completes a block"
-  sift = S_RUN & budget > 0 & banks_free > 0 & queue_n < 2 & to_host.n < OUT_DEPTH
+  sift = S_RUN & budget > 0 & banks_free > 0 & queue_n < 2 & to_host.n < OUT_DEPTH &
+  (!REPLAY | !started_unread())
 ==>
 begin
   banks_free := banks_free - 1;
@@ -538,10 +709,40 @@ begin
   recon_idle();
 end;
 
+-- CHIP: EVENT QUEUE
+-- An event takes its number when both of its words are in the host output queue.
+rule "event queue writes to the host output"
+  REPLAY & to_host.n < OUT_DEPTH & (replay_due | events.n > 0)
+==>
+var m : msg_t;
+begin
+  -- REPLAY carries its number in the block field, as in the RTL, so EV_IDS must not
+  -- exceed BLOCK_IDS.
+  if replay_due then
+    undefine m;
+    m.kind := K_REPLAY;
+    m.blk := ev_next;
+    write_out(m);
+    replay_due := false;
+  else
+    m := events.m[0];
+    for i : 0..EV_SLOTS-1 do
+      if i < EV_SLOTS-1 then events.m[i] := events.m[i+1]; endif;
+    endfor;
+    undefine events.m[EV_SLOTS-1];
+    events.n := events.n - 1;
+    m.seq := ev_seq;
+    write_out(m);
+    keep_written(m);
+    ev_next := (ev_next + 1) % EV_IDS;
+    ev_seq := (ev_seq + 1) % SEQ_IDS;
+  endif;
+end;
+
 -- CHIP: INDEX TABLES
 -- Commands reach index_tables one step after the other units.
 rule "index_tables takes its command"
-  stage
+  stage & (!REPLAY | event_room())
 ==>
 var p : perm_t;
 begin
@@ -549,7 +750,6 @@ begin
   switch stage_m.kind
     case K_TWRITE:
       if chip_in_use(p) then
-        assert to_host.n < OUT_DEPTH "output queue overflow";
         emit_drop(stage_m, R_IN_USE);
       else
         ready[p] := false;
@@ -568,7 +768,7 @@ end;
 
 -- CHIP: HASH
 rule "hash finishes the head block"
-  hs[head].used & !hs[head].dead & hs[head].tag_ok & hs[head].m_rx & to_host.n < OUT_DEPTH
+  hs[head].used & !hs[head].dead & hs[head].tag_ok & hs[head].m_rx & event_room()
 ==>
 begin
   emit(K_HASH_DONE, hs[head].blk);
@@ -579,7 +779,7 @@ end;
 
 ruleset s : slot_t do
   rule "hash sends a terminal event"
-    hs[s].used & hs[s].ev != E_NONE & to_host.n < OUT_DEPTH &
+    hs[s].used & hs[s].ev != E_NONE & event_room() &
     !exists k : 0..HASH_SLOTS-1 do
       k < (s + HASH_SLOTS - head) % HASH_SLOTS & hs[(head + k) % HASH_SLOTS].ev != E_NONE
     endexists
@@ -588,7 +788,7 @@ ruleset s : slot_t do
     switch hs[s].ev
       case E_FAIL:  emit(K_VFAIL, hs[s].blk);
       case E_DISC:  emit(K_DISCARDED, hs[s].blk);
-      case E_ABAND: emit(K_ABANDONED, hs[s].blk); to_host.m[to_host.n - 1].flag := false;
+      case E_ABAND: emit_flag(K_ABANDONED, hs[s].blk, false);
     endswitch;
     hs[s].ev := E_NONE;
   end;
@@ -605,11 +805,10 @@ end;
 -- ABANDONED events that a unit held through a host reset
 ruleset b : block_t do
   rule "unit sends a held ABANDONED"
-    late_ev[b] & to_host.n < OUT_DEPTH
+    late_ev[b] & event_room()
   ==>
   begin
-    emit(K_ABANDONED, b);
-    to_host.m[to_host.n - 1].flag := false;
+    emit_flag(K_ABANDONED, b, false);
     late_ev[b] := false;
   end;
 endruleset;
@@ -619,11 +818,11 @@ endruleset;
 -- hash load the ABANDONED events of a host reset back to back during the reset, so every
 -- one of them is queued before the decoder takes the first packet after it.
 rule "chip takes a host packet"
-  to_chip.n > 0 & !stage & to_host.n < OUT_DEPTH &
+  to_chip.n > 0 & !stage & decoder_room() &
   (!ABANDON_FIRST | !exists b : block_t do late_ev[b] endexists &
                     !exists s : slot_t do hs[s].used & hs[s].ev = E_ABAND endexists)
 ==>
-var m : msg_t; p : pass_t; s : slot_t; found : boolean; step : step_t;
+var m : msg_t; reply : msg_t; p : pass_t; s : slot_t; found : boolean; step : step_t;
 begin
   m := to_chip.m[0];
   pop_in();
@@ -634,8 +833,9 @@ begin
         open_blk := m.blk;
         sent[m.blk] := 0;
         fate[m.blk] := F_NONE;
-        emit(K_STARTED, m.blk);
-        to_host.m[to_host.n - 1].late := m.late;
+        reply := new_msg(K_STARTED, m.blk);
+        reply.late := m.late;
+        deliver(reply);
       else
         emit_drop(m, R_UNEXPECTED);
       endif;
@@ -723,8 +923,13 @@ begin
   host_rst_left := false;
 
   -- chip
+  if REPLAY & FULL_WITNESS & full_at_reset() then
+    error "a host reset meets a full output queue and more queued events";
+  endif;
   if lose_started then drop_last_out(); endif;
-  if EVENTS_KEPT then
+  if REPLAY then
+    replay_events();
+  elsif EVENTS_KEPT then
     keep_events();
   else
     undefine to_host;
@@ -803,13 +1008,13 @@ rule "detector reset"
 ==>
 begin
   det_rst_left := false;
-  emit(K_ABANDONED, open_blk);
-  to_host.m[to_host.n - 1].flag := true;
+  emit_flag(K_ABANDONED, open_blk, true);
   sift := S_IDLE;
   undefine open_blk;
 end;
 
--- Core reset: everything clears, no event is sent, tables must be loaded again.
+-- Core reset: everything clears, no event is sent, tables must be loaded again. The host
+-- stream reset stays high for two cycles after it, so REPLAY follows with number 0.
 rule "core reset"
   core_rst_left
 ==>
@@ -817,6 +1022,18 @@ begin
   core_rst_left := false;
   undefine to_host;
   to_host.n := 0;
+  if REPLAY then
+    undefine events;
+    events.n := 0;
+    undefine kept;
+    kept.n := 0;
+    ev_next := 0;
+    ev_seq := 0;
+    replay_due := true;
+    h_expect := 0;
+    h_drop := 0;
+    h_taken := 0;
+  endif;
   undefine to_chip;
   to_chip.n := 0;
   sift := S_IDLE;
@@ -1012,6 +1229,26 @@ var m : msg_t; b : block_t;
 begin
   m := to_host.m[0];
   pop_out();
+
+  -- EVENT NUMBERS
+  if m.kind = K_REPLAY then
+    h_drop := (h_expect + EV_IDS - m.blk) % EV_IDS;
+    if h_drop > DROP_FEWER then h_drop := h_drop - DROP_FEWER; else h_drop := 0; endif;
+    h_expect := m.blk;
+    return;
+  endif;
+  if REPLAY & is_event(m) then
+    h_expect := (h_expect + 1) % EV_IDS;
+    if h_drop > 0 then
+      assert before(m.seq, h_taken) "event lost";
+      h_drop := h_drop - 1;
+      return;
+    endif;
+    assert !before(m.seq, h_taken) "event taken twice";
+    assert m.seq = h_taken "event lost";
+    h_taken := (h_taken + 1) % SEQ_IDS;
+  endif;
+
   b := m.blk;
   switch m.kind
     -- A START that was out at a host reset may still be answered after it, ahead of the
@@ -1133,7 +1370,8 @@ end;
 
 -- Everything is settled: this rule keeps the final state from reading as a deadlock.
 rule "all settled"
-  to_host.n = 0 & to_chip.n = 0 & !stage & phase = P_IDLE & queue_n = 0 & host_settled() &
+  to_host.n = 0 & to_chip.n = 0 & events.n = 0 & !replay_due & !stage & phase = P_IDLE & queue_n = 0 &
+  host_settled() &
   !exists s : slot_t do hs[s].used endexists &
   !exists b : block_t do late_ev[b] endexists
 ==>
@@ -1159,5 +1397,11 @@ invariant "the host keeps only delivered keys"
     hv[b].st != H_CLOSED | hv[b].outcome != O_KEY | fate[b] = F_KEY
   endforall;
 
+-- Once the host has read everything and dropped its repeats, it has taken every event written.
+invariant "no written event is lost"
+  !REPLAY | to_host.n != 0 | replay_due | h_drop != 0 | !before(h_taken, ev_seq);
+
 liveness "the exchange can always settle"
-  !SETTLE_CHECK | (to_host.n = 0 & to_chip.n = 0 & phase = P_IDLE & queue_n = 0 & host_settled());
+  !SETTLE_CHECK |
+  (to_host.n = 0 & to_chip.n = 0 & events.n = 0 & !replay_due & phase = P_IDLE & queue_n = 0 &
+   host_settled());

@@ -16,70 +16,112 @@ trim() {
 # CASES
 # name | model | expected verdict (pass or error) | text of the expected error | constant overrides
 cases=(
-  "exchange|exchange.m|pass||BLOCK_BUDGET=1"
-  "exchange_two_blocks|exchange.m|pass||EARLY_SENDS=0 TABLE_CHANGES=false SETTLE_CHECK=false"
-  "exchange_tag_at_push|exchange.m|error|peer TAG taken before the chip sent its own|BLOCK_BUDGET=1 TAG_AT_PUSH=true"
-  "exchange_events_lost|exchange.m|error|deadlock|EVENTS_KEPT=false DET_RESET=false CORE_RESET=false"
-  "exchange_tag_after_send|exchange.m|pass||DET_RESET=false CORE_RESET=false TABLE_CHANGES=false"
-  "exchange_host_reset_tables|exchange.m|pass||DET_RESET=false CORE_RESET=false EARLY_SENDS=0 SETTLE_CHECK=false"
+  "exchange|exchange.m|pass||BLOCK_BUDGET=1 SETTLE_CHECK=false"
+  "exchange_two_blocks|exchange.m|pass||EARLY_SENDS=0 TABLE_CHANGES=false SETTLE_CHECK=false CORE_RESET=false"
+  "exchange_tag_at_push|exchange.m|error|peer TAG taken before the chip sent its own|BLOCK_BUDGET=1 SETTLE_CHECK=false TAG_AT_PUSH=true"
+  "exchange_events_lost|exchange.m|error|deadlock|BLOCK_BUDGET=1 EVENTS_KEPT=false DET_RESET=false CORE_RESET=false"
+  "exchange_tag_after_send|exchange.m|pass||BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false"
+  "exchange_host_reset_tables|exchange.m|pass||BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false EARLY_SENDS=0 SETTLE_CHECK=false"
   "exchange_start_at_next|exchange.m|error|STARTED taken for the wrong START|DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=0"
-  "exchange_start_one_past|exchange.m|pass||DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1"
-  "exchange_start_before_abandon|exchange.m|pass||DET_RESET=false CORE_RESET=false TABLE_CHANGES=false ABANDON_FIRST=false"
+  "exchange_start_one_past|exchange.m|pass||BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1"
+  "exchange_start_before_abandon|exchange.m|pass||BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false ABANDON_FIRST=false"
   "exchange_one_past_before_abandon|exchange.m|error|mask words of a block that is not open|DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1 ABANDON_FIRST=false"
-  "exchange_detector_reset|exchange.m|pass||HOST_RESET=false CORE_RESET=false SETTLE_CHECK=false"
-  "exchange_core_reset|exchange.m|pass||HOST_RESET=false DET_RESET=false"
-  "exchange_repeat|exchange.m|pass||HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1"
-  "exchange_no_pass_check|exchange.m|error|peer packet of an earlier step taken again|HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1 NO_PASS_CHECK=true"
-  "pipeline|pipeline.m|pass||"
+  "exchange_detector_reset|exchange.m|pass||BLOCK_BUDGET=1 HOST_RESET=false CORE_RESET=false SETTLE_CHECK=false"
+  "exchange_core_reset|exchange.m|pass||BLOCK_BUDGET=1 HOST_RESET=false DET_RESET=false"
+  "exchange_repeat|exchange.m|pass||BLOCK_BUDGET=1 HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1"
+  "exchange_no_pass_check|exchange.m|error|peer packet of an earlier step taken again|BLOCK_BUDGET=1 HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1 NO_PASS_CHECK=true"
+  "exchange_replay|exchange.m|pass||REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false"
+  "exchange_replay_full|exchange.m|error|a host reset meets a full output queue and more queued events|REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false FULL_WITNESS=true"
+  "exchange_replay_three_kept|exchange.m|error|event lost|REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false KEPT_EVENTS=3"
+  "exchange_replay_drop_fewer|exchange.m|error|event taken twice|REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false DROP_FEWER=1"
+  "exchange_replay_four_numbers|exchange.m|error|event taken twice|REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false EV_IDS=4"
+  "exchange_replay_core_reset|exchange.m|pass||REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false TABLE_CHANGES=false EARLY_SENDS=0 SETTLE_CHECK=false"
+  "exchange_replay_detector_reset|exchange.m|pass||REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 HOST_RESET=false CORE_RESET=false TABLE_CHANGES=false EARLY_SENDS=0"
+  "pipeline|pipeline.m|pass||BLOCK_BUDGET=1"
   "pipeline_no_table_delay|pipeline.m|pass||TABLE_DELAY=false"
-  "pipeline_four_stale_events|pipeline.m|pass||STALE_EVENTS=4"
+  "pipeline_four_stale_events|pipeline.m|pass||STALE_EVENTS=4 BLOCK_BUDGET=1"
   "pipeline_three_stale_events|pipeline.m|pass||STALE_EVENTS=3 BLOCK_BUDGET=3 COMMANDS=false"
   "pipeline_queued_into_reset|pipeline.m|error|no block from before a host reset is reconciled after it|STALE_EVENTS=3 BLOCK_BUDGET=3 COMMANDS=false ABANDON_LATE=false"
   "pipeline_no_in_use|pipeline.m|error|the gather reads a ready table that no write touches|NO_IN_USE=true"
 )
 
-total=0
-met=0
-known=0
-printf '%-34s %-6s %-8s %12s %8s  %s\n' case expect verdict states seconds result
-
+selected=()
 for entry in "${cases[@]}"; do
-  IFS='|' read -r name model expect expect_text overrides <<< "$entry"
-  if [ "$#" -gt 0 ] && [[ " $* " != *" $name "* ]]; then
-    continue
+  name="${entry%%|*}"
+  if [ "$#" -eq 0 ] || [[ " $* " == *" $name "* ]]; then
+    selected+=("$entry")
   fi
-  total=$((total + 1))
-  dir="$out/$name"
+done
+
+# BUILD
+# Compiling takes most of the wall time of the set, so every case is generated and
+# compiled ahead of the runs, as many at once as the runs have threads. The verifiers are
+# built with -O1, because -O2 took more than twice as long to compile, more than the
+# faster search gave back.
+build_case() {
+  local name="$1" model="$2" overrides="$3"
+  local dir="$out/$name"
   rm -rf "$dir"
   mkdir -p "$dir"
   cp "$here/$model" "$dir/model.m"
-
   for pair in $overrides; do
     key="${pair%%=*}"
     value="${pair#*=}"
     if ! grep -Eq "^  $key +: " "$dir/model.m"; then
-      echo "$name: no constant $key in $model" >&2
-      exit 2
+      echo "no constant $key in $model" > "$dir/build.log"
+      return
     fi
     sed -Ei "s/^(  $key +: )[^;]+;/\1$value;/" "$dir/model.m"
   done
+  if ! rumur --threads "$threads" --deadlock-detection stuck --output "$dir/model.c" "$dir/model.m" \
+       > "$dir/rumur.log" 2>&1; then
+    echo "rumur failed, see $dir/rumur.log" > "$dir/build.log"
+  elif ! cc -O1 -mcx16 -o "$dir/verifier" "$dir/model.c" -lpthread > "$dir/cc.log" 2>&1; then
+    echo "cc failed, see $dir/cc.log" > "$dir/build.log"
+  fi
+}
+
+build_start=$(date +%s)
+running=0
+for entry in "${selected[@]}"; do
+  IFS='|' read -r name model expect expect_text overrides <<< "$entry"
+  build_case "$name" "$model" "$overrides" &
+  running=$((running + 1))
+  if [ "$running" -ge "$threads" ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+done
+wait
+echo "built ${#selected[@]} verifiers in $(( $(date +%s) - build_start )) s"
+
+total=0
+met=0
+known=0
+printf '%-34s %-6s %-8s %12s %12s %8s  %s\n' case expect verdict states rules seconds result
+
+for entry in "${selected[@]}"; do
+  IFS='|' read -r name model expect expect_text overrides <<< "$entry"
+  total=$((total + 1))
+  dir="$out/$name"
 
   # RUN
   verdict=broken
   detail=""
   states=""
+  rules=""
   start=$(date +%s)
-  if ! rumur --threads "$threads" --deadlock-detection stuck --output "$dir/model.c" "$dir/model.m" \
-       > "$dir/rumur.log" 2>&1; then
-    detail="rumur failed, see $dir/rumur.log"
-  elif ! cc -O2 -mcx16 -o "$dir/verifier" "$dir/model.c" -lpthread > "$dir/cc.log" 2>&1; then
-    detail="cc failed, see $dir/cc.log"
+  if [ -s "$dir/build.log" ]; then
+    detail="$(cat "$dir/build.log")"
+  elif [ ! -x "$dir/verifier" ]; then
+    detail="no verifier built"
   else
     set +e
     timeout "$limit" "$dir/verifier" > "$dir/verifier.log" 2>&1
     status=$?
     set -e
     states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$dir/verifier.log" | tail -1 | tr -dc '0-9' || true)
+    rules=$(grep -Eo '[0-9]+ rules fired' "$dir/verifier.log" | tail -1 | tr -dc '0-9' || true)
     if [ "$status" -eq 124 ]; then
       detail="timed out after ${limit} s"
     elif [ "$status" -eq 0 ] && grep -q 'No error found' "$dir/verifier.log"; then
@@ -115,12 +157,12 @@ for entry in "${cases[@]}"; do
       fi
     done < <(grep -v '^#' "$faults" | grep '|')
   fi
-  printf '%-34s %-6s %-8s %12s %8s  %s\n' "$name" "$expect" "$verdict" "${states:--}" "$seconds" "$result"
+  printf '%-34s %-6s %-8s %12s %12s %8s  %s\n' "$name" "$expect" "$verdict" "${states:--}" "${rules:--}" "$seconds" "$result"
 done
 
 # VERDICT
 failed=$((total - met))
-echo "model: $met of $total cases met their expectation, $failed failed ($known known misses on RTL faults, $((failed - known)) unexpected)"
+echo "model: $met of $total cases met their expectation, $failed failed ($known known misses on RTL faults, $((failed - known)) unexpected), $(( $(date +%s) - build_start )) s in all"
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
