@@ -94,7 +94,7 @@
       "+test=verify_fail,core_reset",
       "+test=exchange,pipeline_three_stale_events,discard_ring,perm_timing",
       "+test=exchange_tag_after_send,host_reset_crossings",
-      "+test=tag_wait"
+      "+test=tag_wait,det_reset_started_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1066,7 +1066,7 @@ them for over 50 um.
 Faults of the frozen RTL
 ------------------------
 
-Three bench runs show faults of the frozen RTL. They stay failing, each
+Four bench runs show faults of the frozen RTL. They stay failing, each
 with a row in the pending list, until a functional ECO fixes them.
 
 .. list-table::
@@ -1084,6 +1084,14 @@ with a row in the pending list, until a functional ECO fixes them.
        the traffic is legal.
      - ``PARITY`` pass 1 of block 4 before the ``SYNDROME`` pass 2 of block 3,
        and blocks 1 and 4 never finish
+   * - ``det_reset_started_order`` (sign-off bench)
+     - The output arbiter takes the ``ABANDONED`` of a detector reset, which
+       travels with the mask words, ahead of queued events. When the
+       ``STARTED`` of the open block still waits in the event queue, for
+       instance behind a full host output queue, the ``ABANDONED`` reaches
+       the host first (model fault 4 under "Faults found")
+     - ``ABANDONED`` (cause 1) of block 32 read as event 5, ahead of its
+       ``STARTED`` (event 6)
    * - ``host_reset_crossings`` under the reset probe (``make reset-bench``)
      - ``key_rd_ptr`` can capture 0 from its clearing synchronizer at a host
        reset, see "Reset-domain crossings"
@@ -1093,8 +1101,9 @@ with a row in the pending list, until a functional ECO fixes them.
        reset and whose data is already cleared
      - ``DROPPED`` for a packet that the host never sent
 
-While ``tag_wait`` fails, the sign-off mutant check cannot judge any mutant,
-because it needs every run to pass with no mutant on.
+While ``tag_wait`` and ``det_reset_started_order`` fail, the sign-off
+mutant check cannot judge any mutant, because it needs every run to pass
+with no mutant on.
 
 Mutants that no bench run kills
 -------------------------------
@@ -1913,8 +1922,12 @@ fourth is open.
    block. In the chip this needs the ``STARTED`` to wait in the event queue
    for the few core cycles until the marker is queued, for instance behind
    a full host output queue. The cases without ``REPLAY`` cannot show it,
-   because their ``STARTED`` enters the output queue at once. No bench run
-   covers it, and neither the RTL nor the interface note has been changed.
+   because their ``STARTED`` enters the output queue at once. The bench run
+   ``det_reset_started_order`` shows it on the RTL: after a core reset the
+   host holds its output, ``REPLAY`` and three ``DROPPED`` reports fill the
+   output queue, and the ``STARTED`` of the next block waits in the event
+   queue while the detector reset strikes. The run fails, and neither the
+   RTL nor the interface note has been changed.
 
 Modelling errors
 ~~~~~~~~~~~~~~~~

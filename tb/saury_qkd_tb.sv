@@ -69,6 +69,7 @@ module saury_qkd_tb;
   localparam int S_DET_CROSSINGS  = 19;
   localparam int S_QUEUE_FULL     = 20;
   localparam int S_TAG_WAIT       = 21;
+  localparam int S_STARTED_ORDER  = 22;
 
   localparam int DET_OFF     = 0;
   localparam int DET_RUN     = 1;
@@ -2368,6 +2369,68 @@ module saury_qkd_tb;
     if (!segment_settled(0, 1'b1)) fail("segment not settled within 300 us of the end of block 4");
   endtask
 
+  // DETECTOR RESET WITH STARTED QUEUED
+  // The host output is held from the phase's core reset on. REPLAY and three DROPPED reports fill
+  // the output FIFO, so the STARTED of the next START waits in the event queue when the detector
+  // reset comes. The check rests on the interface note's sentence "The host ignores an ABANDONED
+  // for a block that it does not hold open" (Starting and resets): an ABANDONED of block b that
+  // arrives ahead of the STARTED of b is ignored, and the host then holds b open although the
+  // events table makes it void on both sides. It must therefore follow the STARTED.
+  task automatic run_det_reset_started_order();
+    int first;
+    int count;
+    int started_at;
+    int abandoned_at;
+    int waited;
+    first = spare_number();
+    out_hold = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send_config(5, 16'h0000);
+      expect_drop(MALFORMED, T_CONFIG, 0, 1'b0);
+    end
+    wait_sent();
+    host_cycles(40);
+
+    count = started_count;
+    starts_expected = starts_expected + 1;
+    expected_start = first;
+    send_simple(T_START, 4'd0, first);
+    wait_sent();
+    host_cycles(20);
+    $display("%0.1f ns: START %0d taken with the host output held, detector reset follows", $realtime, first);
+    abandon_cause = 1;
+    pulse_resets(1'b0, 1'b1, 1'b0, 200.0, NONE);
+    host_cycles(40);
+    out_hold = 1'b0;
+
+    // A STARTED and an ABANDONED are two words each, so one poll per host cycle sees them apart.
+    started_at = NONE;
+    abandoned_at = NONE;
+    waited = 0;
+    while ((started_at == NONE || abandoned_at == NONE) && waited < 500) begin
+      @(posedge host_clk);
+      if (started_at == NONE && started_count > count) started_at = started_event;
+      if (abandoned_at == NONE && abandoned_det_block != NONE) abandoned_at = event_count;
+      waited++;
+    end
+    $display("%0.1f ns: STARTED of block %0d read as event %0d, ABANDONED of block %0d as event %0d", $realtime,
+             first, started_at, abandoned_det_block, abandoned_at);
+    if (started_at == NONE) fail($sformatf("no STARTED for block %0d after the detector reset", first));
+    if (abandoned_at == NONE) fail($sformatf("no ABANDONED for block %0d after the detector reset", first));
+    else if (abandoned_det_block != first)
+      fail($sformatf("ABANDONED names block %0d, the open block is %0d", abandoned_det_block, first));
+    if (started_at != NONE && abandoned_at != NONE && abandoned_at < started_at)
+      fail($sformatf("ABANDONED (cause 1) of block %0d read as event %0d, ahead of its STARTED (event %0d), so the host holds the abandoned block open",
+                     first, abandoned_at, started_at));
+
+    // The chip takes a new segment and completes it. A failed order check stops the phase 3 us
+    // later, so this part runs only when the order is right.
+    abandon_cause = 0;
+    setup_chip();
+    start_segment(0);
+    wait_settled(0, 1'b1);
+  endtask
+
   // RESETS ACROSS TRANSFERS
   // Each pair of rounds starts from a core reset and runs segment 0, then segment 1, with a host or
   // detector reset in mid-traffic in each. Every other host round puts the reset two to six core
@@ -2774,6 +2837,7 @@ module saury_qkd_tb;
       "det_reset_crossings":         scenario = S_DET_CROSSINGS;
       "host_reset_queue_full":       scenario = S_QUEUE_FULL;
       "tag_wait":                    scenario = S_TAG_WAIT;
+      "det_reset_started_order":     scenario = S_STARTED_ORDER;
       default: return 1'b0;
     endcase
     return 1'b1;
@@ -2791,7 +2855,8 @@ module saury_qkd_tb;
     end
     case_name = (case_given != "") ? case_given : (scenario == S_CORE_RESET) ? "all_resets"
                 : (scenario == S_HOST_CROSSINGS) ? "host_reset" : (scenario == S_DET_CROSSINGS) ? "det_reset"
-                : (scenario == S_QUEUE_FULL || scenario == S_TAG_WAIT) ? "workload" : name;
+                : (scenario == S_QUEUE_FULL || scenario == S_TAG_WAIT) ? "workload"
+                : (scenario == S_STARTED_ORDER) ? "exchange" : name;
     random_state = 32'h2545_f491 + 7919 * scenario;
 
     folder = {"tests/cases/", case_name, "/"};
@@ -2849,6 +2914,7 @@ module saury_qkd_tb;
           S_DET_CROSSINGS:  run_reset_crossings(1'b0);
           S_QUEUE_FULL:     run_queue_full();
           S_TAG_WAIT:       run_tag_wait();
+          S_STARTED_ORDER:  run_det_reset_started_order();
           default:          run_plain();
         endcase
         #3000.0;
