@@ -9,7 +9,8 @@ port timing, clocks and resets, test mode, power and the hand-off views.
 Port behaviour and packets are in the interface note, and the algorithms
 in the specification.
 
-Every figure below comes from run ``closure-12`` of commit ``2db1ab6``.
+Every figure below comes from run ``closure-13`` of commit ``4cb4c73``, whose
+layout equals that of closure-12.
 
 Pads
 ----
@@ -236,7 +237,7 @@ on every output.
 
 The 10 pF board load lies above the output pad's own Liberty limit, though
 inside its delay tables, so sign-off times the output pads on the tables
-and does not judge their pad-side slew. In run closure-12 the outputs keep
+and does not judge their pad-side slew. In run closure-13 the outputs keep
 3.029 ns of setup margin and 6.140 ns of hold margin at the slow corner.
 
 Resets and start-up
@@ -294,7 +295,7 @@ The 16 chains hold 6,646 flops, each chain within one functional domain:
 14 chains of 439 or 440 flops on ``core_clk``, chain 1 of 260 on
 ``det_clk`` and chain 13 of 232 on ``host_clk``. The project's scan flush
 check passes a pattern through all 16 chains of the final netlist (run
-closure-12).
+closure-13).
 
 Power
 -----
@@ -323,7 +324,7 @@ ring only.
 Full load is the sustained run of the testbench (``test=workload``) from
 215,526 to 305,466 ns, in which sifting, reconciliation and the hash are all
 busy. Sign-off's power check puts the chip at 60.8 mW there, at the typical
-corner, of which 18.98 mW is in the pads (run closure-12). The IR analysis
+corner, of which 18.98 mW is in the pads (run closure-13). The IR analysis
 leaves the pads' own current out and feeds the remaining 41.8 mW to the grid
 from the supply pads' pins on TopMetal2.
 
@@ -333,7 +334,7 @@ Static IR drop
 The specification allows 2% per rail at 1.25 times full-load power, which
 sign-off applies as 1.6% at full-load power.
 
-.. list-table:: Static drop (run closure-12)
+.. list-table:: Static drop (run closure-13)
    :header-rows: 1
 
    * - Net
@@ -361,11 +362,11 @@ Current density
 ``scripts/current_density.py`` scales the branch currents of sign-off's IR
 analysis by 1.25 and divides each by the width of the supply metal, or the
 number of cuts, under it. The limits are the ``DCCURRENTDENSITY`` values of
-the technology LEF. In run closure-12 the check read that run's database and
+the technology LEF. In run closure-13 the check read that run's database and
 the currents of its ``ir`` check, and each of the 984,019 branches was
 matched to a supply shape or carries under 1 uA.
 
-.. list-table:: Worst branch per layer at 1.25 times full load (run closure-12)
+.. list-table:: Worst branch per layer at 1.25 times full load (run closure-13)
    :header-rows: 1
 
    * - Layer
@@ -476,7 +477,7 @@ The read-back runs in four sessions, and any failure stops the target:
   netlist with shapes, placed as often as the netlist names it.
 * ``views_pinout.log``: the pinout check of section "Pads".
 
-On closure-12's views the read-back gave 66 ports (70 in the supply
+On closure-13's views the read-back gave 66 ports (70 in the supply
 netlist), 896 spare cells in 64 clusters (two flops, two multiplexers, six
 gates and four tie cells each), and 52,354 netlist cells of 60 kinds and
 883,453 metal fill cells placed in the GDS. When these checks were added,
@@ -488,17 +489,20 @@ removed, and a pinout table with two signals of one row swapped.
 Known limits
 ------------
 
-Run closure-12 is not signed off. Its sign-off reads ``SIGNOFF OPEN
-saury_qkd (not signed off): 27 passed; open: routing``. Release 1.5 is
-commit ``b7d0615`` on this build.
+Run closure-13 is not signed off. Its sign-off reads ``SIGNOFF OPEN
+saury_qkd (not signed off): 23 passed; open: bench, coverage, mutants,
+gatesim, routing``. Release 1.6 is commit ``a012890`` on this build. Four
+design faults of the frozen RTL hold the bench, its gate-level runs and the
+reset probe (specification, section "Faults of the frozen RTL"), and the
+coverage and mutant checks judge nothing while they stand.
 
-The one open item is the routing check's top-layer item. It counts the 66
+The open layout item is the routing check's top-layer item. It counts the 66
 signal bond pads as signal metal on TopMetal2, because the kit's I/O LEF
 draws each signal pad's pin from Metal2 up to TopMetal2. The project's
 ``signal_layers`` check stands in for it and found no wire or via above
-Metal5 on any of the 51,222 signal and clock nets in run closure-12.
+Metal5 on any of the 51,222 signal and clock nets in run closure-13.
 
-The project's own checks have no miss in run closure-12. Clock slew is
+The project's own checks have no miss in run closure-13 but the reset probe. Clock slew is
 0.179 ns at worst against 0.220 ns, core utilization is 55.22% against
 56%, and no cell of the array lies outside its slot. DRC found the layout
 clean on the full deck of 863 rules with density.
@@ -512,7 +516,7 @@ The views have limits of their own:
   at -40 C.
 * Both netlists leave out the physical-only cells: core fillers, decap,
   pad fillers, corners and the 84 bond pads. Sign-off's LVS compared all
-  173,598 instances of the database, these included (run closure-12), so an
+  173,598 instances of the database, these included (run closure-13), so an
   LVS run on ``saury_qkd_pg.v`` must ignore them.
 * Sign-off's antenna check does not reach the inputs of
   ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate

@@ -387,3 +387,21 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean; 0 antenna nets; routing open on the tool row alone; clock budgets met; own clock slew 0.179 ns at worst, every own check passed
      - 876,558 (55.22%)
      - ``closure-12.rst``, ``release-1.5.rst``
+   * - bench-3 and model-6
+     - RTL bench, reset probe, crossing query, proofs and Murphi models of commits 8df516f to 4cb4c73
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-3.rst``
+   * - closure-13
+     - make signoff of commit 4cb4c73 from an empty build, equal to closure-12 through the GDS; release 1.6 (commit a012890 on this build)
+     - +0.661
+     - 0.00
+     - +0.016 (fast, both modes)
+     - 0
+     - router 0; DRC clean; LVS clean; 0 antenna nets; open on the routing tool row and on the bench entry of two design faults; reset probe 2 of 11 runs failed on design faults
+     - 876,558 (55.22%)
+     - ``closure-13.rst``, ``release-1.6.rst``

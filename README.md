@@ -10,11 +10,11 @@ Toeplitz hash into a final key of up to 2,048 bits that leaves only on the
 key port. The chip has eleven SRAMs and 84 pads and is signed off as one flat
 level, `saury_qkd`. It is not signed off yet.
 
-![placed design](runs/closure-12/place.png)
+![placed design](runs/closure-13/place.png)
 
-The placed design of run closure-12: macros outlined in white, the array's
+The placed design of run closure-13: macros outlined in white, the array's
 slot between hash buffer and seed RAM dashed, fences and capture strips in
-magenta, cells coloured by unit. The filled GDS is in runs/closure-12/final.png.
+magenta, cells coloured by unit. The filled GDS is in runs/closure-13/final.png.
 
 | Colour | Cells | Colour | Cells |
 |---|---|---|---|
@@ -26,79 +26,102 @@ magenta, cells coloured by unit. The filled GDS is in runs/closure-12/final.png.
 | teal | `hash_buffer` | grey | `seed_ram` |
 | peach | `sifter` | olive | `toeplitz` outside the array |
 
-Release 1.5 is the build of run closure-12. It is not signed off: its
-release run reads `SIGNOFF FAIL saury_qkd (not signed off): 29 passed;
-failed: routing`, where the one failed item is the routing check's
-top-layer item, a `tool:` row (runs/release-1.5.rst).
-Every other sign-off item and every own check passes, the clock slew
-check that release 1.4 missed included.
+Release 1.6 is the build of run closure-13. It is not signed off. Its
+release run reads `SIGNOFF FAIL saury_qkd (not signed off): 25 passed;
+failed: bench, coverage, mutants, gatesim, routing` (runs/release-1.6.rst). Besides the
+routing check's `tool:` row, four design faults of the frozen RTL are open.
+The bench, the Murphi model and the new reset-crossing probe found them
+after release 1.5, and they wait for a functional ECO. The layout repeats
+closure-12 byte for byte, so every layout figure is unchanged.
 
-| Target | Release 1.5 (run closure-12) | Release 1.4 (run closure-11) |
+| Target | Release 1.6 (run closure-13) | Release 1.5 (run closure-12) |
 |---|---|---|
-| setup at 8.695 ns, slow corner, extracted | met, +0.661 ns | met, +0.672 ns |
-| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | met, +0.016 ns at worst (fast) |
+| setup at 8.695 ns, slow corner, extracted | met, +0.661 ns | met, +0.661 ns |
+| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | the same |
 | hash cycles per block at 128 columns, at most 2,200 | 2,164.5 (2,886 at 96 columns) | the same |
 | hash output bits, at least 2,048 | 2,048 | 2,048 |
 | reconciliation no slower than the hash | 1,846 against 2,886 cycles | the same |
 | planned size 37,912 logic cells at 96 columns (first estimate 31,000) | 37,911 after synthesis | the same |
-| utilization at most 56% of the frozen square core | met, 55.22% (876,558 um2 of cells); core 1,814.4 um, die 2,534 um | met, 55.22% (876,524 um2) |
+| utilization at most 56% of the frozen square core | met, 55.22% (876,558 um2 of cells); core 1,814.4 um, die 2,534 um | the same |
 | static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | the same |
 | current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | the same |
 | DRC and LVS clean without waiver | both clean | both clean |
 | no antenna violation | none | none |
 | decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | the same |
 | no cell over 200 um from a spare cluster | 161.0 um at most, own check | the same |
-| clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | both met; own check 0.179 ns slow, 0.139 ns typical, 0.112 ns fast | sign-off met; own check missed, 0.276 ns slow and 0.221 ns typical at one pin |
-| clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.382, 2.479, 0.310 and 0.066 ns | met: 0.386, 2.482, 0.310 and 0.066 ns |
+| clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | both met; own check 0.179 ns slow, 0.139 ns typical, 0.112 ns fast | the same |
+| clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.382, 2.479, 0.310 and 0.066 ns | the same |
 | port skew at port registers | met in both modes (shift 0.496 ns) | the same |
 | slew, capacitance and fanout | met | met |
 | signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row | the same |
-| bench, gate-level runs, coverage, mutants | all 12 bench entries (18 runs) pass on RTL and netlists; 98.8% lines, 97.6% branches; 27 of 30 and 20 of 20 mutants caught | the same |
-| model check of the reconciliation exchange | not run again | not run again (20 of 20 cases in run model-5, outside CI) |
+| bench on RTL and netlists | 21 of 23 runs pass; `tag_wait` and `det_reset_started_order` fail on design faults | all 12 entries (18 runs) pass |
+| coverage and mutants | not judged while those two runs fail; in a scratch copy without them 99.1% lines, 97.7% branches, 27 of 30 and 20 of 20 mutants caught | 98.8% lines, 97.6% branches; 27 of 30 and 20 of 20 |
+| surviving mutants | 2 of 3 proved harmless (`make formal`), 1 neither killed nor proved | 3, reasoned only |
+| reset-domain crossings | 219 found in the netlist, all in the specification's table; the probe passes 9 of 11 runs, 2 fail on design faults | not analysed |
+| model check of the reconciliation exchange | 26 of 27 cases (run model-6), replay checked, 1 known miss on a design fault | not run again |
 
-The release 1.5 figures come from run closure-12 (runs/closure-12.rst and
+The release 1.6 figures come from run closure-13 (runs/closure-13.rst and
 runs/signoff.csv from its `--record`), one `make signoff` of commit
-2db1ab6 in a fresh clone with an empty build. A second build of the same
-commit matched it byte for byte through the GDS and passed its own
-sign-off run. runs/release-1.5.rst holds the release run and the
-comparison with release 1.4, and runs/index.rst the table of runs.
+4cb4c73 in a fresh clone with an empty build, and from run bench-3
+(runs/bench-3.rst) for the verification work. runs/release-1.6.rst holds
+the release run and the comparison with release 1.5, and runs/index.rst
+the table of runs.
 
 Closed and open
 ---------------
 
 Closed: the specification, interface note, integration notes, review
-table and checklist record (doc/, with release 1.5's figures); the
-reference model and cases; the full RTL and testbench, whose bench,
-gate-level runs, coverage and mutants pass; the constraints by mode; the
-flow from synthesis to a GDS with seal ring and fill; the hand-off views
-(`make views`); the clock distribution and its budgets; and every
-sign-off and own check of release 1.5 but the one below.
+table and checklist record (doc/, with release 1.6's figures); the
+reference model and cases; the full RTL; the constraints by mode; the flow
+from synthesis to a GDS with seal ring and fill; the hand-off views
+(`make views`); the clock distribution and its budgets; and every layout
+sign-off item and own layout check.
 
-Open, in signoff/pending with its reason: the routing check's top-layer
-item is a `tool:` row. It counts the 66 signal bond pads, which the kit's
-pads draw on TopMetal2, as signal metal above Metal5. signoff 1.6d read
-the same 66 nets again in closure-12. The project's `signal_layers` check
-stands in and passes.
+Open, each in signoff/pending with its figure and cause:
+
+* The routing check's top-layer item is a `tool:` row. It counts the 66
+  signal bond pads, which the kit's pads draw on TopMetal2, as signal
+  metal above Metal5. signoff 1.6d read the same 66 nets again in
+  closure-13. The project's `signal_layers` check stands in and passes.
+* Recon's queue of sifted blocks holds two entries, while the key-bank
+  slots let three blocks wait behind a reconciled block whose `TAG` waits
+  on a slowly read host output. The bench run `tag_wait` fails on it.
+* A detector reset's `ABANDONED` rides with the mask words and can reach
+  the host ahead of the `STARTED` of its block, so the host opens a block
+  that the chip has abandoned. The Murphi case
+  `exchange_replay_detector_reset` found it, and the bench run
+  `det_reset_started_order` fails on it.
+* At a host reset the key port's read pointer copy can capture 0, and a
+  256-byte key with bytes left in the key FIFO is then neither sent whole
+  nor abandoned. The packet decoder can take a header whose valid is from
+  before the reset and whose data is already cleared, and report
+  `DROPPED` for a packet that the host never sent. `make reset-bench`
+  fails on both.
+* While the entry of the two failing bench runs fails, the sign-off
+  coverage and mutant checks judge nothing, and the gate-level runs of
+  that entry fail too.
+
+The RTL stays frozen, and the four faults wait for a functional ECO
+(specification, section "Faults of the frozen RTL").
 
 Known weaknesses, which no check fails on:
 
-* A block completed while recon's own event queue is full during a host
-  reset is covered by the model check, not by a bench run: the bench
-  reaches the abandon cycle with the queue nearly empty.
-* Two bench runs restart at `START 0` after a host reset, where the
-  interface note now asks for a number past every old block. They wait
-  10 us instead.
-* Three mutants of the full draw survive. The specification gives the
-  reasoning for each, which is not proved.
-* The Murphi model treats events after a host reset as delivered exactly
-  once. That rests on reading the RTL's replay, not on a check. It also
-  holds one copy of the index tables' control, as the two copies take the
-  same inputs.
-* No reset-domain crossing check was run. The host output FIFO's ready
-  falls with the asynchronous host reset and reaches core flops in the
-  output arbiter, the mask queue and recon's packet register. The stream
-  reset clears or abandons their state two core cycles later, and the
-  event queue takes the pop into a flop first.
+* The bench cannot see recon's event queue, so nothing in the sign-off
+  bench fails if `host_reset_queue_full` stops filling it. The probe's
+  cover point does, and reaching it rests on sub-cycle reset offsets.
+* The probe forces unit input ports rather than each flop, so the flops
+  inside one unit always take the same side of a crossing.
+* The crossing query leaves out test mode and output ports, knows
+  synchronizers by module name, and accepts the core reset into registers
+  without reset by one row, on an argument that is not checked.
+* The sign-off crossing runs meet only a few of the transfer cycles that
+  the probe's 64 rounds reach.
+* The mutant proofs rest on assumptions read from the consumers' RTL, and
+  the step that joins the two index table proofs was read, not proved.
+* The Murphi replay is checked at one block and one host reset, with
+  event numbers modulo 5, and eleven older cases were cut to one block to
+  stay within five minutes.
+* Block numbers never wrap in a bench run.
 * The clock tree's latency balancing estimates its chains' delays at the
   slow corner. At the fast corner a delay cell and a buffer scale
   differently, and closure-10's one hold miss was a scan link between
@@ -108,20 +131,20 @@ Known weaknesses, which no check fails on:
   capacitance is about half of the extracted one, so a branch routed
   round a macro is first seen at the ECO. The ECO's fix for a far load
   that is not a clock buffer, a repeater, has not run in any build.
-* The ECO's hold margin of 0.12 ns costs hold cells: 627 in closure-12,
+* The ECO's hold margin of 0.12 ns costs hold cells: 627 in closure-13,
   where trial t20 left 236 at 0.08 ns on the same routes.
 * The worst setup paths (+0.661 ns) all start at one host decoder flop
   and cross about 1.2 mm to recon's event queue, 2.3 to 2.8 ns of them in
   repair buffers.
-* Serial chains of placement repair buffers (2,278 links, 18,716 um2 in
-  closure-12) remain under the fanout limit of eight.
+* Serial chains of placement repair buffers (2,278 links, 18,716 um2)
+  remain under the fanout limit of eight.
 * The flow was shown to repeat for builds on one machine at eight threads,
-  in closure-12 and closure-11 through the final database and GDS. Another
-  thread count or tool version can take another course.
-* In the ECO, 19 new cells landed over 50 um from their place in
-  closure-12's legalization. Each was placed again at its loads, still
-  landed too far, and was taken out, its loads going back on its input
-  net. Which repairs they were was not read.
+  in closure-13, closure-12 and closure-11 through the final database and
+  GDS. Another thread count or tool version can take another course.
+* In the ECO, 19 new cells landed over 50 um from their place in the
+  legalization. Each was placed again at its loads, still landed too far,
+  and was taken out, its loads going back on its input net. Which repairs
+  they were was not read.
 * A second ECO round on the extracted routes stopped in the legalization
   in trial e6, for a cause that was not found, so the ECO runs once.
 
@@ -134,14 +157,17 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and Python 3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, lock, design, bench, coverage and mutants, the flow through global placement with its checks, and the early sign-off |
+| `make ci` | the test command: model self-test, case check, lock, design, bench, coverage and mutants, the flow through global placement with its checks, the reset-domain crossing query, and the early sign-off |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make gds` | clock trees, routing, the ECO stage, final database and netlist, GDS with seal ring and fill |
 | `make views` | the hand-off views in build/flow/views |
-| `make signoff` | everything through GDS, then `signoff run`, the project's own checks and the views (`SIGNOFF_ARGS=--record` keeps the figures) |
+| `make signoff` | everything through GDS, then `signoff run`, the project's own checks (the reset crossing query and probe among them) and the views (`SIGNOFF_ARGS=--record` keeps the figures) |
 | `make columns` | the sustained run at 96, 128 and 160 columns against the hash bound |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | the Murphi models of the reconciliation exchange, outside CI (needs Debian's `rumur`) |
+| `make formal` | the proofs of the surviving mutants, outside CI (needs SymbiYosys with the slang front end, Yices and ABC) |
+| `make reset-crossings` | the reset-domain crossings of the synthesized netlist against the specification's table (in CI and in `make signoff`) |
+| `make reset-bench` | the bench's reset runs under the probe that forces the crossing registers at each host and detector reset, outside CI and in `make signoff` (about 3 minutes) |
 
 Only a `SIGNOFF PASS` from `signoff run signoff/saury_qkd.toml` is signed
 off.
