@@ -10,7 +10,7 @@ name in one pending row. No flow stage reads them.
 
 The release run is ``signoff run signoff/saury_qkd.toml -j 8 --release
 --out build/signoff/release`` of ``a012890``, in a fresh clone, on
-closure-13's build, on cores 8 to 14. It took about 37 minutes and read::
+closure-13's build, on cores 8 to 14. It took 36 minutes and read::
 
     SIGNOFF FAIL saury_qkd (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, routing; not applicable: frozen, rebuilt, levels, faults
 
