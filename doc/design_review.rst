@@ -118,3 +118,46 @@ covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - Each copy is a module of its own (``index_table_control``), which the hierarchical synthesis keeps apart, and the netlist holds two of every flop. The write assembly of both copies runs on every table entry, so both hold exactly the same state. Nothing changes at the ports, and the interface note names the two copies.
      - ``perm_timing``, ``perm_rewrite``; the lockstep simulation (7 seeds of 400,000 cycles on the split version, no mismatch) was run for the review and is not kept; run closure-3
+
+ECO 1 review
+------------
+
+The specification's section "ECO 1" was reviewed against the four faults of
+the frozen RTL in one round, which hunted the same three classes of fault
+and found E1 to E5. Further rows are added here as the section is worked
+through case by case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Faults 3 and 4 fixed by having the destination ignore its source while the source's reset is asserted. ``key_rd_ptr`` already does that with the same asynchronous reset, so the race stays. A synchronously asserted reset copy alone does not help either, because the probe forces the destinations: the decoder still takes a type-0 header, and the hash still closes the last key on ``key_rd_ptr == last_key_end``, in the two or three cycles before the stream reset.
+     - serious (limits)
+     - Faults 3 and 4 are fixed where the value is used: the hash closes the last key and the units take the command bus only while ``host_core_rst_n`` is high, and a ``DROPPED`` of the host's own packets needs ``own_checked``.
+     - the frozen reset probe passing every run on the patched RTL, and a probe run forcing single crossing flops for the changed rows
+   * - E2
+     - Fault 1 fixed by abandoning a block before the queue overflows. ``tag_wait`` has no reset, and the bench fails on any ``ABANDONED`` outside a reset.
+     - moderate (ordinary)
+     - A third queue entry, the most that the bank-slot rotation allows. Taking the bank slot from the sifter while the queue is full was the other choice.
+     - ``tag_wait`` unchanged, and a test-patch run holding the host output longer than any block takes, with a cover point on the deepest queue state
+   * - E3
+     - Register names carry the inferred cell type, so a cone copy that matches names misses exactly the changed registers.
+     - moderate (budgets)
+     - The copy matches by RTL names without the suffix and fails on a name that matches no register or several.
+     - equivalence and RTL checks of ``saury_qkd_eco1``
+   * - E4
+     - The pipeline Murphi model has a two-entry queue and a budget of two blocks, so it never reaches three waiting blocks. A patch that widens the queue but leaves the loops over two entries leaks a bank slot and loses an ``ABANDONED`` at a host reset with three blocks queued.
+     - moderate (limits)
+     - The pipeline model runs at the patched depth with four blocks, and the two-entry queue is kept as a case that must fail.
+     - ``make model``, and a test-patch bench run with a host reset while three blocks wait behind a held ``TAG``
+   * - E5
+     - The frozen placement check compares only the start cells, so an exception for the added flops' clock connections under placement matches nothing and fails.
+     - minor (budgets)
+     - ``clock_tree`` joins the kept items, with each added flop's leaf connection listed as an exception.
+     - the frozen check of ``saury_qkd_eco1``

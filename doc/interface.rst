@@ -6,7 +6,8 @@ packets, events, registers and the outcome wherever two requests meet on one
 resource. The algorithms behind the packets (sifting, the two reconciliation
 passes, the verification tag and the hash) are defined bit by bit in the
 specification, section "Algorithms". A testbench built from these two
-documents needs nothing else.
+documents needs nothing else. The note describes release 1.7, the chip after
+ECO 1, and says where release 1.6 behaves otherwise.
 
 Ports
 -----
@@ -353,7 +354,9 @@ queue. At full detector rate the queue and the detector FIFO cover about
 words (240 differing groups, an error rate near 10%). Beyond that the sifter
 waits, the detector FIFO overflows and slots are reported as not kept. Mask words
 always leave in slot order. The other packet types may leave in any order
-between mask packets, and the host must not assume one. The output port
+between mask packets, and the host must not assume one, with one exception
+for a segment: its ``STARTED`` comes first, then its mask words, and the
+``ABANDONED`` of a detector reset comes after both (see "Events"). The output port
 never sends a packet with a gap between its words other than one that
 ``host_out_ready`` causes.
 
@@ -444,6 +447,16 @@ no effect. An unknown type is dropped as a single word, and the next word is rea
 header. Every other dropped packet is consumed to its end. The host must send
 again every packet reported as dropped, once the cause has gone.
 
+The host never reads a block's ``ABANDONED`` ahead of its ``STARTED``. The
+``ABANDONED`` of a detector reset (cause 1) leaves after the last mask word
+of its segment and after every event that entered the event queue before
+the detector reset reached the sifter, the segment's ``STARTED`` included.
+It can therefore come up to eight events later than the reset, and the
+next segment's ``STARTED`` and mask words come after it. The ``ABANDONED``
+of a host reset (cause 2) travels in the event queue behind the block's
+``STARTED``. Release 1.6 could send a detector reset's ``ABANDONED`` ahead
+of a ``STARTED`` that still waited in the event queue.
+
 Key port
 --------
 
@@ -453,6 +466,12 @@ with no marker between blocks. Byte ``q`` of a block holds key bits
 ``m`` of each block, and ``HASH_DONE`` on the host port confirms each
 complete key. A block that is discarded, fails verification or is abandoned
 leaves no byte. The key FIFO holds 32 bytes; while it is full the hash stops.
+
+At a host reset a complete key is either sent whole with ``HASH_DONE``, when
+the chip saw its last byte read before the reset, or reported ``ABANDONED``
+(cause 2) after its ``HASH_DONE``, and the host drops it (see "Starting and
+resets"). Release 1.6 could leave a 256-byte key with bytes in the key FIFO
+neither sent whole nor abandoned.
 
 Registers
 ---------
@@ -631,7 +650,19 @@ Where requests meet
      - cannot meet on one word: a slot is written only while it is free and read only once written
    * - host output
      - mask, reconciliation packets and events
-     - mask words keep slot order; the order between other packets is free
+     - mask words keep slot order; the order between other packets is free, except that a segment's ``STARTED``, its mask words and a detector reset's ``ABANDONED`` leave in that order
+   * - host output
+     - a detector reset's ``ABANDONED`` against events queued before it
+     - the ``ABANDONED`` waits for them, at most eight events; mask words behind it wait too
+   * - reconciliation queue
+     - a third sifted block against a ``TAG`` waiting on a slowly read host output
+     - the block waits in the queue's third entry; the sifter then finds no free bank slot and reports slots as not kept
+   * - packet decoder
+     - ``rst_host_n`` against a word taken in the same core cycle
+     - the word is used only if the reset has not asserted by the next core edge; a packet in flight is taken whole, in part or not at all, with no event for a word the host did not send
+   * - key port
+     - ``rst_host_n`` against the last byte of a complete key leaving the key FIFO
+     - the key is sent whole only if the chip saw that byte read before the reset; otherwise ``ABANDONED`` (cause 2) follows its ``HASH_DONE``
    * - block number
      - ``PARITY`` or ``SYNDROME`` for a block or pass other than the one waiting
      - dropped (``UNEXPECTED``), reported, and must be sent again at the right step
@@ -717,8 +748,24 @@ one outcome (``ABANDONED``, ``VERIFY_FAILED`` or ``DISCARDED``), which the
 host takes without reopening the block.
 
 The ``ABANDONED`` event of a detector reset travels with the mask words and
-is neither numbered nor kept. A host reset that clears it abandons that block anyway, since
-the block never reached its tag comparison.
+is neither numbered nor kept. It leaves after the block's ``STARTED`` and
+after the events queued before it, as "Events" gives. A host reset that
+clears it abandons that block anyway, since the block never reached its tag
+comparison, and the host then reads one ``ABANDONED`` (cause 2) for it.
+
+A packet that is in flight at the packet decoder when ``rst_host_n`` asserts
+is taken whole, as a prefix of the words the host sent, or not at all. The
+chip never takes a word that the host did not send, and it reports no
+``DROPPED`` or other event for one. A ``DROPPED`` that the chip raised for a
+packet in the last core cycle before the reset can be lost. Release 1.6
+could take a header with cleared data at the reset and report ``DROPPED``
+(type 0, block 0) for a packet that the host never sent.
+
+Every block that the sifter completes is reconciled in order, at any rate
+at which the host reads the host output. Recon queues up to three sifted
+blocks, which is what the four bank slots allow while a block's ``TAG``
+waits, and the sifter reports slots as not kept while no bank slot is free.
+Release 1.6 queued two and lost a block when a third waited.
 
 A block that the sifter completes while recon handles a host reset, from
 the reset's first core cycle until recon has queued its ``ABANDONED``

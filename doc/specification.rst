@@ -1105,6 +1105,395 @@ While ``tag_wait`` and ``det_reset_started_order`` fail, the sign-off
 mutant check cannot judge any mutant, because it needs every run to pass
 with no mutant on.
 
+ECO 1
+-----
+
+Release 1.7 fixes the four faults above as a functional ECO on release 1.6's
+layout. The RTL under ``rtl/`` stays as released, and the changes are
+patches that the build applies to copies, signed off as the level
+``saury_qkd_eco1``. The fixes below are derived from the RTL of ``recon``,
+``sifter``, ``host_if``, ``host_if_events``, ``host_if_mask``,
+``host_if_arbiter``, ``host_if_decoder``, ``qkd_async_fifo``, ``key_if``,
+``toeplitz`` and ``clock_reset``. The bounds in this section were read from
+that RTL and are not proved. The pipeline model is to check the queue bound
+at the new depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - Fault
+     - Unit
+     - Flops added
+     - Change
+   * - queue of sifted blocks
+     - ``recon``
+     - 10
+     - third queue entry (``queue_slot[2]``, 2 bits, ``queue_num[2]``, 8 bits), every loop over the queue taken to three entries
+   * - order of a detector reset's ``ABANDONED``
+     - ``sifter``, ``host_if_mask``, ``host_if_arbiter``, ``host_if_events``
+     - 4
+     - the sifter loads its marker only once its own event register is empty, and the marker leaves only after the events queued before it (``marker_events_ahead``, 4 bits)
+   * - ``key_rd_ptr`` taking 0
+     - ``toeplitz``
+     - 0
+     - the last key closes on ``key_rd_ptr`` only while ``host_core_rst_n`` is high
+   * - decoder header at a host reset
+     - ``host_if``
+     - 1
+     - the command bus valid is gated with ``host_core_rst_n``, and a ``DROPPED`` of the host's own packets enters the event queue only after a cycle with ``host_core_rst_n`` high (``own_checked``)
+
+Queue of sifted blocks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four bank slots bound the queue. Recon always owns its scratch slot, and
+while a block is in hand (``unpushed``) it owns that block's slot as well.
+At ``ST_PUSH`` the old scratch slot is freed and the pushed block's slot
+becomes the scratch slot, so from ``ST_TAG_SEND`` until the next pop recon
+owns one slot. The sifter owns the slot of its open block, and every queued
+block keeps its own slot. Each slot has one owner, so
+
+``queue_count + unpushed + open + 1 <= 4``
+
+where ``open`` is 1 while the sifter holds a slot. The queue is deepest, at
+three blocks, while recon waits in ``ST_TAG_SEND``, ``ST_DONE_EVENT`` or
+``ST_IDLE`` and the sifter holds no slot. This is the state of ``tag_wait``:
+a block's ``TAG`` waits on a host output that is read slowly, and the sifter
+completes three blocks behind it. No fourth block can complete, because the
+sifter then finds no free slot and reports its slots as not kept until
+recon pushes the next block.
+
+We give the queue a third entry rather than take the bank slot from the
+sifter while two blocks wait. A withheld slot would report up to a full
+block of slots as not kept each time a ``TAG`` waits, although the banks
+have room for the block. The third entry costs 10 flops, and ``queue_count``
+keeps its 2 bits, since the bound above never lets it reach 4. Abandoning a
+block to make room is not a fix, because the interface note gives no such
+cause and the bench fails on any ``ABANDONED`` outside a reset.
+
+Every loop over the queue covers three entries:
+
+* the free-slot loop at a host reset frees ``queue_slot[0..2]`` below
+  ``queue_count``;
+* a push writes entry ``queue_count`` (two bits, no longer ``queue_count[0]``);
+* a pop moves entries 1 and 2 down by one, and a block completed in the same
+  cycle goes to entry ``queue_count - 1``;
+* the abandon list takes ``queue_num[q]`` into entry ``q + unpushed`` for
+  ``q`` from 0 to 2;
+* the abandon count stays ``unpushed + queue_count + block_done`` in 3 bits.
+
+At a host reset the abandon list starts with ``unpushed + queue_count +
+block_done`` entries. A block that completes in that cycle still holds the
+sifter's slot, so the bound gives at most three, with either three queued
+blocks and none in hand, or a block in hand and at most two others. The
+sifter leaves its segment at the reset and returns its slot, and only the
+line already in flight can still complete a block in the next cycle
+(``abandon_done``). That block held a slot at the reset, so it is one of the
+three. Any further block needs a new ``START`` and 4,096 kept slots, at
+least 1,024 detector cycles, and recon queues its ``ABANDONED`` events long
+before that unless the host leaves the output unread. The list's four
+entries therefore keep one spare, as in release 1.6.
+
+Order of a detector reset's ABANDONED
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ABANDONED`` of a detector reset (cause 1) stays a marker in the mask
+queue. It closes the mask packet in front of it, carries no event number and
+is not kept for a replay. Moving it into the event queue was weighed and
+rejected: it would take a number and enter the replay record, the note's
+numbering would change, and the marker's place behind the last mask word
+of its segment would need a second ordering rule between the two queues.
+
+Instead the marker waits for the events that were queued before it. Two
+changes make this exact:
+
+* The sifter loads its marker (``marker_load``) only while its own event
+  register is empty (``!ev_valid``). A ``STARTED`` that still waits at the
+  sifter's port for room in the event queue is thus pushed before the marker
+  exists.
+* When the marker enters the mask queue, ``host_if_mask`` loads
+  ``marker_events_ahead`` (4 bits) with the events in the event queue after
+  that cycle's push and pop, at most eight after a replay. Each event that
+  ``host_if_events`` pops counts it down, the replay's own ``REPLAY`` word
+  excepted. The arbiter picks the marker only when the count is 0. A host
+  reset clears the count with the marker.
+
+The arbiter keeps its priorities otherwise. Mask words ahead of the marker
+still go first, and the marker still closes their packet, so mask words
+keep slot order and the words of the next segment wait behind the marker.
+While the count is above 0 recon packets and events leave as before, and
+no new event can pass the marker: once the count reaches 0 the marker wins
+the next packet boundary over every event. The delay is bounded by eight
+events (16 words) and the recon packets that go ahead of them, and mask
+words of the next segment queue meanwhile, up to the 32 entries that already
+cover a held output.
+
+The host then reads, for one segment, ``STARTED`` first, the segment's mask
+words in slot order, and the ``ABANDONED`` of a detector reset after every
+mask word of the segment and after every event that entered the event queue
+before the marker. At a host reset the sifter's ``ABANDONED`` (cause 2)
+travels in the event queue behind the block's ``STARTED``, and the replay
+keeps that order. When both resets meet, the host reset clears the marker
+and the open block is abandoned once, by whichever ``ABANDONED`` remains.
+A ``STARTED`` that the host reset replaces in the sifter's register is
+never sent, as before.
+
+Key read pointer and decoder at a host reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both crossings are fixed where the value is used. A flop that takes its
+input in the core cycle in which ``host_core_rst_n`` asserts can settle to
+the old or the new value. Its value is used no earlier than the next core
+edge, and we gate that use with the level of ``host_core_rst_n`` itself.
+If the reset asserted before the capturing edge, the level is low through
+the whole following cycle, at least 200 ns, so the use is blocked. If it
+asserts after the capturing edge, the captured value is a true one from
+before the reset, and using it or not is both allowed. Gating the capturing
+flop with the same reset, as ``key_rd_ptr``'s enable does in release 1.6, is
+the race itself. A synchronously asserted copy of the reset would also come
+too late, because the decoder and the hash act on the captured values in
+the two or three cycles before ``host_stream_rst``.
+
+For the key read pointer, ``toeplitz`` gets the port ``host_core_rst_n``,
+and ``last_key_open`` clears on ``key_rd_ptr == last_key_end`` only while
+``host_core_rst_n`` is high and ``host_stream_rst`` is low. ``key_rd_ptr``
+keeps its enable and may still hold its value, take the last pointer or take
+0. None of these can close the last key after the assertion, so a key whose
+bytes may still be in the key FIFO is abandoned at the stream reset. A key
+gets one of two outcomes at a host reset, for any settled value:
+
+* the core saw its last byte read before the reset asserted, and it is sent
+  whole with ``HASH_DONE`` and no ``ABANDONED``;
+* otherwise it gets ``HASH_DONE`` when its last byte entered the key FIFO
+  and ``ABANDONED`` (cause 2) after the reset, and the host drops it.
+
+The view of the read pointer lags the port by up to three core cycles, so a
+key that left whole just before the reset can take the second outcome, as
+the interface note allows.
+
+For the decoder, ``host_if`` drives the command bus valid as the decoder's
+``cmd_valid`` and ``host_core_rst_n``, and every unit, the basis queue and
+the ``CONFIG`` registers included, takes the bus only through that valid.
+A ``DROPPED`` of the host's own packets (``own_valid``) enters the event
+queue only once ``own_checked`` is set. ``own_checked`` sets at an edge
+where ``own_valid`` is set and ``host_core_rst_n`` is high, and it stays set
+until ``own_valid`` clears. At the stream reset an ``own_valid`` without
+``own_checked`` is discarded. A header taken with
+stale valid and cleared data (type 0) therefore raises no ``DROPPED``, and a
+payload word taken that way (all zeros) reaches no unit. A ``DROPPED`` that
+waited in ``own_valid`` from before the reset keeps its place and is sent.
+The report costs one core cycle more than in release 1.6, and the decoder
+holds its next word during that cycle because ``own_valid`` is set.
+
+The input FIFO's ``rd_data`` keeps its reset. Leaving the reset out would
+remove the type-0 header, but the probe forcing single flops would still
+let ``cmd_valid`` take a word while ``cmd_type`` keeps an older header's
+type, so the gate above is needed in any case.
+
+The chip then takes a packet that is in flight at a host reset whole, as a
+prefix of its words or not at all, and never takes a word that the host did
+not send. No ``DROPPED`` or other event is raised for a packet that the host
+never sent, for either settled value of ``in_valid`` and ``in_data``.
+
+With ``core_clk`` stopped, the reset asserts without a capturing edge. When
+the clock starts again, ``host_core_rst_n`` is already low and stays low for
+at least the two cycles its synchronizer needs, and ``host_stream_rst``
+asserts within three cycles, so neither gate opens before the stream reset.
+At power-up ``rst_core_n`` clears every flop, and ``host_core_rst_n``
+follows ``rst_host_n & rst_core_n``, so both gates stay shut until the core
+has left reset.
+
+Numbers at the wrap
+~~~~~~~~~~~~~~~~~~~
+
+Block and event numbers count modulo 256. The fixes compare none of them
+by size:
+
+* Queue entries hold the block number as the sifter gives it, and a block's
+  place in the queue, not its number, decides its order. Blocks 254, 255, 0
+  and 1 queue and abandon like any others.
+* ``marker_events_ahead`` counts events, not event numbers, so it does not
+  see the wrap of ``wr_ptr`` and ``rd_ptr``, and the ``REPLAY`` number after
+  a host reset near the wrap is taken as in release 1.6.
+* The host matches ``STARTED`` and ``ABANDONED`` by the 8-bit block number.
+  A ``START`` after a host reset near the wrap lies past every block opened
+  before it, modulo 256, as the interface note requires, so an old block's
+  ``ABANDONED`` after the wrap is not taken for a new block.
+* The key pointers are FIFO pointers and do not involve block numbers.
+
+Reset-domain crossings after ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the table that we expect ``scripts/reset_crossings.py`` to find on
+the patched netlist (``--title "Reset-domain crossings after ECO 1"``). It
+is written from the patch design and has not been derived from a netlist
+yet. Against the table of release 1.6, the rows of ``key_rd_ptr`` and of
+the input FIFO read are changed, two rows from ``host_core_rst_n`` itself
+are new, and no row goes. The added queue entry, counter and marker gate
+lie inside ``core_rst_n`` and cross nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Destination reset
+     - Destination registers
+     - At the assertion
+     - Relied on
+     - Bench run
+   * - ``host_core_rst_n``
+     - ``u_host_if.u_out_fifo.wr_rst_n``, ``u_host_if.u_out_fifo.wr_ptr``, ``u_host_if.u_out_fifo.u_rd_gray_sync.sync_out``
+     - ``core_rst_n``, ``none``
+     - ``u_host_if.u_arbiter``, ``u_host_if.u_events.pop_q``, ``u_host_if.u_mask``, ``u_recon``, ``u_toeplitz.slot_tag_open``, ``u_host_if.u_out_fifo.g_entry``
+     - ``out_ready`` falls at any point of the cycle. The arbiter, the event
+       queue's pop register, the mask queue and recon's packet register each
+       take the word in flight as written or as not written.
+     - Unchanged. The word is lost either way, the stream reset returns the
+       arbiter to idle and clears the mask queue with its marker and
+       ``marker_events_ahead``, and an event counted as sent is sent again
+       after ``REPLAY``.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_key_if.u_fifo.wr_rst_n``, ``u_key_if.u_fifo.wr_ptr``, ``u_key_if.u_fifo.u_rd_gray_sync.sync_out``
+     - ``core_rst_n``, ``none``
+     - ``u_toeplitz``, ``u_key_if.u_fifo.g_entry``
+     - ``key_byte_ready`` falls. The hash counts the byte in flight as taken
+       or keeps it, and the last byte of a key can set ``done_event`` and
+       ``last_key_open``.
+     - Unchanged. The byte is lost either way, and at the stream reset the
+       hash abandons the block being sent and, while ``last_key_open`` is
+       set, the last complete key.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_key_if.fifo_core_rst_n``, ``u_key_if.u_fifo.u_rd_gray_sync.sync_out``
+     - ``core_rst_n``
+     - ``u_key_if.key_rd_ptr``
+     - ``key_rd_ptr`` keeps its value, takes the last pointer or takes 0.
+     - Any of the three is harmless, because ``last_key_open`` closes on
+       ``key_rd_ptr`` only while ``host_core_rst_n`` is high.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_toeplitz.host_core_rst_n``
+     - ``core_rst_n``
+     - ``u_toeplitz.last_key_open``
+     - The close of the last key is allowed or blocked in the cycle in which
+       the reset asserts.
+     - A close allowed there uses a ``key_rd_ptr`` taken before the
+       assertion, which is a true pointer. A value taken at the assertion
+       is used a cycle later, when the level is stably low.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_key_if.key_wr_ptr``
+     - ``none``
+     - ``u_toeplitz.last_key_end``
+     - A key whose last byte is counted in this cycle records the end from
+       the old or the cleared write pointer.
+     - ``last_key_open`` is judged at the stream reset and cannot close
+       before then, so a wrong end is never compared.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_host_if.u_in_fifo.rd_valid``, ``u_host_if.u_in_fifo.rd_data``
+     - ``core_rst_n``, ``none``
+     - ``u_host_if.u_decoder``, ``u_host_if.own_valid``, ``u_host_if.own_block``, ``u_host_if.own_reason``, ``u_host_if.own_type``
+     - ``in_valid`` falls and ``in_data`` clears. The decoder and the own
+       event register take the word at the port, leave it or take it with
+       cleared data, each flop on its own.
+     - Nothing taken here is used before the next edge, where the bus valid
+       is gated with ``host_core_rst_n`` and ``own_valid`` needs
+       ``own_checked``. The stream reset clears the decoder and discards an
+       unchecked ``own_valid``.
+     - ``host_reset_crossings``
+   * - ``host_core_rst_n``
+     - ``u_host_if.host_core_rst_n``
+     - ``core_rst_n``, ``none``
+     - ``u_recon``, ``u_sifter``, ``u_toeplitz``, ``u_index_tables``, ``u_host_if.u_basis``, ``u_host_if.own_checked``, ``u_host_if``
+     - The bus valid and ``own_checked`` fall at any point of the cycle.
+       Each unit takes the word on the bus or leaves it, and
+       ``own_checked`` takes ``own_valid`` or not.
+     - A word on the bus in that cycle was taken before the assertion and
+       is a word the host sent, so taking or leaving it loses at most part of
+       a packet from before the reset. A ``DROPPED`` left unchecked is
+       discarded at the stream reset, as the note allows for a packet in the
+       input queue.
+     - ``host_reset_crossings``
+   * - ``host_rst_n``
+     - ``u_host_if.u_in_fifo.wr_rst_n``, ``u_host_if.u_in_fifo.wr_ptr``, ``u_host_if.u_in_fifo.u_rd_gray_sync.sync_out``, ``u_host_if.host_in_ready``
+     - ``none``
+     - ``u_host_if.u_in_fifo.g_entry``
+     - An input FIFO entry takes the word in flight or not.
+     - Unchanged. The cleared pointers free the entry, so it is never read.
+     - ``host_reset_crossings``
+   * - ``det_core_rst_n``
+     - ``u_det_if.u_fifo.rd_valid``, ``u_det_if.u_fifo.rd_data``
+     - ``core_rst_n``, ``none``
+     - ``u_sifter``, ``u_host_if.u_basis``
+     - ``entry_valid`` falls and ``entry_data`` clears. The sifter takes the
+       entry in flight, and a basis word with it, or leaves both.
+     - Unchanged. The detector stream reset follows, flushes the sifter's
+       mask state, clears the basis queue and abandons the open block.
+     - ``det_reset_crossings``
+   * - ``det_rst_n``
+     - ``u_det_if.u_fifo.wr_rst_n``, ``u_det_if.u_fifo.wr_ptr``, ``u_det_if.u_fifo.u_rd_gray_sync.sync_out``, ``u_det_if.dropped``, ``u_det_if.u_started_sync.sync_out``
+     - ``none``
+     - ``u_det_if.u_fifo.g_entry``
+     - A detector FIFO entry takes the cycle in flight or not.
+     - Unchanged. The cleared pointers free the entry, so it is never read.
+     - ``det_reset_crossings``
+   * - ``core_rst_n``
+     - every register it clears (``*``)
+     - ``none``
+     - every register without reset (``*``)
+     - A register without reset can load a value of the cleared state.
+     - Unchanged. The core reset clears every register that reads these, and
+       each is loaded again before it is read. This is not checked here.
+     - ``core_reset``, ``all_resets``
+
+The row of ``u_host_if.host_core_rst_n`` lists ``u_host_if`` as a whole,
+because the gated valid also reaches the ``CONFIG`` registers inside the
+interface. The netlist query is to narrow it to the registers it finds. The reset probe on the patched RTL is expected to pass
+every run, with the ``key_rd_ptr`` and input FIFO read rows forced as in
+release 1.6, and with a run for each new row that forces one destination
+flop at a time.
+
+Layout of the ECO
+~~~~~~~~~~~~~~~~~
+
+The ECO starts from release 1.6's final database. The patched RTL is
+synthesized by the frozen synthesis. The fan-in cones of the changed and new
+registers are copied from that netlist into the database, matched by their
+RTL names without the cell-type suffix that synthesis adds, and a name that
+matches no register or several fails the step. Gates that no longer drive
+anything are removed. New cells go into filler and decap sites, with every
+existing cell locked in place. New flops are scan flops on a chain of their
+own clock domain, and each takes its clock from a leaf of its clock gate or
+of the domain's tree. Then follow incremental routing, antenna repair, decap
+and filler insertion, metal fill and GDS.
+
+The patch adds about 15 flops (a queue entry of 10, the 4-bit marker count
+and ``own_checked``), the gates of the queue loops, the marker and the two
+guards, some hundred cells at most.
+
+Budget of the ECO
+~~~~~~~~~~~~~~~~~
+
+``saury_qkd_eco1`` judges four goals:
+
+* ``cells_added`` counts cells in the final database that release 1.6 does
+  not hold. It is the patch's new cones from synthesis, plus the repair
+  buffers that timing and slew repair put on their nets, plus the antenna
+  diodes that the router's repair adds. Filler and decap are not counted.
+* ``cells_removed`` counts release 1.6 cells that are gone. It is the dead
+  gates of the replaced cones, plus repair buffers on nets that no longer
+  exist.
+* ``nets_rerouted`` counts nets whose routes differ. It is the nets of the
+  new and changed cones, plus the neighbouring nets that the router moves
+  to make room for them.
+* ``cells_moved`` is 0, because every existing cell is locked.
+
+**The figures of the first three goals are to be taken from the patch's
+synthesis and entered here after the ECO has run.**
+
 Mutants that no bench run kills
 -------------------------------
 
