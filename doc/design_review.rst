@@ -124,8 +124,8 @@ ECO 1 review
 
 The specification's section "ECO 1" was reviewed against the four faults of
 the frozen RTL in one round, which hunted the same three classes of fault
-and found E1 to E5. Further rows are added here as the section is worked
-through case by case.
+and found E1 to E5. A second review of the revised section, against the
+same faults and the RTL, found E6 to E13.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +161,43 @@ through case by case.
      - minor (budgets)
      - ``clock_tree`` joins the kept items, with each added flop's leaf connection listed as an exception.
      - the frozen check of ``saury_qkd_eco1``
+   * - E6
+     - The bus valid gated combinationally with the asynchronous ``host_core_rst_n`` makes every bus consumer a crossing destination, registers kept through a host reset included. With a ``LENGTH`` payload on the bus and the reset asserting in the setup window, ``slot_m_rx`` and ``m_store`` in ``toeplitz`` settle apart, the block is hashed to a wrong ``m`` and the ``LENGTH`` sent again is dropped as unexpected. The verify key of ``CONFIG`` can take a mix of bits.
+     - serious (limits)
+     - The bus valid that the units see is a flop, one cycle after the decoder's ``cmd_valid``, and it is the only flop that samples ``host_core_rst_n`` for the bus. The bus registers hold their word through the extra cycle. The decoder keeps one word in two cycles, and it holds while a unit's drop of the previous word is on the bus. The margins of ``PERM_SELECT`` and ``TABLE_COMMIT`` grow by one cycle.
+     - the frozen reset probe passing every run on the patched RTL, with a run forcing the bus valid flop and ``own_checked`` each on its own; ``perm_timing``
+   * - E7
+     - With ``core_clk`` stopped during a host reset that ends before the clock restarts, ``host_stream_rst`` never asserts and the FIFOs' core sides are cleared without a stream reset. No ``REPLAY`` is sent, the decoder stays in mid-packet, and the header fault comes back.
+     - serious (limits)
+     - The interface note requires ``core_clk`` to run for at least three cycles while any reset pin is low, and otherwise a core reset. The claim about a stopped clock is removed. No RTL change.
+     - none, the requirement is on the host
+   * - E8
+     - A detector reset's ``ABANDONED`` is lost when a host reset follows. The sifter is idle once the marker is in the mask queue, the host reset clears that queue and the output FIFO, and recon never held the block, so the block gets ``STARTED`` and no outcome.
+     - moderate (limits)
+     - The sifter keeps a flag from the marker until the next accepted ``START`` and, at a host reset, loads ``ABANDONED`` (cause 2) for the block even when idle. A duplicate is harmless, because the host ignores an ``ABANDONED`` for a block it does not hold open.
+     - a test-patch bench run with a detector reset, a held host output and then a host reset
+   * - E9
+     - Release 1.6 also loses a block when a pop at depth 2 meets ``block_done``. Only entry 0 is written, the count stays 2, entry 1 keeps the block that moved to entry 0, and the new block and its bank slot are lost, even across a host reset.
+     - moderate (ordinary)
+     - A case of fault 1, fixed by the pop rule of the ECO, which moves every entry down and writes the new block to entry ``queue_count - 1``.
+     - a cover point and a directed run for a pop with ``block_done`` at depths 1 and 2, and a Murphi case
+   * - E10
+     - ``key_rd_ptr`` is decoded from Gray code through an XOR chain of synchronizer bits that clear on their own, so it can capture any 6-bit value, not only the three named.
+     - minor (limits)
+     - The crossing row says any value, and the probe forces each bit on its own.
+     - the reset probe's ``pointer`` run
+   * - E11
+     - The note's missing-event case named a ``STARTED`` taken in the last core cycle before the reset, but a ``STARTED`` or a sifter ``DROPPED`` that waits in the sifter's event register behind a held output is overwritten any number of cycles later.
+     - minor (interface)
+     - The case now reads: not yet entered in the event queue when the reset reaches the sifter.
+     - none, wording
+   * - E12
+     - The ECO budget could not fail as written, because its figures were to be entered after the run.
+     - moderate (budgets)
+     - The frozen check gives ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``. The ECO configuration bounds them from the patch's synthesis and the first ECO run, with repair buffers, diodes and the router's moves of neighbours counted, and lists each removed cell under ``except`` with a reason. Scan chains, clock leaves and the decap share are checked on the ECO build.
+     - the frozen check of ``saury_qkd_eco1``, scan flush, clock budgets and layout checks on the ECO build
+   * - E13
+     - "``START`` lies past every block opened before it, modulo 256" has no exact meaning.
+     - minor (interface)
+     - The note gives it as ``(S - b) mod 256`` from 1 to 127 for every block ``b`` that may still be reported.
+     - none, wording

@@ -594,14 +594,14 @@ table control behind it, and both copies hold the same state. ``TABLE_WRITE``, `
 one core cycle after the other units see the same packet, while their order
 among themselves is unchanged. A block's selection is fixed in the cycle in
 which its pass 2 starts. A ``PERM_SELECT`` whose header the decoder takes
-three or more cycles before that applies to the block, and a later one
+four or more cycles before that applies to the block, and a later one
 applies from the next block that starts pass 2. Pass 2 starts only after the
 pass-1 sweep, more than 100 core cycles after the block's last pass-1 packet
 from the peer, its ``SYNDROME``. A host that sends ``PERM_SELECT`` for block
 ``b`` before the peer's pass-1 ``SYNDROME`` of ``b`` therefore always gets the
 new selection from ``b`` on, and the chip and its peer agree. The same margin
-covers ``TABLE_COMMIT``: pass 2 starts in the third cycle after the decoder
-takes it at the earliest.
+covers ``TABLE_COMMIT``: pass 2 starts in the fourth cycle after the decoder
+takes it at the earliest. Release 1.6 gave three cycles in both places.
 
 Seed
 ~~~~
@@ -638,10 +638,10 @@ Where requests meet
      - cannot meet: a permutation that the gather can use is in use, and the write is dropped
    * - index tables
      - ``PERM_SELECT`` for block ``b`` against the start of pass 2 of ``b``
-     - the selection applies to ``b`` when the decoder takes the packet at least three cycles before pass 2 starts, else from the next block. A host that sends it before the peer's pass-1 ``SYNDROME`` of ``b`` always meets the first case
+     - the selection applies to ``b`` when the decoder takes the packet at least four cycles before pass 2 starts, else from the next block. A host that sends it before the peer's pass-1 ``SYNDROME`` of ``b`` always meets the first case
    * - index tables
      - ``TABLE_COMMIT`` against a block waiting for that permutation
-     - pass 2 starts three cycles after the decoder takes the packet at the earliest. The wait is left out of ``recon_cycles``
+     - pass 2 starts four cycles after the decoder takes the packet at the earliest. The wait is left out of ``recon_cycles``
    * - seed RAM
      - ``SEED_WRITE`` against the hash's reads
      - cannot meet: writes are taken only while the hash is stopped
@@ -673,7 +673,11 @@ Starting and resets
 Each reset is asserted asynchronously and released through a synchronizer in
 each clock domain that it clears. The minimum low time of every reset pin is
 200 ns, which covers three cycles of the slowest clock and the crossing of
-the reset into the two other domains.
+the reset into the two other domains. ``core_clk`` must run for at least
+three cycles while any reset pin is low, because the stream resets are
+formed in the core domain. A host or detector reset that begins and ends
+while ``core_clk`` is stopped leaves the core in an undefined state, and the
+chip then needs a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -728,15 +732,15 @@ the host must settle:
 
 * A packet that the host sent before a host reset can be lost in the input
   queue without a ``DROPPED``, as before.
-* A ``STARTED`` for a ``START`` that the chip took in the last core cycle
-  before it saw the reset is replaced by ``ABANDONED`` (cause 2) for that
-  block. The host ignores an ``ABANDONED`` for a block that it does not
-  hold open.
+* A ``STARTED``, or a ``DROPPED`` of a ``START``, that has not yet entered
+  the event queue when the reset reaches the sifter is lost. A ``STARTED``
+  is then replaced by ``ABANDONED`` (cause 2) for that block. The host
+  ignores an ``ABANDONED`` for a block that it does not hold open.
 
-After a host reset the host sends ``START`` again. Its number lies past
-every block that the chip can have opened before the reset (modulo 256),
-which the host knows from the bases it has sent, so that an event of an old
-block cannot be taken for a new one. The host keeps reading the host
+After a host reset the host sends ``START`` again. Its block number ``S``
+must give ``(S - b) mod 256`` from 1 to 127 for every block ``b`` that the
+chip may still report, which the host knows from the bases it has sent, so
+that an event of an old block cannot be taken for a new one. The host keeps reading the host
 output while it waits for ``STARTED``, because the decoder holds words while
 three or more events are queued.
 
@@ -750,8 +754,9 @@ host takes without reopening the block.
 The ``ABANDONED`` event of a detector reset travels with the mask words and
 is neither numbered nor kept. It leaves after the block's ``STARTED`` and
 after the events queued before it, as "Events" gives. A host reset that
-clears it abandons that block anyway, since the block never reached its tag
-comparison, and the host then reads one ``ABANDONED`` (cause 2) for it.
+follows it, up to the next accepted ``START``, abandons that block again
+with ``ABANDONED`` (cause 2), since the host reset may have cleared the
+first one. When both arrive, the host ignores the second.
 
 A packet that is in flight at the packet decoder when ``rst_host_n`` asserts
 is taken whole, as a prefix of the words the host sent, or not at all. The

@@ -1081,7 +1081,10 @@ with a row in the pending list, until a functional ECO fixes them.
        three sifted blocks wait while a reconciled block's ``TAG`` waits on a
        host output that is read slowly. The third block overwrites the
        first entry of the queue. A host may read the output at any rate, so
-       the traffic is legal.
+       the traffic is legal. A pop at depth 2 in the cycle of ``block_done``
+       also loses a block, because only entry 0 is written and the count
+       stays 2, so entry 1 keeps the block that moved down. The new block's
+       bank slot is never freed, not even by a host reset.
      - ``PARITY`` pass 1 of block 4 before the ``SYNDROME`` pass 2 of block 3,
        and blocks 1 and 4 never finish
    * - ``det_reset_started_order`` (sign-off bench)
@@ -1131,17 +1134,17 @@ at the new depth.
      - 10
      - third queue entry (``queue_slot[2]``, 2 bits, ``queue_num[2]``, 8 bits), every loop over the queue taken to three entries
    * - order of a detector reset's ``ABANDONED``
-     - ``sifter``, ``host_if_mask``, ``host_if_arbiter``, ``host_if_events``
-     - 4
-     - the sifter loads its marker only once its own event register is empty, and the marker leaves only after the events queued before it (``marker_events_ahead``, 4 bits)
+     - ``sifter``, ``host_if``, ``host_if_mask``, ``host_if_events``
+     - 5
+     - the sifter loads its marker only once its own event register is empty, and the marker leaves only after the events queued before it (``marker_events_ahead``, 4 bits). The sifter abandons the block again at a host reset while the marker may be lost (``det_abandoned``)
    * - ``key_rd_ptr`` taking 0
      - ``toeplitz``
      - 0
      - the last key closes on ``key_rd_ptr`` only while ``host_core_rst_n`` is high
    * - decoder header at a host reset
      - ``host_if``
-     - 1
-     - the command bus valid is gated with ``host_core_rst_n``, and a ``DROPPED`` of the host's own packets enters the event queue only after a cycle with ``host_core_rst_n`` high (``own_checked``)
+     - 2
+     - the command bus valid is a flop that takes the decoder's ``cmd_valid`` and ``host_core_rst_n``, and a ``DROPPED`` of the host's own packets enters the event queue only after a cycle with ``host_core_rst_n`` high (``own_checked``)
 
 Queue of sifted blocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1177,7 +1180,8 @@ Every loop over the queue covers three entries:
   ``queue_count``;
 * a push writes entry ``queue_count`` (two bits, no longer ``queue_count[0]``);
 * a pop moves entries 1 and 2 down by one, and a block completed in the same
-  cycle goes to entry ``queue_count - 1``;
+  cycle goes to entry ``queue_count - 1`` (release 1.6 wrote only entry 0,
+  which lost the block at depth 2, see "Faults of the frozen RTL");
 * the abandon list takes ``queue_num[q]`` into entry ``q + unpushed`` for
   ``q`` from 0 to 2;
 * the abandon count stays ``unpushed + queue_count + block_done`` in 3 bits.
@@ -1215,8 +1219,9 @@ changes make this exact:
   ``marker_events_ahead`` (4 bits) with the events in the event queue after
   that cycle's push and pop, at most eight after a replay. Each event that
   ``host_if_events`` pops counts it down, the replay's own ``REPLAY`` word
-  excepted. The arbiter picks the marker only when the count is 0. A host
-  reset clears the count with the marker.
+  excepted. The arbiter picks the marker only when the count is 0, because
+  ``host_if`` passes it the marker's valid only then, and the arbiter
+  itself is unchanged. A host reset clears the count with the marker.
 
 The arbiter keeps its priorities otherwise. Mask words ahead of the marker
 still go first, and the marker still closes their packet, so mask words
@@ -1233,34 +1238,46 @@ words in slot order, and the ``ABANDONED`` of a detector reset after every
 mask word of the segment and after every event that entered the event queue
 before the marker. At a host reset the sifter's ``ABANDONED`` (cause 2)
 travels in the event queue behind the block's ``STARTED``, and the replay
-keeps that order. When both resets meet, the host reset clears the marker
-and the open block is abandoned once, by whichever ``ABANDONED`` remains.
-A ``STARTED`` that the host reset replaces in the sifter's register is
-never sent, as before.
+keeps that order. A ``STARTED`` or ``DROPPED`` that the host reset replaces
+in the sifter's register is never sent, as before.
+
+A host reset also clears the mask queue and the output FIFO, and with them
+a marker that has not reached the host. The sifter is idle by then and recon
+never held the block, so nothing else would report it. The sifter therefore
+sets ``det_abandoned`` when it loads its marker and clears it at the next
+accepted ``START`` or host reset. A host reset that finds the flag set loads
+``ABANDONED`` (cause 2) for ``open_block`` even in ``IDLE``. ``open_block``
+still holds the marker's block number, because only an accepted ``START``
+or a running segment changes it, so one flop is enough. When the marker had
+already left, the host reads a second ``ABANDONED`` for a block it no longer
+holds open and ignores it. A host reset that meets the sifter in ``FLUSH``
+or ``MARK`` abandons the block as in release 1.6.
 
 Key read pointer and decoder at a host reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both crossings are fixed where the value is used. A flop that takes its
 input in the core cycle in which ``host_core_rst_n`` asserts can settle to
-the old or the new value. Its value is used no earlier than the next core
-edge, and we gate that use with the level of ``host_core_rst_n`` itself.
-If the reset asserted before the capturing edge, the level is low through
-the whole following cycle, at least 200 ns, so the use is blocked. If it
-asserts after the capturing edge, the captured value is a true one from
-before the reset, and using it or not is both allowed. Gating the capturing
-flop with the same reset, as ``key_rd_ptr``'s enable does in release 1.6, is
-the race itself. A synchronously asserted copy of the reset would also come
-too late, because the decoder and the hash act on the captured values in
-the two or three cycles before ``host_stream_rst``.
+the old or the new value, each bit on its own. Its value is used no earlier
+than the next core edge, and we gate that use with the level of
+``host_core_rst_n`` itself. If the reset asserted before the capturing edge,
+the level is low through the whole following cycle, so the use is blocked.
+If it asserts after the capturing edge, the captured value is a true one
+from before the reset, and using it or not is both allowed. Gating the
+capturing flop with the same reset, as ``key_rd_ptr``'s enable does in
+release 1.6, is the race itself. A synchronously asserted copy of the reset
+would come too late, because the decoder and the hash act on the captured
+values in the two or three cycles before ``host_stream_rst``.
 
 For the key read pointer, ``toeplitz`` gets the port ``host_core_rst_n``,
 and ``last_key_open`` clears on ``key_rd_ptr == last_key_end`` only while
 ``host_core_rst_n`` is high and ``host_stream_rst`` is low. ``key_rd_ptr``
-keeps its enable and may still hold its value, take the last pointer or take
-0. None of these can close the last key after the assertion, so a key whose
-bytes may still be in the key FIFO is abandoned at the stream reset. A key
-gets one of two outcomes at a host reset, for any settled value:
+keeps its enable. It is decoded from Gray code through a chain of
+synchronizer bits that clear one by one, so at the assertion it may take any
+6-bit value. None of these can close the last key after the assertion, so a
+key whose bytes may still be in the key FIFO is abandoned at the stream
+reset. A key gets one of two outcomes at a host reset, for any settled
+value:
 
 * the core saw its last byte read before the reset asserted, and it is sent
   whole with ``HASH_DONE`` and no ``ABANDONED``;
@@ -1271,23 +1288,48 @@ The view of the read pointer lags the port by up to three core cycles, so a
 key that left whole just before the reset can take the second outcome, as
 the interface note allows.
 
-For the decoder, ``host_if`` drives the command bus valid as the decoder's
-``cmd_valid`` and ``host_core_rst_n``, and every unit, the basis queue and
-the ``CONFIG`` registers included, takes the bus only through that valid.
+For the decoder, exactly one flop samples ``host_core_rst_n`` for the
+command bus. ``host_if`` drives the bus valid ``cmd_valid`` from a flop that
+takes the decoder's own ``cmd_valid`` and ``host_core_rst_n``, one cycle
+after the decoder, and every unit, the basis queue and the ``CONFIG``
+registers included, takes the bus only through it. All units thus see one
+synchronous valid, and a register kept through a host reset, such as the
+``m`` of a ``LENGTH`` in ``toeplitz`` or the verify key, takes a word whole
+or not at all. The decoder takes at most one word in two cycles, so its bus
+registers (``cmd_type``, ``cmd_data`` and the others) hold the word through
+the extra cycle and need no second stage.
+
+The decoder keeps its rate of one word in two cycles. An event that a word
+causes must still find its port free, and it now reaches its port three
+cycles after the take instead of two, after the next word may have been
+taken. When the decoder takes a word, ``hold`` is low, so every event port
+is empty and at most two events are pending in the event queue. The
+previous word's event then reaches its port in the next cycle, with at most
+two events pending and no push in the cycle before. A sifter event is
+pushed at once, since only a checked ``DROPPED`` of the host's own packets
+goes ahead of it and none can be checked yet. Recon, the hash and the
+tables queue their drops four deep and meet at most two words in flight.
+The one collision left is a basis or ``CONFIG`` drop of the previous word
+in the cycle in which the decoder drops the next one, which would meet in
+the own event register. ``hold`` therefore also covers ``basis_drop`` and
+``config_drop``, which holds the take for one cycle after such a word.
+
 A ``DROPPED`` of the host's own packets (``own_valid``) enters the event
 queue only once ``own_checked`` is set. ``own_checked`` sets at an edge
-where ``own_valid`` is set and ``host_core_rst_n`` is high, and it stays set
-until ``own_valid`` clears. At the stream reset an ``own_valid`` without
-``own_checked`` is discarded. A header taken with
-stale valid and cleared data (type 0) therefore raises no ``DROPPED``, and a
-payload word taken that way (all zeros) reaches no unit. A ``DROPPED`` that
-waited in ``own_valid`` from before the reset keeps its place and is sent.
-The report costs one core cycle more than in release 1.6, and the decoder
-holds its next word during that cycle because ``own_valid`` is set.
+where ``own_valid`` is set and ``host_core_rst_n`` is high, and it clears
+when the event is pushed. At the stream reset an ``own_valid`` without
+``own_checked`` is discarded. A header taken with stale valid and cleared
+data (type 0) therefore raises no ``DROPPED``, and a payload word taken that
+way (all zeros) reaches no unit. A ``DROPPED`` that waited in ``own_valid``
+from before the reset keeps its place and is sent. A decoder drop is
+reported one core cycle later than in release 1.6, and a basis or
+``CONFIG`` drop two cycles later. Commands act one cycle later at every
+unit, so the margins of ``PERM_SELECT`` and ``TABLE_COMMIT`` in the
+interface note grow by one cycle.
 
 The input FIFO's ``rd_data`` keeps its reset. Leaving the reset out would
 remove the type-0 header, but the probe forcing single flops would still
-let ``cmd_valid`` take a word while ``cmd_type`` keeps an older header's
+let the decoder take a word while ``cmd_type`` keeps an older header's
 type, so the gate above is needed in any case.
 
 The chip then takes a packet that is in flight at a host reset whole, as a
@@ -1295,13 +1337,11 @@ prefix of its words or not at all, and never takes a word that the host did
 not send. No ``DROPPED`` or other event is raised for a packet that the host
 never sent, for either settled value of ``in_valid`` and ``in_data``.
 
-With ``core_clk`` stopped, the reset asserts without a capturing edge. When
-the clock starts again, ``host_core_rst_n`` is already low and stays low for
-at least the two cycles its synchronizer needs, and ``host_stream_rst``
-asserts within three cycles, so neither gate opens before the stream reset.
-At power-up ``rst_core_n`` clears every flop, and ``host_core_rst_n``
-follows ``rst_host_n & rst_core_n``, so both gates stay shut until the core
-has left reset.
+Both gates rely on ``core_clk`` running while the reset is low. The
+interface note requires it to run for at least three cycles while any reset
+pin is low, and otherwise a core reset. At power-up ``rst_core_n`` clears
+every flop, and ``host_core_rst_n`` follows ``rst_host_n & rst_core_n``, so
+both gates stay shut until the core has left reset.
 
 Numbers at the wrap
 ~~~~~~~~~~~~~~~~~~~
@@ -1316,9 +1356,10 @@ by size:
   see the wrap of ``wr_ptr`` and ``rd_ptr``, and the ``REPLAY`` number after
   a host reset near the wrap is taken as in release 1.6.
 * The host matches ``STARTED`` and ``ABANDONED`` by the 8-bit block number.
-  A ``START`` after a host reset near the wrap lies past every block opened
-  before it, modulo 256, as the interface note requires, so an old block's
-  ``ABANDONED`` after the wrap is not taken for a new block.
+  The interface note requires the block number ``S`` of a ``START`` after a
+  host reset to give ``(S - b) mod 256`` from 1 to 127 for every block ``b``
+  that may still be reported, so an old block's ``ABANDONED`` after the wrap
+  is not taken for a new block.
 * The key pointers are FIFO pointers and do not involve block numbers.
 
 Reset-domain crossings after ECO 1
@@ -1329,8 +1370,8 @@ the patched netlist (``--title "Reset-domain crossings after ECO 1"``). It
 is written from the patch design and has not been derived from a netlist
 yet. Against the table of release 1.6, the rows of ``key_rd_ptr`` and of
 the input FIFO read are changed, two rows from ``host_core_rst_n`` itself
-are new, and no row goes. The added queue entry, counter and marker gate
-lie inside ``core_rst_n`` and cross nothing.
+are new, and no row goes. The added queue entry, counter, marker gate and
+``det_abandoned`` lie inside ``core_rst_n`` and cross nothing.
 
 .. list-table::
    :header-rows: 1
@@ -1369,8 +1410,9 @@ lie inside ``core_rst_n`` and cross nothing.
      - ``u_key_if.fifo_core_rst_n``, ``u_key_if.u_fifo.u_rd_gray_sync.sync_out``
      - ``core_rst_n``
      - ``u_key_if.key_rd_ptr``
-     - ``key_rd_ptr`` keeps its value, takes the last pointer or takes 0.
-     - Any of the three is harmless, because ``last_key_open`` closes on
+     - ``key_rd_ptr`` can take any 6-bit value, since each synchronizer bit
+       of the Gray-coded pointer clears on its own.
+     - Any value is harmless, because ``last_key_open`` closes on
        ``key_rd_ptr`` only while ``host_core_rst_n`` is high.
      - ``host_reset_crossings``
    * - ``host_core_rst_n``
@@ -1400,22 +1442,21 @@ lie inside ``core_rst_n`` and cross nothing.
        event register take the word at the port, leave it or take it with
        cleared data, each flop on its own.
      - Nothing taken here is used before the next edge, where the bus valid
-       is gated with ``host_core_rst_n`` and ``own_valid`` needs
+       flop takes ``host_core_rst_n`` and ``own_valid`` needs
        ``own_checked``. The stream reset clears the decoder and discards an
        unchecked ``own_valid``.
      - ``host_reset_crossings``
    * - ``host_core_rst_n``
      - ``u_host_if.host_core_rst_n``
-     - ``core_rst_n``, ``none``
-     - ``u_recon``, ``u_sifter``, ``u_toeplitz``, ``u_index_tables``, ``u_host_if.u_basis``, ``u_host_if.own_checked``, ``u_host_if``
-     - The bus valid and ``own_checked`` fall at any point of the cycle.
-       Each unit takes the word on the bus or leaves it, and
+     - ``core_rst_n``
+     - ``u_host_if.cmd_valid``, ``u_host_if.own_checked``
+     - The bus valid flop takes the decoder's word or not, and
        ``own_checked`` takes ``own_valid`` or not.
-     - A word on the bus in that cycle was taken before the assertion and
-       is a word the host sent, so taking or leaving it loses at most part of
-       a packet from before the reset. A ``DROPPED`` left unchecked is
-       discarded at the stream reset, as the note allows for a packet in the
-       input queue.
+     - The decoder's word at that edge was taken before the assertion and is
+       a word the host sent, and every unit sees the one settled valid, so
+       the word is taken whole by all or by none. A ``DROPPED`` left
+       unchecked is discarded at the stream reset, as the note allows for a
+       packet in the input queue.
      - ``host_reset_crossings``
    * - ``host_rst_n``
      - ``u_host_if.u_in_fifo.wr_rst_n``, ``u_host_if.u_in_fifo.wr_ptr``, ``u_host_if.u_in_fifo.u_rd_gray_sync.sync_out``, ``u_host_if.host_in_ready``
@@ -1449,12 +1490,12 @@ lie inside ``core_rst_n`` and cross nothing.
        each is loaded again before it is read. This is not checked here.
      - ``core_reset``, ``all_resets``
 
-The row of ``u_host_if.host_core_rst_n`` lists ``u_host_if`` as a whole,
-because the gated valid also reaches the ``CONFIG`` registers inside the
-interface. The netlist query is to narrow it to the registers it finds. The reset probe on the patched RTL is expected to pass
-every run, with the ``key_rd_ptr`` and input FIFO read rows forced as in
-release 1.6, and with a run for each new row that forces one destination
-flop at a time.
+The bus valid flop and ``own_checked`` are the only destinations of
+``host_core_rst_n`` used as data in ``host_if``. The units behind the bus
+read a flop of the core domain and are no crossing destinations. The reset
+probe on the patched RTL is expected to pass every run, with the
+``key_rd_ptr`` and input FIFO read rows forced as in release 1.6, and with a
+run for each new row that forces one destination flop at a time.
 
 Layout of the ECO
 ~~~~~~~~~~~~~~~~~
@@ -1470,29 +1511,32 @@ own clock domain, and each takes its clock from a leaf of its clock gate or
 of the domain's tree. Then follow incremental routing, antenna repair, decap
 and filler insertion, metal fill and GDS.
 
-The patch adds about 15 flops (a queue entry of 10, the 4-bit marker count
-and ``own_checked``), the gates of the queue loops, the marker and the two
-guards, some hundred cells at most.
+The patch adds 17 flops (a queue entry of 10, the 4-bit marker count,
+``det_abandoned``, the bus valid flop and ``own_checked``), the gates of the
+queue loops, the marker and the guards, some hundred cells at most.
 
 Budget of the ECO
 ~~~~~~~~~~~~~~~~~
 
-``saury_qkd_eco1`` judges four goals:
+The frozen check of ``saury_qkd_eco1`` compares the final database with
+release 1.6's and gives five figures:
 
-* ``cells_added`` counts cells in the final database that release 1.6 does
-  not hold. It is the patch's new cones from synthesis, plus the repair
-  buffers that timing and slew repair put on their nets, plus the antenna
-  diodes that the router's repair adds. Filler and decap are not counted.
-* ``cells_removed`` counts release 1.6 cells that are gone. It is the dead
-  gates of the replaced cones, plus repair buffers on nets that no longer
-  exist.
-* ``nets_rerouted`` counts nets whose routes differ. It is the nets of the
-  new and changed cones, plus the neighbouring nets that the router moves
-  to make room for them.
-* ``cells_moved`` is 0, because every existing cell is locked.
+* ``cells_added``, cells that release 1.6 does not hold, filler and decap
+  left out;
+* ``cells_removed``, release 1.6 cells that are gone;
+* ``cells_resized``, cells of the same name with another master;
+* ``cells_moved``, cells of the same name at another place;
+* ``nets_rerouted``, nets whose routes differ.
 
-**The figures of the first three goals are to be taken from the patch's
-synthesis and entered here after the ECO has run.**
+The ECO's configuration bounds each figure as a goal. The bounds are derived
+from the patch's synthesis, which gives the new cones and the dead gates of
+the replaced ones, and the numbers are entered from the first ECO run. They
+count the repair buffers that timing and slew repair put on the new nets,
+the antenna diodes of the router's repair and the neighbouring cells and
+nets that the router moves. Each removed cell is listed under ``except``
+with its reason. The project's own checks run on the ECO build as well: the
+scan flush for the chains, the clock budgets for the new clock leaves and
+the layout checks for the decap share.
 
 Mutants that no bench run kills
 -------------------------------
