@@ -1715,34 +1715,41 @@ Model check of the reconciliation exchange
 
 We wrote two Murphi models of reconciliation after the RTL froze (commit
 ``926165d``), from this document, the interface note and, where both are
-silent, the RTL of ``recon``, ``index_tables``, ``host_if``, ``toeplitz`` and
-``sifter``. The host-reset behaviour has since been brought in line with the
-interface note, section "Starting and resets", and the models follow that
-text. They are checked with Rumur on two threads by ``model/murphi/run.sh``
-(``make model``), which is not part of CI. Each case sets a few constants of
-one model and names its expected verdict. The script first generates and
-compiles every case, as many at once as it has threads, and then runs the
-verifiers one after the other. It compiles with ``-O1``, because with
-``-O2`` the compiler took more time than the faster search saved. A case that fails to compile, times out
-after 300 s or gives another verdict fails the run. An expected
-error must also carry its own message.
+silent, the RTL of ``recon``, ``index_tables``, ``host_if``, ``toeplitz``
+and ``sifter``. The host-reset behaviour has since been brought in line with
+the interface note, section "Starting and resets", and the models follow
+that text. They now describe the chip after ECO 1 (section "ECO 1"), with
+recon's queue of three sifted blocks and the detector reset's ``ABANDONED``
+held behind the events queued before it. The behaviour of release 1.6 is
+kept as settings whose cases must fail. The models are checked with Rumur on
+two threads by ``model/murphi/run.sh`` (``make model``), which is not part
+of CI. Each case sets a few constants of one model and names its expected
+verdict. The script first generates and compiles every case, as many at once
+as it has threads, and then runs the verifiers one after the other. It
+compiles with ``-O1``, because with ``-O2`` the compiler took more time than
+the faster search saved. A case that fails to compile, times out after 300 s
+or gives another verdict fails the run. An expected error must also carry
+its own message.
 
 * ``exchange.m`` holds the packets between chip, host and peer. The chip
-  sifts up to two blocks, recon takes one block at a time through both
-  passes, and the hash buffer has two slots. The host forwards each peer
-  packet only after the chip's own and may forward one packet early. One
-  host, one detector and one core reset can each strike at any point. The
-  host also sends one ``PERM_SELECT`` and rewrites one permutation. Commands
-  reach ``index_tables`` one step after the other units.
+  sifts up to two blocks, recon queues up to three and takes one block at a
+  time through both passes, and the hash buffer has two slots. The host
+  forwards each peer packet only after the chip's own and may forward one
+  packet early. One host, one detector and one core reset can each strike at
+  any point. The host also sends one ``PERM_SELECT`` and rewrites one
+  permutation. Commands reach ``index_tables`` one step after the other
+  units.
 * ``pipeline.m`` steps the core clock. It holds the bank-slot roles, the
-  recon queue, the recon event queue, the ready flags, the selection and the
-  write state of ``index_tables`` behind its entry register, and the
-  hash-buffer ring. The RTL keeps one copy of that register and state per
-  table pair, and the model holds one, because both copies take the same
-  inputs and resets. Each input of a cycle (command word, peer packet,
-  sifter line, event pop, hash pop, host reset) is chosen freely. A block that the
-  sifter completes between the reset's first cycle and the last queued
-  ``ABANDONED`` event is abandoned with the others.
+  recon queue of three entries, the abandon list, the recon event queue, the
+  ready flags, the selection and the write state of ``index_tables`` behind
+  its entry register, and the hash-buffer ring. The RTL keeps one copy of
+  that register and state per table pair, and the model holds one, because
+  both copies take the same inputs and resets. Each input of a cycle
+  (command word, peer packet, sifter line, event pop, hash pop, host reset,
+  and whether the host output takes recon's ``TAG`` packet) is chosen
+  freely, so the host can hold a ``TAG`` for any number of cycles. A block
+  that the sifter completes between the reset's first cycle and the last
+  queued ``ABANDONED`` event is abandoned with the others.
 
 ``exchange.m`` checks that no peer packet is taken before the chip has sent
 its own or taken again after it, that the chip and the peer use the same
@@ -1750,10 +1757,23 @@ permutation and table content in pass 2, that the host keeps only keys the
 chip delivered, that every state can still reach one where all blocks
 are settled, and in the replay cases that the host takes every event once.
 The host acts on each event by the rules of the interface note, and an
-event that it does not expect, a repeated outcome included, is an error. ``pipeline.m`` checks that each bank slot has exactly one role, that
-the gather reads a ready table which no write touches, and that no block
-sifted before a host reset is reconciled after it. Every state with no
-enabled rule is a deadlock.
+event that it does not expect, a repeated outcome included, is an error.
+Ghost counters per block number record the ``STARTED`` events made and
+those the host has taken. Each ``ABANDONED`` notes how many were made before
+it, whatever its cause, and the host must have taken that many when it reads
+the ``ABANDONED`` (else "ABANDONED ahead of the STARTED of its block"). A
+``STARTED`` that a host reset replaces is not counted as made.
+
+``pipeline.m`` checks that each bank slot has exactly one role and that no
+slot is leaked, that the gather reads a ready table which no write touches,
+and that no block sifted before a host reset is reconciled after it. It
+also checks that recon's queue never overflows, that recon takes the sifted
+blocks in order without skipping one, and that the ``ABANDONED`` events of
+a host reset name each abandoned block exactly once. The abandon list and
+the free-slot loop visit ``ABANDON_LOOP`` queue entries, as the RTL's loops
+do, while the ghost roles follow every entry, so a loop that stops short
+leaves a slot that is neither free nor owned. Every state with no enabled
+rule is a deadlock.
 
 Events across a host reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1830,13 +1850,24 @@ the events queue in the output queue itself, and a host reset drops its
 packets and mask words and keeps its events in order. This is what a correct
 replay gives, which the replay cases check at their size.
 
-The exceptions of the interface note are modelled. The ``ABANDONED`` event of
-a detector reset travels with the mask words and is lost in a host reset.
-A ``STARTED`` that is the last event queued, for the block the sifter has
-open, may be replaced by that block's ``ABANDONED``, as for a ``START`` taken
-in the core cycle before the reset. In the replay cases it is taken out of
-the event queue before it has a number, as the RTL never queues it. A
-``START`` in the input queue at the reset is lost without ``DROPPED``.
+The exceptions of the interface note are modelled. A ``STARTED`` that is the
+last event queued, for the block the sifter has open, may be replaced by
+that block's ``ABANDONED``, as for a ``START`` taken in the core cycle
+before the reset. In the replay cases it is taken out of the event queue
+before it has a number, as the RTL never queues it. A ``START`` in the input
+queue at the reset is lost without ``DROPPED``.
+
+The ``ABANDONED`` event of a detector reset travels with the mask words and
+is lost in a host reset. In the replay cases it is a marker that counts the
+events in the event queue when it is made, and each event written to the
+output counts it down. It enters the output once the count is 0, and from
+then on it goes ahead of every event, ``REPLAY`` included. Without
+``REPLAY`` every event enters the output queue at once, so the marker does
+too. A host reset clears a waiting marker. The model then either sends
+nothing for the block or sends its ``ABANDONED`` after the reset, as the
+sifter does while it still holds the marker. The model makes the marker as
+soon as the detector reset strikes, because its ``STARTED`` is already in
+the event queue.
 
 In the replay cases a ``STARTED`` can wait in the event queue while mask
 words pass it. There the sifter completes a block only once the host has
@@ -1865,24 +1896,35 @@ and the hash.
 Cases
 ~~~~~
 
-Three settings keep the faults found below. ``TAG_AT_PUSH`` is the frozen
+Five settings keep the faults found below. ``TAG_AT_PUSH`` is the frozen
 RTL's ``TAG`` acceptance, ``EVENTS_KEPT = false`` its loss of events in a
-host reset, and ``ABANDON_LATE = false`` its late abandon. The defaults
-describe the RTL with all three fixed. ``START_RULE`` picks the number of the
-first ``START`` after a host reset: 0 reuses the number of the ``START``
-that was out, 1 takes the next one, and 2 (the default) goes past every block
-that the chip can have opened, as the interface note requires. The host
-knows that block from the bases it has sent, and the model gives it that
-number. ``ABANDON_FIRST = false`` lets the chip take ``START`` before the
-reset's ``ABANDONED`` events are queued.
+host reset, and ``ABANDON_LATE = false`` its late abandon, all three fixed
+before release 1.6. ``MARKER_WAITS = false`` is release 1.6's detector-reset
+``ABANDONED``, which enters the output as soon as the detector reset
+strikes, and ``QUEUE_DEPTH = 2`` with ``ABANDON_LOOP = 2`` is its recon
+queue of two entries. The defaults describe the chip after ECO 1.
+``START_RULE`` picks the number of the first ``START`` after a host reset: 0
+reuses the number of the ``START`` that was out, 1 takes the next one, and 2
+(the default) goes past every block that the chip can have opened, as the
+interface note requires. The host knows that block from the bases it has
+sent, and the model gives it that number. ``ABANDON_FIRST = false`` lets the
+chip take ``START`` before the reset's ``ABANDONED`` events are queued.
 
 ``REPLAY`` turns on the numbered events of the section above.
 ``KEPT_EVENTS = 3`` keeps one event too few for a replay, ``DROP_FEWER = 1``
 has the host drop one repeat too few, and ``EV_IDS = 4`` counts the numbers
 modulo 4. ``FULL_WITNESS`` stops the search at a host reset that meets four
 unread events in the output queue and at least one more in the event queue.
-Every case of ``exchange.m`` completes one block (``BLOCK_BUDGET = 1``) unless
-the table says two.
+``MARKER_WITNESS`` stops it at a host reset that clears a marker whose count
+is not yet 0. Every case of ``exchange.m`` completes one block
+(``BLOCK_BUDGET = 1``) unless the table says two.
+
+In ``pipeline.m`` the sifter completes two blocks unless the table gives
+another number. ``TAG_HOLD`` (on in every case) lets the host output hold
+recon's ``TAG`` packet, ``ABANDON_LOOP = 2`` alone keeps the three-entry
+queue but stops the abandon and free-slot loops after two entries (a
+deliberate fault), and ``FULL_WITNESS`` stops the search at a host reset
+that meets a full recon queue.
 
 .. list-table::
    :header-rows: 1
@@ -1891,7 +1933,7 @@ the table says two.
      - Settings
      - Expected
    * - ``exchange``
-     - RTL as it stands, all three resets, no settle proof
+     - the chip after ECO 1, all three resets, no settle proof
      - pass
    * - ``exchange_two_blocks``
      - two blocks, host and detector resets, no early forward, no ``PERM_SELECT`` or rewrite, no settle proof
@@ -1919,7 +1961,7 @@ the table says two.
      - pass
    * - ``exchange_one_past_before_abandon``
      - two blocks, as ``exchange_tag_after_send``, ``START_RULE = 1`` and ``ABANDON_FIRST = false`` (deliberate fault)
-     - error, mask words of a block that is not open
+     - error, mask words of a block that is not open, or chip packet for a block the host has closed
    * - ``exchange_detector_reset``
      - detector reset only, no settle proof
      - pass
@@ -1952,7 +1994,16 @@ the table says two.
      - pass
    * - ``exchange_replay_detector_reset``
      - ``REPLAY``, four stale events, detector reset only, no early forward, no ``PERM_SELECT`` or rewrite
-     - pass (fails on the fault below, a known miss)
+     - pass
+   * - ``exchange_replay_marker_first``
+     - as ``exchange_replay_detector_reset``, ``MARKER_WAITS = false`` (release 1.6)
+     - error, ``ABANDONED`` for a block the host never opened
+   * - ``exchange_replay_both_resets``
+     - ``REPLAY``, four stale events, host and detector resets, no early forward, no ``PERM_SELECT`` or rewrite
+     - pass
+   * - ``exchange_replay_marker_cleared``
+     - as ``exchange_replay_both_resets``, ``MARKER_WITNESS``
+     - error, a host reset clears a marker that waits for queued events
    * - ``pipeline``
      - one block, two events waiting at the start
      - pass
@@ -1971,6 +2022,18 @@ the table says two.
    * - ``pipeline_no_in_use``
      - two blocks, ``index_tables`` takes every ``TABLE_WRITE`` (deliberate fault)
      - error, gather reads a table under write
+   * - ``pipeline_tag_wait``
+     - four blocks, four events waiting at the start, no commands
+     - pass
+   * - ``pipeline_tag_wait_two_entries``
+     - as ``pipeline_tag_wait``, ``QUEUE_DEPTH = 2`` and ``ABANDON_LOOP = 2`` (release 1.6)
+     - error, recon queue overflow
+   * - ``pipeline_reset_queue_full``
+     - four blocks, two events waiting at the start, no commands, ``FULL_WITNESS``
+     - error, a host reset meets a full recon queue
+   * - ``pipeline_short_abandon_loop``
+     - as ``pipeline_reset_queue_full`` without the witness, ``ABANDON_LOOP = 2`` (deliberate fault)
+     - error, a bank slot with no single role
 
 The four ``START`` cases show what each of the two protections is worth. A
 ``START`` that reuses the number of the one that was out fails. In the trace
@@ -1986,10 +2049,14 @@ host's next ``START`` names block 1, its ``STARTED`` arrives before the
 ``ABANDONED`` of the old block 1, and the host drops the new block while the
 chip sifts it.
 
-A ``pass`` case that fails on a fault listed in ``model/murphi/known_faults``,
-with the error text given there, is reported as a known miss. It still
-counts as failed, so ``make model`` fails while a fault stands. The list
-holds one fault now, the fourth below, for ``exchange_replay_detector_reset``.
+``model/murphi/known_faults`` names the cases that keep a fault of release
+1.6, with the error text that shows it. An ``error`` case listed there that
+ends on that text meets its expectation and is marked as a release 1.6
+fault in the output. A ``pass`` case that fails on a listed fault is
+reported as a known miss and still counts as failed, so ``make model``
+fails while such a fault stands. The list holds two cases now,
+``exchange_replay_marker_first`` (fault 4 below) and
+``pipeline_tag_wait_two_entries`` (fault 5).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2013,7 +2080,20 @@ What the models leave out
   packet is the same as not reading it.
 * Every packet other than an event takes one entry of the output queue, and
   the arbiter's order (mask words, marker, reconciliation packet, event) is
-  not modelled. Any order is allowed instead.
+  not modelled. Any order is allowed instead, except that a marker whose
+  count is 0 goes ahead of every event.
+* The marker's count is modelled by packets, not by cycles. It is loaded
+  with the events not yet written when the detector reset strikes and
+  counts down on every event written, so it assumes that
+  ``marker_events_ahead`` counts exactly the events that ``host_if_events``
+  pops. The cycle in which the count is loaded, the pop register
+  ``pop_q`` and the sifter's ``FLUSH`` and ``MARK`` states are not modelled.
+  A host reset in those states is stood for by the choice between sending
+  the block's ``ABANDONED`` after the reset and sending nothing.
+* The marker is checked only in the replay cases with one block. Its case
+  with both resets (``exchange_replay_both_resets``) has no early forward,
+  no table changes and no core reset, and the detector reset and the core
+  reset never meet in a replay case.
 * The sifter of ``exchange.m`` completes blocks whether or not the host has
   read ``STARTED``, while the front end holds ``det_valid`` low until then.
   This gives more orders than the chip can produce. The replay cases wait
@@ -2021,9 +2101,20 @@ What the models leave out
 * Block numbers do not wrap within a run, so the modulo-256 compare is not
   exercised.
 * The hash buffer has two slots in ``exchange.m``.
+* ``exchange.m`` has recon's three queue entries, but with at most two
+  blocks it never fills the third. The queue depth is checked only in
+  ``pipeline.m``.
+* The four-block cases of ``pipeline.m`` (``pipeline_tag_wait``,
+  ``pipeline_tag_wait_two_entries``, ``pipeline_reset_queue_full`` and
+  ``pipeline_short_abandon_loop``) send no table or selection commands, so
+  the gather and write checks are not exercised with four blocks. A trial
+  of ``pipeline_tag_wait`` with commands was stopped after 200 s and five
+  million rules fired. The host output holds only the ``TAG`` packet.
+  A held ``PARITY`` or ``SYNDROME`` packet is stood for by the free wait for
+  the peer, and a held ``RECON_DONE`` by the event queue's pops.
 * Each reset strikes at most once.
 * The whole set must finish within five minutes on two threads, of which the
-  compiler takes about half. To stay within that we cut the cases of run
+  compiler takes about 40%. To stay within that we cut the cases of run
   ``model-5`` down. ``exchange_events_lost``, ``exchange_tag_after_send``,
   ``exchange_host_reset_tables``, ``exchange_start_one_past``,
   ``exchange_start_before_abandon``, ``exchange_detector_reset``,
@@ -2034,7 +2125,10 @@ What the models leave out
   million states. The only pass case with two blocks and a host reset is now
   ``exchange_two_blocks``, without early forwarding, table changes and the
   settle proof, and no case has two blocks and a core reset. Every verdict
-  of run ``model-5`` is unchanged.
+  of run ``model-5`` is unchanged. In trials during this work,
+  ``exchange_replay_both_resets`` with two blocks and no settle proof took
+  180 s (about 8.6 million states), and with early forwarding 25 s (about
+  0.5 million), so the kept case has neither.
 * The settle proof (Rumur ``liveness``) does not run in ``exchange``,
   ``exchange_two_blocks``, ``exchange_host_reset_tables``,
   ``exchange_detector_reset`` or ``exchange_replay_core_reset``. There only
@@ -2108,7 +2202,7 @@ the interface note does not give them.
 Results
 ~~~~~~~
 
-.. list-table:: Run ``model-6`` (Rumur 2025.02.02, two threads)
+.. list-table:: Run ``model-7`` (Rumur 2025.02.02, two threads)
    :header-rows: 1
 
    * - Case
@@ -2120,27 +2214,27 @@ Results
    * - ``exchange``
      - pass
      - pass
-     - 1,402,298
-     - 4,075,601
-     - 28
+     - 1,594,538
+     - 4,571,271
+     - 31
    * - ``exchange_two_blocks``
      - pass
      - pass
      - 765,716
      - 2,111,356
-     - 16
+     - 15
    * - ``exchange_tag_at_push``
      - error
      - error: peer ``TAG`` taken before the chip sent its own
-     - 49,901
-     - 123,128
+     - 58,492
+     - 144,200
      - 1
    * - ``exchange_events_lost``
      - error
      - error: deadlock
-     - 8,160
-     - 16,728
-     - 0
+     - 39,016
+     - 90,479
+     - 1
    * - ``exchange_tag_after_send``
      - pass
      - pass
@@ -2156,26 +2250,26 @@ Results
    * - ``exchange_start_at_next``
      - error
      - error: ``STARTED`` taken for the wrong ``START``
-     - 46
-     - 61
+     - 48
+     - 63
      - 0
    * - ``exchange_start_one_past``
      - pass
      - pass
      - 4,311
      - 9,013
-     - 1
+     - 0
    * - ``exchange_start_before_abandon``
      - pass
      - pass
      - 9,419
      - 20,763
-     - 0
+     - 1
    * - ``exchange_one_past_before_abandon``
      - error
      - error: mask words of a block that is not open
-     - 146
-     - 228
+     - 4,426
+     - 8,475
      - 0
    * - ``exchange_detector_reset``
      - pass
@@ -2198,8 +2292,8 @@ Results
    * - ``exchange_no_pass_check``
      - error
      - error: peer packet of an earlier step taken again
-     - 158
-     - 252
+     - 261
+     - 458
      - 0
    * - ``exchange_replay``
      - pass
@@ -2210,26 +2304,26 @@ Results
    * - ``exchange_replay_full``
      - error
      - error: a host reset meets a full output queue and more queued events
-     - 257
-     - 426
+     - 94
+     - 161
      - 0
    * - ``exchange_replay_three_kept``
      - error
      - error: event lost
-     - 526
-     - 896
+     - 481
+     - 783
      - 0
    * - ``exchange_replay_drop_fewer``
      - error
      - error: event taken twice
-     - 59
-     - 95
+     - 185
+     - 314
      - 0
    * - ``exchange_replay_four_numbers``
      - error
      - error: event taken twice
-     - 1,026
-     - 1,774
+     - 1,029
+     - 1,780
      - 0
    * - ``exchange_replay_core_reset``
      - pass
@@ -2239,55 +2333,134 @@ Results
      - 4
    * - ``exchange_replay_detector_reset``
      - pass
-     - error: ``ABANDONED`` for a block the host never opened (known miss)
+     - pass
+     - 818
+     - 1,700
+     - 0
+   * - ``exchange_replay_marker_first``
+     - error
+     - error: ``ABANDONED`` for a block the host never opened (release 1.6 fault)
      - 52
      - 95
+     - 0
+   * - ``exchange_replay_both_resets``
+     - pass
+     - pass
+     - 70,698
+     - 197,819
+     - 3
+   * - ``exchange_replay_marker_cleared``
+     - error
+     - error: a host reset clears a marker that waits for queued events
+     - 99
+     - 168
      - 0
    * - ``pipeline``
      - pass
      - pass
-     - 44,240
-     - 918,135
-     - 7
+     - 51,555
+     - 1,170,506
+     - 11
    * - ``pipeline_no_table_delay``
      - pass
      - pass
-     - 70,749
-     - 1,114,018
-     - 8
+     - 95,590
+     - 1,614,349
+     - 17
    * - ``pipeline_four_stale_events``
      - pass
      - pass
-     - 68,807
-     - 1,508,786
-     - 11
+     - 80,812
+     - 1,958,935
+     - 19
    * - ``pipeline_three_stale_events``
      - pass
      - pass
-     - 4,685
-     - 16,477
-     - 0
+     - 6,533
+     - 24,561
+     - 1
    * - ``pipeline_queued_into_reset``
      - error
      - error: invariant "no block from before a host reset is reconciled after it" failed
-     - 1,079
-     - 2,623
+     - 1,357
+     - 3,177
      - 0
    * - ``pipeline_no_in_use``
      - error
      - error: invariant "the gather reads a ready table that no write touches" failed
-     - 23,185
-     - 461,515
+     - 11,284
+     - 177,438
+     - 2
+   * - ``pipeline_tag_wait``
+     - pass
+     - pass
+     - 22,811
+     - 102,313
      - 3
+   * - ``pipeline_tag_wait_two_entries``
+     - error
+     - error: recon queue overflow (release 1.6 fault)
+     - 402
+     - 899
+     - 0
+   * - ``pipeline_reset_queue_full``
+     - error
+     - error: a host reset meets a full recon queue
+     - 1,935
+     - 7,216
+     - 0
+   * - ``pipeline_short_abandon_loop``
+     - error
+     - error: invariant "every bank slot has one role" failed
+     - 1,224
+     - 3,591
+     - 1
 
-The run ends with ``model: 26 of 27 cases met their expectation, 1 failed
-(1 known misses on RTL faults, 0 unexpected), 200 s in all`` and exits with
-status 1, because ``exchange_replay_detector_reset`` fails on the open fault
-below. Compiling the 27 verifiers, two at a time, took 110 s of the 200 s,
-and ``make model`` took 3 min 20 s on a machine that other jobs shared. The
-times in the table are those of the verifiers alone, in whole seconds as the
-script counts them. ``exchange`` is the longest case. The same cases built
-with ``-O2`` took 307 s in all, 251 s of it compiling, in a run just before.
+The run ends with ``model: 34 of 34 cases met their expectation (2 on a
+frozen RTL fault), 0 failed (0 known misses on RTL faults, 0 unexpected),
+200 s in all`` and exits with status 0. We ran ``make model`` with
+``MODEL_THREADS=2`` under ``taskset -c 12-13``. Compiling the 34 verifiers,
+two at a time, took 79 s of the 200 s. The times in the table are those of the verifiers alone, in
+whole seconds as the script counts them, and add up to 121 s. ``exchange``
+is the longest case. On the same machine, the 27 cases of run ``model-6``
+took 71 s to compile and 77 s to run just before this work. The pipeline
+cases of run ``model-6`` gained states from the held ``TAG`` and the new
+ghosts. Of its exchange pass cases only ``exchange`` changed, from
+1,402,298 to 1,594,538 states, through the ghost counters.
+
+We ran each of the 16 error verifiers of this run eight more times, and
+each ended on the same message every time.
+
+Five of the new checks fail in no case of the set, so we showed each of
+them failing once in a one-off run of a changed copy of the model, with the
+settings of ``pipeline_tag_wait`` but two stale events for ``pipeline.m``
+and those of ``exchange_replay_marker_first`` for ``exchange.m``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change in the copy
+     - States to the error
+   * - "ABANDONED lost"
+     - the abandon count leaves out the block in hand
+     - 63
+   * - "ABANDONED for a live block or sent twice"
+     - the abandon list takes ``queue_num[0]`` for every entry
+     - 286
+   * - "a sifted block is skipped or taken twice"
+     - recon takes the newest queued block instead of the oldest
+     - 258
+   * - "no bank slot is leaked"
+     - ``ABANDON_LOOP = 2``, and the ghost roles stop at two entries too
+     - 1,761
+   * - "ABANDONED ahead of the STARTED of its block"
+     - the host's own check for an ``ABANDONED`` of a block it never opened left out
+     - 52
+
+The overflow check of ``exchange.m``'s recon queue cannot fail with two
+blocks and was not shown failing there. ``pipeline.m`` has the same check,
+which ``pipeline_tag_wait_two_entries`` fails.
 
 ``exchange_tag_after_send`` and ``exchange_start_one_past`` reach the same
 number of states. A one-off assertion in run ``model-5`` showed that the two
@@ -2306,9 +2479,10 @@ search did not finish in 300 s.
 Faults found
 ~~~~~~~~~~~~
 
-The models found four faults. The first three were in the frozen RTL and
-are fixed, and each keeps its old behaviour as a case that must fail. The
-fourth is open.
+The models found four faults and show a fifth that the bench found first.
+The first three were in the frozen RTL and were fixed before release 1.6.
+The fourth and fifth are faults of release 1.6 that ECO 1 fixes. Each of the
+five keeps its old behaviour as a case that must fail.
 
 1. ``toeplitz`` took a peer ``TAG`` (and a ``LENGTH``) as soon as recon
    had pushed the block into the hash buffer. This happened while recon was
@@ -2343,8 +2517,8 @@ fourth is open.
    abandoned with the others (bench run ``host_reset_block_end``).
 4. The ``ABANDONED`` event of a detector reset can reach the host before the
    ``STARTED`` of the same block. In the trace of
-   ``exchange_replay_detector_reset`` two of the four stale events have been
-   written and two wait in the event queue. The host sends ``START`` for
+   ``exchange_replay_marker_first`` (run ``model-7``) two of the four stale
+   events have been written and two wait in the event queue. The host sends ``START`` for
    block 0, the chip takes it and queues ``STARTED`` behind the two, and the
    detector reset strikes. Its ``ABANDONED`` (cause 1) travels with the mask
    words, which ``host_if_arbiter`` takes ahead of queued events, so it
@@ -2359,14 +2533,50 @@ fourth is open.
    ``det_reset_started_order`` shows it on the RTL: after a core reset the
    host holds its output, ``REPLAY`` and three ``DROPPED`` reports fill the
    output queue, and the ``STARTED`` of the next block waits in the event
-   queue while the detector reset strikes. The run fails, and neither the
-   RTL nor the interface note has been changed.
+   queue while the detector reset strikes. The run fails on release 1.6.
+   Fixed by ECO 1: the marker waits for the events that were queued before
+   it. With that rule ``exchange_replay_detector_reset`` and
+   ``exchange_replay_both_resets`` pass, and
+   ``exchange_replay_marker_first`` keeps the old order and fails as above.
+   Holding the marker only while ``ev_valid`` is high does not fix it,
+   because ``host_if_events`` drives ``head_valid`` low in the cycle after
+   each pop (``pop_q``), and the idle arbiter then picks the marker ahead
+   of the events still queued. A one-off copy of
+   ``exchange_replay_detector_reset`` in which the marker may also leave right
+   after an event fails after 87 states. Two stale events wait ahead of
+   ``STARTED``, one leaves, and the ``ABANDONED`` follows it.
+5. Recon queued two sifted blocks, while the bank slots let a third complete
+   behind a block whose ``TAG`` the host output holds. The bench run
+   ``tag_wait`` found it first. ``pipeline.m`` missed it, because no case
+   completed four blocks and its ``TAG`` packet always left in one cycle.
+   With four blocks and a held ``TAG``, ``pipeline_tag_wait_two_entries``
+   fails on it. In its trace of run ``model-7`` block 0 is sifted and taken
+   by recon, block 1 completes as pass 2 ends and block 2 just after the
+   push of block 0. Recon waits in ``ST_TAG_SEND`` while the host output
+   holds the ``TAG``, and block 3 completes into the slot that the push
+   freed, as a third queued block. Fixed by ECO 1 with a third entry and
+   every queue loop taken to three entries. ``pipeline_tag_wait`` passes
+   with four blocks, ``pipeline_reset_queue_full`` shows that a host reset
+   meets a full queue there, and ``pipeline_short_abandon_loop`` shows that
+   loops which stop at two entries leak a bank slot.
+
+A host reset can clear a detector reset's ``ABANDONED`` while it waits in
+the mask queue. In release 1.6 the cause-2 event came only from
+``host_hit`` while the sifter was in ``RUN``, ``FLUSH`` or ``MARK``, and the
+sifter leaves ``MARK`` in the cycle in which ``host_if_mask`` takes the
+marker, so such a block got no outcome. ECO 1 keeps ``det_abandoned`` until
+the next accepted ``START`` and sends the cause-2 event at the host reset
+also from ``IDLE`` (review row E8). ``exchange_replay_marker_cleared`` shows
+that the model reaches a host reset that clears a waiting marker. The model
+allows the event to come or not, and its host closes the block at the
+reset, so it does not check that the event comes. The test patch's bench
+run for this case does.
 
 Modelling errors
 ~~~~~~~~~~~~~~~~
 
-Three counterexamples of earlier runs were faults of the model, and all
-three are fixed.
+Five counterexamples of earlier runs were faults of the model, and all
+five are fixed.
 
 * At a host reset, the model's host closed a block whose equal ``TAG`` it
   had forwarded early, before it had read the chip's ``TAG``, while the chip
@@ -2384,3 +2594,25 @@ three are fixed.
   host read the mask words of block 0 first. The front end holds
   ``det_valid`` low until the host has read ``STARTED``, so the chip cannot
   do this. The sifter of the replay cases now waits for that read.
+* The first form of the order check kept one flag per block number, set
+  by a ``STARTED`` and cleared when the host read it, and failed in a trial
+  set run in ``exchange_start_one_past``. There ``START`` for block 0 is
+  taken, block 0 completes and its mask words open block 1, and the host
+  reset loses the mask words. Both blocks are abandoned after it, and the
+  host's next ``START`` names block 1, which the chip takes after queuing
+  both ``ABANDONED`` events. The host reads the ``ABANDONED`` of the old
+  block 1 while the ``STARTED`` of the new one waits behind it. In a second
+  form the ``ABANDONED`` noted the flag when it was made. It failed in
+  ``exchange_start_at_next``, where the reset abandons block 0 behind its
+  ``STARTED``. The host sends ``START`` for block 0 again and reads the old
+  ``STARTED``, and the chip takes the new ``START`` before the host reads
+  the old ``ABANDONED``. Both were false alarms on a block number used twice. The
+  check now counts the ``STARTED`` events made before each ``ABANDONED``.
+
+``exchange_one_past_before_abandon`` can end on either of two host checks,
+because the two threads of the search reach its traces in a varying order.
+In 25 runs of its verifier from run ``model-6``'s model it ended once on
+"chip packet for a block the host has closed" and 24 times on "mask words of
+a block that is not open", and a trial set run of this work also ended on
+the first. Both show the host dropping the new block while the chip works
+on it, so the case now accepts either text.

@@ -29,6 +29,8 @@ const
   STALE_EVENTS  : 0;      -- case: DROPPED events of earlier CONFIG packets queued at the start
   DROP_FEWER    : 0;      -- case: the host drops this many fewer events after REPLAY (deliberate fault)
   FULL_WITNESS  : false;  -- case: stop at a host reset that meets a full output queue and more queued events
+  MARKER_WAITS  : true;   -- case: a detector reset's ABANDONED waits for the events queued before it
+  MARKER_WITNESS : false; -- case: stop at a host reset that clears a marker still waiting for events
   SEQ_IDS       : 16;     -- ghost event numbers, far beyond the events in flight
   EV_SLOTS      : REPLAY ? EV_DEPTH + KEPT_EVENTS : 1;
   KEPT_SLOTS    : REPLAY ? KEPT_EVENTS : 1;
@@ -63,6 +65,7 @@ type
     dkind  : kind_t;      -- dropped packet type
     reason : reason_t;
     late   : boolean;     -- ghost: START or STARTED sent after the host reset
+    need   : 0..3;        -- ghost: STARTED events of its block made before this ABANDONED
     seq    : seq_t;       -- ghost: number of a written event, modulo SEQ_IDS
   end;
 
@@ -132,14 +135,19 @@ var
   ev_seq       : seq_t;                       -- ghost: the same modulo SEQ_IDS
   replay_due   : boolean;
 
+  -- MASK QUEUE MARKER
+  marker       : boolean;                     -- ABANDONED of a detector reset, not yet written
+  marker_blk   : block_t;
+  marker_ahead : 0..EV_SLOTS;                 -- queued events still to leave before it
+
   -- SIFTER
   sift      : sift_t;
   open_blk  : block_t;
   budget    : budget_t;
 
   -- RECON
-  queue_n   : 0..2;
-  queue     : array [0..1] of block_t;
+  queue_n   : 0..3;
+  queue     : array [0..2] of block_t;
   phase     : phase_t;
   cur       : block_t;
   pass2     : boolean;
@@ -199,6 +207,8 @@ var
   h_expect    : evnum_t;                       -- number of the next event
   h_drop      : 0..EV_IDS-1;                   -- events still to drop after REPLAY
   h_taken     : seq_t;                         -- ghost: events taken, modulo SEQ_IDS
+  started_made : array [block_t] of 0..3;      -- ghost: STARTED events made per block
+  started_read : array [block_t] of 0..3;      -- ghost: STARTED events the host has taken
 
 -- FUNCTIONS
 -- Numbers never wrap in a run, so the modulo-256 window is a plain compare here.
@@ -300,6 +310,17 @@ var m : msg_t;
 begin
   m := new_msg(kind, b);
   m.flag := f;
+  deliver(m);
+end;
+
+-- The ghost need field counts the STARTED events of the block made before this ABANDONED,
+-- so that a STARTED of a later block with the same number is not waited for.
+procedure emit_abandoned(b : block_t; det : boolean);
+var m : msg_t;
+begin
+  m := new_msg(K_ABANDONED, b);
+  m.flag := det;
+  m.need := started_made[b];
   deliver(m);
 end;
 
@@ -557,6 +578,9 @@ begin
   ev_next := 0;
   ev_seq := 0;
   replay_due := false;
+  marker := false;
+  undefine marker_blk;
+  marker_ahead := 0;
   h_expect := 0;
   h_drop := 0;
   h_taken := 0;
@@ -572,6 +596,8 @@ begin
     undefine used_ver[b];
     late_ev[b] := false;
     fate[b] := F_NONE;
+    started_made[b] := 0;
+    started_read[b] := 0;
     clear_hview(b);
   endfor;
   banks_free := 3;
@@ -618,11 +644,12 @@ end;
 -- With numbered events the STARTED can wait in the event queue, so the sifter also waits
 -- until the host has read it, as the front end holds det_valid low until then.
 rule "sifter completes a block"
-  sift = S_RUN & budget > 0 & banks_free > 0 & queue_n < 2 & to_host.n < OUT_DEPTH &
+  sift = S_RUN & budget > 0 & banks_free > 0 & to_host.n < OUT_DEPTH &
   (!REPLAY | !started_unread())
 ==>
 begin
   banks_free := banks_free - 1;
+  assert queue_n < 3 "recon queue overflow";
   queue[queue_n] := open_blk;
   queue_n := queue_n + 1;
   fate[open_blk] := F_LIVE;
@@ -640,8 +667,10 @@ rule "recon takes the next block"
 ==>
 begin
   cur := queue[0];
-  if queue_n = 2 then queue[0] := queue[1]; else undefine queue[0]; endif;
-  undefine queue[1];
+  for q : 0..1 do
+    if q + 1 < queue_n then queue[q] := queue[q + 1]; else undefine queue[q]; endif;
+  endfor;
+  undefine queue[2];
   queue_n := queue_n - 1;
   pass2 := false;
   phase := P_PAR_SEND;
@@ -712,7 +741,7 @@ end;
 -- CHIP: EVENT QUEUE
 -- An event takes its number when both of its words are in the host output queue.
 rule "event queue writes to the host output"
-  REPLAY & to_host.n < OUT_DEPTH & (replay_due | events.n > 0)
+  REPLAY & to_host.n < OUT_DEPTH & (replay_due | events.n > 0) & !(marker & marker_ahead = 0)
 ==>
 var m : msg_t;
 begin
@@ -734,6 +763,7 @@ begin
     m.seq := ev_seq;
     write_out(m);
     keep_written(m);
+    if marker then marker_ahead := marker_ahead - 1; endif;
     ev_next := (ev_next + 1) % EV_IDS;
     ev_seq := (ev_seq + 1) % SEQ_IDS;
   endif;
@@ -788,7 +818,7 @@ ruleset s : slot_t do
     switch hs[s].ev
       case E_FAIL:  emit(K_VFAIL, hs[s].blk);
       case E_DISC:  emit(K_DISCARDED, hs[s].blk);
-      case E_ABAND: emit_flag(K_ABANDONED, hs[s].blk, false);
+      case E_ABAND: emit_abandoned(hs[s].blk, false);
     endswitch;
     hs[s].ev := E_NONE;
   end;
@@ -808,7 +838,7 @@ ruleset b : block_t do
     late_ev[b] & event_room()
   ==>
   begin
-    emit_flag(K_ABANDONED, b, false);
+    emit_abandoned(b, false);
     late_ev[b] := false;
   end;
 endruleset;
@@ -836,6 +866,7 @@ begin
         reply := new_msg(K_STARTED, m.blk);
         reply.late := m.late;
         deliver(reply);
+        started_made[m.blk] := started_made[m.blk] + 1;
       else
         emit_drop(m, R_UNEXPECTED);
       endif;
@@ -911,13 +942,16 @@ end;
 -- have not passed the tag comparison are abandoned, and units send their ABANDONED events
 -- once the reset has ended. The host resets the host domain only once its table and
 -- selection packets have been taken, because the chip acknowledges none of them.
-ruleset lose_started : boolean do
+-- The reset clears a marker in the mask queue without an event. While the sifter still
+-- holds its marker (marker_late) the reset sends ABANDONED for the block instead.
+ruleset lose_started : boolean; marker_late : boolean do
 rule "host reset"
   host_rst_left & !stage & !h_writing[0] & !h_writing[1] &
   !exists i : 0..IN_DEPTH-1 do
     i < to_chip.n & (to_chip.m[i].kind = K_TWRITE | to_chip.m[i].kind = K_TCOMMIT | to_chip.m[i].kind = K_SELECT)
   endexists &
-  (!lose_started | (STARTED_LOST & EVENTS_KEPT & started_last()))
+  (!lose_started | (STARTED_LOST & EVENTS_KEPT & started_last())) &
+  (!marker_late | marker)
 ==>
 begin
   host_rst_left := false;
@@ -926,7 +960,19 @@ begin
   if REPLAY & FULL_WITNESS & full_at_reset() then
     error "a host reset meets a full output queue and more queued events";
   endif;
-  if lose_started then drop_last_out(); endif;
+  if REPLAY & MARKER_WITNESS & marker & marker_ahead > 0 then
+    error "a host reset clears a marker that waits for queued events";
+  endif;
+  if marker then
+    if marker_late then late_ev[marker_blk] := true; endif;
+    marker := false;
+    undefine marker_blk;
+    marker_ahead := 0;
+  endif;
+  if lose_started then
+    started_made[open_blk] := started_made[open_blk] - 1;
+    drop_last_out();
+  endif;
   if REPLAY then
     replay_events();
   elsif EVENTS_KEPT then
@@ -934,6 +980,7 @@ begin
   else
     undefine to_host;
     to_host.n := 0;
+    for b : block_t do started_read[b] := started_made[b]; endfor;
   endif;
   undefine to_chip;
   to_chip.n := 0;
@@ -947,7 +994,7 @@ begin
     fate[cur] := F_ABAND;
     banks_free := banks_free + 1;
   endif;
-  for q : 0..1 do
+  for q : 0..2 do
     if q < queue_n then
       late_ev[queue[q]] := true;
       fate[queue[q]] := F_ABAND;
@@ -1002,15 +1049,32 @@ begin
 end;
 endruleset;
 
--- Detector reset: the open block is abandoned behind its mask words.
+-- Detector reset: the open block is abandoned behind its mask words. With numbered events
+-- the marker counts the events queued before it and leaves once they have. Without them
+-- events enter the output at once, so the marker can too.
 rule "detector reset"
-  det_rst_left & sift = S_RUN & to_host.n < OUT_DEPTH
+  det_rst_left & sift = S_RUN & ((REPLAY & MARKER_WAITS) | to_host.n < OUT_DEPTH)
 ==>
 begin
   det_rst_left := false;
-  emit_flag(K_ABANDONED, open_blk, true);
+  if REPLAY & MARKER_WAITS then
+    marker := true;
+    marker_blk := open_blk;
+    marker_ahead := events.n;
+  else
+    emit_abandoned(open_blk, true);
+  endif;
   sift := S_IDLE;
   undefine open_blk;
+end;
+
+rule "arbiter sends the marker"
+  marker & marker_ahead = 0 & to_host.n < OUT_DEPTH
+==>
+begin
+  emit_abandoned(marker_blk, true);
+  marker := false;
+  undefine marker_blk;
 end;
 
 -- Core reset: everything clears, no event is sent, tables must be loaded again. The host
@@ -1022,6 +1086,9 @@ begin
   core_rst_left := false;
   undefine to_host;
   to_host.n := 0;
+  marker := false;
+  undefine marker_blk;
+  marker_ahead := 0;
   if REPLAY then
     undefine events;
     events.n := 0;
@@ -1047,6 +1114,8 @@ begin
   tail := 0;
   for b : block_t do
     late_ev[b] := false;
+    started_made[b] := 0;
+    started_read[b] := 0;
     if fate[b] = F_LIVE then fate[b] := F_ABAND; endif;
     if hv[b].st = H_OPEN | hv[b].st = H_SIFTED then
       close_hview(b, O_ABAND);
@@ -1255,6 +1324,7 @@ begin
     -- answer to the next START. That block is void, as the reset abandoned it.
     case K_STARTED:
       assert hv[b].st = H_NONE | hv[b].st = H_CLOSED "block number in flight twice";
+      started_read[b] := started_read[b] + 1;
       if h_old & b = h_old_blk then
         assert !m.late "STARTED taken for the wrong START";
         h_old := false;
@@ -1340,17 +1410,19 @@ begin
     -- can also lose the STARTED or the mask words that opened a block, so after one the
     -- host ignores ABANDONED for a block it never saw open. ABANDONED after HASH_DONE
     -- drops the key.
+    -- A detector reset's ABANDONED (flag set) always finds its block open.
     case K_ABANDONED:
       if hv[b].st = H_OPEN | hv[b].st = H_SIFTED then
         -- cause detector reset: the segment has ended
         if m.flag & hv[b].st = H_OPEN then h_running := false; endif;
         close_hview(b, O_ABAND);
       elsif hv[b].st = H_CLOSED then
-        assert hv[b].outcome = O_RESET | (hv[b].outcome = O_KEY & host_reset_struck()) "outcome for a block the host has closed";
+        assert !m.flag & (hv[b].outcome = O_RESET | (hv[b].outcome = O_KEY & host_reset_struck())) "outcome for a block the host has closed";
         close_hview(b, O_ABAND);
       else
-        assert host_reset_struck() "ABANDONED for a block the host never opened";
+        assert !m.flag & host_reset_struck() "ABANDONED for a block the host never opened";
       endif;
+      assert started_read[b] >= m.need "ABANDONED ahead of the STARTED of its block";
 
     case K_VFAIL:
       assert hv[b].st = H_SIFTED | (hv[b].st = H_CLOSED & hv[b].outcome = O_RESET) "outcome for a block the host has closed";
@@ -1370,7 +1442,7 @@ end;
 
 -- Everything is settled: this rule keeps the final state from reading as a deadlock.
 rule "all settled"
-  to_host.n = 0 & to_chip.n = 0 & events.n = 0 & !replay_due & !stage & phase = P_IDLE & queue_n = 0 &
+  to_host.n = 0 & to_chip.n = 0 & events.n = 0 & !replay_due & !marker & !stage & phase = P_IDLE & queue_n = 0 &
   host_settled() &
   !exists s : slot_t do hs[s].used endexists &
   !exists b : block_t do late_ev[b] endexists
@@ -1403,5 +1475,5 @@ invariant "no written event is lost"
 
 liveness "the exchange can always settle"
   !SETTLE_CHECK |
-  (to_host.n = 0 & to_chip.n = 0 & events.n = 0 & !replay_due & phase = P_IDLE & queue_n = 0 &
+  (to_host.n = 0 & to_chip.n = 0 & events.n = 0 & !replay_due & !marker & phase = P_IDLE & queue_n = 0 &
    host_settled());

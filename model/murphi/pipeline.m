@@ -4,6 +4,10 @@
 -- run.sh rewrites the lines marked "case" to select a variant.
 const
   BLOCK_BUDGET : 2;      -- blocks the sifter completes over the whole run
+  QUEUE_DEPTH  : 3;      -- case: recon queue of sifted blocks, two in the frozen RTL
+  ABANDON_LOOP : 3;      -- case: queue entries that the abandon list and free-slot loops visit
+  TAG_HOLD     : true;   -- case: the host output may hold the TAG packet for any number of cycles
+  FULL_WITNESS : false;  -- case: stop at a host reset that meets a full recon queue
   EV_DEPTH     : 4;      -- recon event queue
   STALE_EVENTS : 2;      -- recon events that may wait in the queue when the run starts
   RESET_CYCLES : 6;      -- core cycles that the host stream reset stays high, shortened
@@ -18,7 +22,8 @@ type
   num_t    : 0..7;
   perm_t   : 0..1;
   sel_t    : 0..2;
-  qidx_t   : 0..1;
+  qidx_t   : 0..QUEUE_DEPTH-1;
+  aidx_t   : 0..3;
   count_t  : 0..WORK_CYCLES;
 
   rstate_t : enum { ST_IDLE, ST_PASS1, ST_PERM_WAIT, ST_GATHER, ST_PASS2, ST_FILL_WAIT,
@@ -36,12 +41,14 @@ var
   work         : count_t;
   scratch      : slot_t;
   slot_free    : array [slot_t] of boolean;
-  queue_count  : 0..2;
+  queue_count  : 0..QUEUE_DEPTH;
   queue_slot   : array [qidx_t] of slot_t;
   queue_num    : array [qidx_t] of num_t;
   queue_epoch  : array [qidx_t] of 0..1;
   ev_count     : 0..EV_DEPTH;
   abandon_count: 0..4;
+  abandon_index: aidx_t;
+  abandon_num  : array [aidx_t] of num_t;
 
   -- SIFTER
   has_slot     : boolean;
@@ -77,7 +84,8 @@ var
   role         : array [slot_t] of role_t;
   gather_perm  : perm_t;
   abandoned    : array [num_t] of boolean;
-  lost_events  : boolean;
+  reported     : array [num_t] of boolean;   -- its ABANDONED is queued
+  taken        : array [num_t] of boolean;   -- recon has taken it from the queue
 
 -- FUNCTIONS
 function sel_uses(s : sel_t; p : perm_t) : boolean;
@@ -193,6 +201,8 @@ begin
   undefine queue_epoch;
   ev_count := STALE_EVENTS;
   abandon_count := 0;
+  abandon_index := 0;
+  undefine abandon_num;
   has_slot := false;
   undefine sift_slot;
   open_block := 0;
@@ -217,15 +227,19 @@ begin
   rst_done := false;
   epoch := 0;
   undefine gather_perm;
-  for b : num_t do abandoned[b] := false; endfor;
-  lost_events := false;
+  for b : num_t do
+    abandoned[b] := false;
+    reported[b] := false;
+    taken[b] := false;
+  endfor;
 end;
 
 -- ONE CORE CYCLE
 -- Inputs of the cycle: a command word, a peer packet for recon, a sifter line that ends a
--- block, a pop of the recon event port, a hash pop, and the start of a host reset.
+-- block, a pop of the recon event port, a hash pop, the start of a host reset, and the host
+-- output taking recon's TAG packet.
 ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boolean;
-        rst_start : boolean; near : boolean do
+        rst_start : boolean; near : boolean; out_ready : boolean do
   rule "core clock"
     -- a write packet ends before another table packet, and commands pause during a reset
     !(bus_write & c != C_NONE & c != C_WRITE_END) & !(!bus_write & c = C_WRITE_END) &
@@ -235,10 +249,11 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
     !(pop & (ev_count = 0 | rst_left > 0 | rst_start)) &
     !(hash_pop & !buf_used[head]) &
     !(peer & !(state = ST_PASS1 | state = ST_PASS2)) &
-    !(near & !(c = C_SELECT_ALT | c = C_SELECT_A | c = C_SELECT_B))
+    !(near & !(c = C_SELECT_ALT | c = C_SELECT_A | c = C_SELECT_B)) &
+    !(out_ready & state != ST_TAG_SEND) & !(!out_ready & state = ST_TAG_SEND & !TAG_HOLD)
   ==>
   var host_rst : boolean;
-      old_queue : 0..2;
+      old_queue : 0..QUEUE_DEPTH;
       was_unpushed : boolean;
       abandon : boolean;
       block_done : boolean;
@@ -271,7 +286,13 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
     queue_pop := state = ST_IDLE & queue_count != 0 & !host_rst;
     perm_start := state = ST_PERM_WAIT & ready[due_perm()];
 
+    if FULL_WITNESS & rst_start & queue_count = QUEUE_DEPTH then
+      error "a host reset meets a full recon queue";
+    endif;
+
     -- SLOT FREE FLAGS
+    -- The ghost roles follow every queue entry, while the free flags follow the RTL's loop
+    -- over ABANDON_LOOP entries, so a slot that a short loop leaks breaks "one role".
     nfree := slot_free;
     take := !host_rst & any_free() & !has_slot & budget > 0;
     if take then
@@ -295,7 +316,7 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
       endif;
       for q : qidx_t do
         if q < queue_count then
-          nfree[queue_slot[q]] := true;
+          if q < ABANDON_LOOP then nfree[queue_slot[q]] := true; endif;
           role[queue_slot[q]] := R_FREE;
           abandoned[queue_num[q]] := true;
         endif;
@@ -312,51 +333,67 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
       abandoned[done_num] := true;
     endif;
 
+    -- ABANDON LIST
+    -- Unused entries hold the sifter's block_num, as in the RTL.
+    if abandon then
+      for a : aidx_t do abandon_num[a] := (open_block + 7) % 8; endfor;
+      if was_unpushed then abandon_num[0] := cur_block; endif;
+      for q : qidx_t do
+        if q < queue_count & q < ABANDON_LOOP then
+          abandon_num[q + (was_unpushed ? 1 : 0)] := queue_num[q];
+        endif;
+      endfor;
+      abandon_index := 0;
+    elsif late_done then
+      abandon_num[(abandon_index + abandon_count) % 4] := done_num;
+    endif;
+
     -- QUEUE
     if block_done & !late_done then
       role[done_slot] := R_QUEUED;
     endif;
     if abandon then
+      undefine queue_slot;
+      undefine queue_num;
+      undefine queue_epoch;
       if block_done & !late_done then
         queue_count := 1;
         queue_slot[0] := done_slot;
         queue_num[0] := done_num;
         queue_epoch[0] := epoch;
-        undefine queue_slot[1];
-        undefine queue_num[1];
-        undefine queue_epoch[1];
       else
         queue_count := 0;
-        undefine queue_slot;
-        undefine queue_num;
-        undefine queue_epoch;
       endif;
     elsif queue_pop then
       cur_slot := queue_slot[0];
       cur_block := queue_num[0];
       cur_epoch := queue_epoch[0];
       role[cur_slot] := R_CURRENT;
-      if block_done & queue_count = 1 then
-        queue_slot[0] := done_slot;
-        queue_num[0] := done_num;
-        queue_epoch[0] := epoch;
-      elsif queue_count = 2 then
-        queue_slot[0] := queue_slot[1];
-        queue_num[0] := queue_num[1];
-        queue_epoch[0] := queue_epoch[1];
+      assert !taken[cur_block] & !abandoned[cur_block] &
+             forall b : num_t do b >= cur_block | taken[b] | abandoned[b] endforall
+        "a sifted block is skipped or taken twice";
+      taken[cur_block] := true;
+      assert !(block_done & queue_count = QUEUE_DEPTH) "recon queue overflow";
+      for q : qidx_t do
+        if q + 1 < queue_count then
+          queue_slot[q] := queue_slot[q + 1];
+          queue_num[q] := queue_num[q + 1];
+          queue_epoch[q] := queue_epoch[q + 1];
+        else
+          undefine queue_slot[q];
+          undefine queue_num[q];
+          undefine queue_epoch[q];
+        endif;
+      endfor;
+      if block_done then
+        queue_slot[queue_count - 1] := done_slot;
+        queue_num[queue_count - 1] := done_num;
+        queue_epoch[queue_count - 1] := epoch;
       else
-        undefine queue_slot[0];
-        undefine queue_num[0];
-        undefine queue_epoch[0];
+        queue_count := queue_count - 1;
       endif;
-      if !block_done | queue_count = 2 then
-        undefine queue_slot[1];
-        undefine queue_num[1];
-        undefine queue_epoch[1];
-      endif;
-      if !block_done then queue_count := queue_count - 1; endif;
     elsif block_done & !late_done then
-      assert queue_count < 2 "recon queue overflow";
+      assert queue_count < QUEUE_DEPTH "recon queue overflow";
       queue_slot[queue_count] := done_slot;
       queue_num[queue_count] := done_num;
       queue_epoch[queue_count] := epoch;
@@ -403,7 +440,7 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
           endif;
           state := ST_TAG_SEND;
         case ST_TAG_SEND:
-          state := ST_DONE_EVENT;
+          if out_ready then state := ST_DONE_EVENT; endif;
         case ST_DONE_EVENT:
           if ev_room then
             ev_push := true;
@@ -414,22 +451,21 @@ ruleset c : cmd_t; peer : boolean; line : boolean; pop : boolean; hash_pop : boo
             work := 0;
           endif;
         case ST_ABANDON:
+          if abandon_count != 0 & ev_room then
+            ev_push := true;
+            assert abandoned[abandon_num[abandon_index]] & !reported[abandon_num[abandon_index]]
+              "ABANDONED for a live block or sent twice";
+            reported[abandon_num[abandon_index]] := true;
+            abandon_index := (abandon_index + 1) % 4;
+            abandon_count := abandon_count - 1;
+          endif;
           if abandon_count = 0 then
+            assert forall b : num_t do !abandoned[b] | reported[b] endforall "ABANDONED lost";
             state := ST_IDLE;
             undefine cur_slot;
             undefine cur_block;
             undefine cur_epoch;
             work := 0;
-          elsif ev_room then
-            ev_push := true;
-            abandon_count := abandon_count - 1;
-            if abandon_count = 0 then
-              state := ST_IDLE;
-              undefine cur_slot;
-              undefine cur_block;
-              undefine cur_epoch;
-              work := 0;
-            endif;
           endif;
       endswitch;
     endif;
@@ -499,6 +535,13 @@ invariant "recon reads its own slot"
 
 invariant "queued blocks own their slots"
   forall q : qidx_t do q >= queue_count | role[queue_slot[q]] = R_QUEUED endforall;
+
+invariant "no bank slot is leaked"
+  forall s : slot_t do
+    (role[s] != R_QUEUED | exists q : qidx_t do q < queue_count & queue_slot[q] = s endexists) &
+    (role[s] != R_SIFT | ((has_slot | line_done) & sift_slot = s)) &
+    (role[s] != R_CURRENT | (unpushed() & cur_slot = s))
+  endforall;
 
 invariant "one scratch slot"
   role[scratch] = R_SCRATCH;

@@ -15,6 +15,7 @@ trim() {
 
 # CASES
 # name | model | expected verdict (pass or error) | text of the expected error | constant overrides
+# A deliberate fault that shows in more than one check names each text, joined by " // ".
 cases=(
   "exchange|exchange.m|pass||BLOCK_BUDGET=1 SETTLE_CHECK=false"
   "exchange_two_blocks|exchange.m|pass||EARLY_SENDS=0 TABLE_CHANGES=false SETTLE_CHECK=false CORE_RESET=false"
@@ -25,7 +26,7 @@ cases=(
   "exchange_start_at_next|exchange.m|error|STARTED taken for the wrong START|DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=0"
   "exchange_start_one_past|exchange.m|pass||BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1"
   "exchange_start_before_abandon|exchange.m|pass||BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false ABANDON_FIRST=false"
-  "exchange_one_past_before_abandon|exchange.m|error|mask words of a block that is not open|DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1 ABANDON_FIRST=false"
+  "exchange_one_past_before_abandon|exchange.m|error|mask words of a block that is not open // chip packet for a block the host has closed|DET_RESET=false CORE_RESET=false TABLE_CHANGES=false START_RULE=1 ABANDON_FIRST=false"
   "exchange_detector_reset|exchange.m|pass||BLOCK_BUDGET=1 HOST_RESET=false CORE_RESET=false SETTLE_CHECK=false"
   "exchange_core_reset|exchange.m|pass||BLOCK_BUDGET=1 HOST_RESET=false DET_RESET=false"
   "exchange_repeat|exchange.m|pass||BLOCK_BUDGET=1 HOST_RESET=false DET_RESET=false CORE_RESET=false REPEATS=1"
@@ -37,12 +38,19 @@ cases=(
   "exchange_replay_four_numbers|exchange.m|error|event taken twice|REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false CORE_RESET=false TABLE_CHANGES=false EV_IDS=4"
   "exchange_replay_core_reset|exchange.m|pass||REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 DET_RESET=false TABLE_CHANGES=false EARLY_SENDS=0 SETTLE_CHECK=false"
   "exchange_replay_detector_reset|exchange.m|pass||REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 HOST_RESET=false CORE_RESET=false TABLE_CHANGES=false EARLY_SENDS=0"
+  "exchange_replay_marker_first|exchange.m|error|ABANDONED for a block the host never opened|REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 HOST_RESET=false CORE_RESET=false TABLE_CHANGES=false EARLY_SENDS=0 MARKER_WAITS=false"
+  "exchange_replay_both_resets|exchange.m|pass||REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 CORE_RESET=false TABLE_CHANGES=false EARLY_SENDS=0"
+  "exchange_replay_marker_cleared|exchange.m|error|a host reset clears a marker that waits for queued events|REPLAY=true STALE_EVENTS=4 BLOCK_BUDGET=1 CORE_RESET=false TABLE_CHANGES=false EARLY_SENDS=0 MARKER_WITNESS=true"
   "pipeline|pipeline.m|pass||BLOCK_BUDGET=1"
   "pipeline_no_table_delay|pipeline.m|pass||TABLE_DELAY=false"
   "pipeline_four_stale_events|pipeline.m|pass||STALE_EVENTS=4 BLOCK_BUDGET=1"
   "pipeline_three_stale_events|pipeline.m|pass||STALE_EVENTS=3 BLOCK_BUDGET=3 COMMANDS=false"
   "pipeline_queued_into_reset|pipeline.m|error|no block from before a host reset is reconciled after it|STALE_EVENTS=3 BLOCK_BUDGET=3 COMMANDS=false ABANDON_LATE=false"
   "pipeline_no_in_use|pipeline.m|error|the gather reads a ready table that no write touches|NO_IN_USE=true"
+  "pipeline_tag_wait|pipeline.m|pass||BLOCK_BUDGET=4 COMMANDS=false STALE_EVENTS=4"
+  "pipeline_tag_wait_two_entries|pipeline.m|error|recon queue overflow|BLOCK_BUDGET=4 COMMANDS=false QUEUE_DEPTH=2 ABANDON_LOOP=2"
+  "pipeline_reset_queue_full|pipeline.m|error|a host reset meets a full recon queue|BLOCK_BUDGET=4 COMMANDS=false FULL_WITNESS=true"
+  "pipeline_short_abandon_loop|pipeline.m|error|every bank slot has one role|BLOCK_BUDGET=4 COMMANDS=false ABANDON_LOOP=2"
 )
 
 selected=()
@@ -98,6 +106,7 @@ echo "built ${#selected[@]} verifiers in $(( $(date +%s) - build_start )) s"
 total=0
 met=0
 known=0
+frozen=0
 printf '%-34s %-6s %-8s %12s %12s %8s  %s\n' case expect verdict states rules seconds result
 
 for entry in "${selected[@]}"; do
@@ -136,33 +145,51 @@ for entry in "${selected[@]}"; do
   seconds=$(( $(date +%s) - start ))
 
   # JUDGE
-  # A pass case that fails on a listed RTL fault is a known miss: it is reported as such
+  # A case listed in known_faults keeps a fault of the frozen RTL. An error case that meets
+  # its expectation is marked with that fault. A pass case that fails on it is a known miss
   # and still fails the run. The listed error text must match, so another error is not hidden.
-  result="UNEXPECTED $detail"
-  if [ "$verdict" = "$expect" ]; then
-    if [ "$verdict" = pass ] || [[ "$detail" == *"$expect_text"* ]]; then
-      met=$((met + 1))
-      result="ok $detail"
-    else
-      result="UNEXPECTED other error: $detail"
-    fi
-  elif [ "$expect" = pass ] && [ "$verdict" = error ] && [ -f "$faults" ]; then
-    while IFS='|' read -r fault_case fault_text reason; do
+  reason=""
+  if [ "$verdict" = error ] && [ -f "$faults" ]; then
+    while IFS='|' read -r fault_case fault_text fault_reason; do
       fault_case="$(trim "$fault_case")"
       fault_text="$(trim "$fault_text")"
       if [ "$fault_case" = "$name" ] && [[ "$detail" == *"$fault_text"* ]]; then
-        known=$((known + 1))
-        result="known miss, $(trim "$reason") ($detail)"
+        reason="$(trim "$fault_reason")"
         break
       fi
     done < <(grep -v '^#' "$faults" | grep '|')
+  fi
+  text_met=false
+  if [ "$verdict" = error ]; then
+    rest="$expect_text"
+    while [ -n "$rest" ]; do
+      text="${rest%% // *}"
+      if [ "$text" = "$rest" ]; then rest=""; else rest="${rest#* // }"; fi
+      if [ -n "$text" ] && [[ "$detail" == *"$text"* ]]; then text_met=true; fi
+    done
+  fi
+  result="UNEXPECTED $detail"
+  if [ "$verdict" = "$expect" ]; then
+    if [ "$verdict" = pass ] || [ "$text_met" = true ]; then
+      met=$((met + 1))
+      result="ok $detail"
+      if [ -n "$reason" ]; then
+        frozen=$((frozen + 1))
+        result="ok, frozen RTL fault: $reason ($detail)"
+      fi
+    else
+      result="UNEXPECTED other error: $detail"
+    fi
+  elif [ "$expect" = pass ] && [ -n "$reason" ]; then
+    known=$((known + 1))
+    result="known miss, $reason ($detail)"
   fi
   printf '%-34s %-6s %-8s %12s %12s %8s  %s\n' "$name" "$expect" "$verdict" "${states:--}" "${rules:--}" "$seconds" "$result"
 done
 
 # VERDICT
 failed=$((total - met))
-echo "model: $met of $total cases met their expectation, $failed failed ($known known misses on RTL faults, $((failed - known)) unexpected), $(( $(date +%s) - build_start )) s in all"
+echo "model: $met of $total cases met their expectation ($frozen on a frozen RTL fault), $failed failed ($known known misses on RTL faults, $((failed - known)) unexpected), $(( $(date +%s) - build_start )) s in all"
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
