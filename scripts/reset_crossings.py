@@ -483,7 +483,8 @@ def main():
     parser = argparse.ArgumentParser(description="reset-domain crossings of a synthesized netlist")
     parser.add_argument("netlist", help="synthesized Verilog netlist")
     parser.add_argument("--spec", default="doc/specification.rst")
-    parser.add_argument("--title", default="Reset-domain crossings")
+    # The ECO's own checks pick its table of the specification through the environment.
+    parser.add_argument("--title", default=os.environ.get("RESET_CROSSINGS_TITLE", "Reset-domain crossings"))
     parser.add_argument("--work", default="build/reset_crossings")
     parser.add_argument("--top", default="saury_qkd")
     args = parser.parse_args()
