@@ -2,7 +2,8 @@ CONFIG  := signoff/saury_qkd.toml
 THREADS ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test ci function cases check-cases model-test model formal early signoff clean reset-crossings reset-bench
+.PHONY: all test ci function cases check-cases model-test model formal early signoff clean reset-crossings reset-bench \
+        eco1-sources reset-bench-eco1
 
 all: place
 
@@ -43,6 +44,32 @@ RESET_ROUNDS ?= 64
 
 reset-bench:
 	bash scripts/reset_bench.sh build/reset_bench $(RESET_ROUNDS) $(RESET_TESTS)
+
+# ECO 1
+# The patches apply to copies of rtl/ and tb/ under build/eco1. An empty ECO1_RTL_PATCH copies the
+# frozen RTL, to show the new runs failing on it.
+ECO1_RTL_PATCH  ?= eco/eco1/rtl.patch
+ECO1_TEST_PATCH ?= eco/eco1/test.patch
+
+ifeq ($(wildcard eco/eco1/eco1.mk),)
+eco1-sources:
+	rm -rf build/eco1/rtl build/eco1/tb
+	mkdir -p build/eco1
+	cp -r rtl tb build/eco1/
+	$(if $(ECO1_RTL_PATCH),patch -s -p1 -d build/eco1 < $(ECO1_RTL_PATCH),@echo "eco1-sources: rtl/ copied without a patch")
+	patch -s -p1 -d build/eco1 < $(ECO1_TEST_PATCH)
+else
+include eco/eco1/eco1.mk
+endif
+
+# The probe on the patched copies, with the runs that force single flops at the crossings that
+# the ECO changes and the run that fills recon's queue of sifted blocks.
+RESET_TESTS_ECO1 ?= $(RESET_TESTS) host_reset_crossings:decoder:240 host_reset_crossings:bus:120 \
+                    host_reset_crossings:pointer_bits key_end_crossings:close:16 tag_hold,tag_hold_reset:none
+
+reset-bench-eco1: eco1-sources
+	PROBE_DESIGN=eco/eco1/design.json PROBE_RTL=build/eco1/rtl PROBE_TB=build/eco1/tb \
+	  bash scripts/reset_bench.sh build/reset_bench_eco1 $(RESET_ROUNDS) $(RESET_TESTS_ECO1)
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts those that passed.

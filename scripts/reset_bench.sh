@@ -1,11 +1,15 @@
 #!/bin/bash
 # Usage: scripts/reset_bench.sh WORK ROUNDS TEST... Builds the reset probe and runs each test once.
+# PROBE_DESIGN, PROBE_RTL and PROBE_TB name another design file and source folders (an ECO's copies).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$1
 rounds=$2
 shift 2
 tests="$*"
+design=${PROBE_DESIGN:-design.json}
+rtl_dir=${PROBE_RTL:-rtl}
+tb_dir=${PROBE_TB:-tb}
 cd "$root" || exit 1
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
@@ -20,13 +24,16 @@ for tool in verilator python3 prlimit; do
 done
 [ -n "$tests" ] || give_up "no test named"
 [ -n "${PDK_ROOT:-}" ] || give_up "PDK_ROOT is not set"
+for file in "$design" "$tb_dir/saury_qkd_tb.sv" "$tb_dir/saury_qkd_reset_tb.sv"; do
+  [ -f "$file" ] || give_up "$file is missing"
+done
 
 # MODELS
 # Kit SRAM models as the sign-off bench takes them, and the project's own cell models.
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/verilog
-macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') ||
-  give_up "design.json has no macro list"
+macros=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["macros"]))') ||
+  give_up "$design has no macro list"
 : > "$work/models.sv"
 for model in $macros RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
   if [ -f "$sram/$model.v" ]; then
@@ -41,13 +48,17 @@ done
 cat scripts/sim_cells.sv >> "$work/models.sv"
 
 # BUILD
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))') ||
+  give_up "$design has no file list"
+for file in $rtl; do
+  [ -f "$file" ] || give_up "$file is missing"
+done
 start=$(date +%s)
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe \
     --build -j 2 --prefix Vprobe --top-module saury_qkd_reset_tb -o probe --x-initial unique --x-assign unique \
-    --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl "$work/models.sv" $rtl tb/saury_qkd_tb.sv \
-    tb/saury_qkd_reset_tb.sv > "$work/build.log" 2>&1; then
+    --output-groups 4 --output-split-cfuncs 1000 "-I$tb_dir" "-I$rtl_dir" "$work/models.sv" $rtl "$tb_dir/saury_qkd_tb.sv" \
+    "$tb_dir/saury_qkd_reset_tb.sv" > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   give_up "the probe did not build, see $work/build.log"
 fi

@@ -85,16 +85,16 @@
     "plusargs": [
       "+test=workload",
       "+test=high_error,seed_change",
-      "+test=det_reset,det_reset_crossings",
+      "+test=det_reset,det_reset_crossings,det_reset_host_reset",
       "+test=host_reset,host_reset_replay,host_reset_queue_full",
       "+test=all_resets,host_reset_block_end",
-      "+test=peer_order",
+      "+test=peer_order,number_wrap",
       "+test=perm_rewrite",
       "+test=backpressure",
       "+test=verify_fail,core_reset",
       "+test=exchange,pipeline_three_stale_events,discard_ring,perm_timing",
       "+test=exchange_tag_after_send,host_reset_crossings",
-      "+test=tag_wait,det_reset_started_order"
+      "+test=tag_wait,det_reset_started_order,tag_hold,tag_hold_reset"
     ]
   },
   "spec": "doc/specification.rst",
