@@ -139,7 +139,7 @@ same faults and the RTL, found E6 to E13.
    * - E1
      - Faults 3 and 4 fixed by having the destination ignore its source while the source's reset is asserted. ``key_rd_ptr`` already does that with the same asynchronous reset, so the race stays. A synchronously asserted reset copy alone does not help either, because the probe forces the destinations: the decoder still takes a type-0 header, and the hash still closes the last key on ``key_rd_ptr == last_key_end``, in the two or three cycles before the stream reset.
      - serious (limits)
-     - Faults 3 and 4 are fixed where the value is used: the hash closes the last key and the units take the command bus only while ``host_core_rst_n`` is high, and a ``DROPPED`` of the host's own packets needs ``own_checked``.
+     - Faults 3 and 4 are fixed where the value is used: the hash closes the last key and the units take the command bus only while ``host_core_rst_n`` is high, and a ``DROPPED`` of the host's own packets is queued only by ``own_valid`` taking it one cycle later with that reset high.
      - the frozen reset probe passing every run on the patched RTL, and a probe run forcing single crossing flops for the changed rows
    * - E2
      - Fault 1 fixed by abandoning a block before the queue overflows. ``tag_wait`` has no reset, and the bench fails on any ``ABANDONED`` outside a reset.
@@ -164,8 +164,8 @@ same faults and the RTL, found E6 to E13.
    * - E6
      - The bus valid gated combinationally with the asynchronous ``host_core_rst_n`` makes every bus consumer a crossing destination, registers kept through a host reset included. With a ``LENGTH`` payload on the bus and the reset asserting in the setup window, ``slot_m_rx`` and ``m_store`` in ``toeplitz`` settle apart, the block is hashed to a wrong ``m`` and the ``LENGTH`` sent again is dropped as unexpected. The verify key of ``CONFIG`` can take a mix of bits.
      - serious (limits)
-     - The bus valid that the units see is a flop, one cycle after the decoder's ``cmd_valid``, and it is the only flop that samples ``host_core_rst_n`` for the bus. The bus registers hold their word through the extra cycle. The decoder keeps one word in two cycles, and it holds while a unit's drop of the previous word is on the bus. The margins of ``PERM_SELECT`` and ``TABLE_COMMIT`` grow by one cycle.
-     - the frozen reset probe passing every run on the patched RTL, with a run forcing the bus valid flop and ``own_checked`` each on its own; ``perm_timing``
+     - The bus valid that the units see, the decoder's ``cmd_valid``, now follows the taken word by one cycle and is the only flop that samples ``host_core_rst_n`` for the bus. The bus registers hold their word through the extra cycle. The decoder keeps one word in two cycles, and it holds while a unit's drop of the previous word is on the bus. The margins of ``PERM_SELECT`` and ``TABLE_COMMIT`` grow by one cycle.
+     - the frozen reset probe passing every run on the patched RTL, with a run forcing the bus valid flop and ``own_valid`` each on its own; ``perm_timing``
    * - E7
      - With ``core_clk`` stopped during a host reset that ends before the clock restarts, ``host_stream_rst`` never asserts and the FIFOs' core sides are cleared without a stream reset. No ``REPLAY`` is sent, the decoder stays in mid-packet, and the header fault comes back.
      - serious (limits)

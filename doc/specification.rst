@@ -1144,7 +1144,7 @@ at the new depth.
    * - decoder header at a host reset
      - ``host_if``
      - 2
-     - the command bus valid is a flop that takes the decoder's ``cmd_valid`` and ``host_core_rst_n``, and a ``DROPPED`` of the host's own packets enters the event queue only after a cycle with ``host_core_rst_n`` high (``own_checked``)
+     - the decoder's bus valid ``cmd_valid`` follows the taken word (``word_valid``) by one cycle and takes ``host_core_rst_n``, and a ``DROPPED`` of the host's own packets waits a cycle in ``own_pending`` before ``own_valid`` takes it with ``host_core_rst_n``
 
 Queue of sifted blocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1289,10 +1289,12 @@ key that left whole just before the reset can take the second outcome, as
 the interface note allows.
 
 For the decoder, exactly one flop samples ``host_core_rst_n`` for the
-command bus. ``host_if`` drives the bus valid ``cmd_valid`` from a flop that
-takes the decoder's own ``cmd_valid`` and ``host_core_rst_n``, one cycle
-after the decoder, and every unit, the basis queue and the ``CONFIG``
-registers included, takes the bus only through it. All units thus see one
+command bus. The decoder's word decision now goes to a new flop
+``word_valid``, and its bus valid ``cmd_valid`` takes ``word_valid`` and
+``host_core_rst_n`` one cycle later. Every unit, the basis queue and the
+``CONFIG`` registers included, takes the bus only through ``cmd_valid``,
+which keeps its name and its loads, so that the ECO leaves the units'
+logic as it is. All units thus see one
 synchronous valid, and a register kept through a host reset, such as the
 ``m`` of a ``LENGTH`` in ``toeplitz`` or the verify key, takes a word whole
 or not at all. The decoder takes at most one word in two cycles, so its bus
@@ -1314,14 +1316,15 @@ in the cycle in which the decoder drops the next one, which would meet in
 the own event register. ``hold`` therefore also covers ``basis_drop`` and
 ``config_drop``, which holds the take for one cycle after such a word.
 
-A ``DROPPED`` of the host's own packets (``own_valid``) enters the event
-queue only once ``own_checked`` is set. ``own_checked`` sets at an edge
-where ``own_valid`` is set and ``host_core_rst_n`` is high, and it clears
-when the event is pushed. At the stream reset an ``own_valid`` without
-``own_checked`` is discarded. A header taken with stale valid and cleared
-data (type 0) therefore raises no ``DROPPED``, and a payload word taken that
-way (all zeros) reaches no unit. A ``DROPPED`` that waited in ``own_valid``
-from before the reset keeps its place and is sent. A decoder drop is
+A ``DROPPED`` of the host's own packets first waits one cycle in the new
+flop ``own_pending``. ``own_valid``, the event port's valid, takes it only
+while ``host_core_rst_n`` is high, and it is the only flop here that
+samples that reset. A drop decided in the cycle in which the reset asserts
+is thus discarded, and ``hold`` covers ``own_pending`` as it covers
+``own_valid``. A header taken with stale valid and cleared data (type 0)
+therefore raises no ``DROPPED``, and a payload word taken that way (all
+zeros) reaches no unit. A ``DROPPED`` that waited in ``own_valid`` from
+before the reset keeps its place and is sent. A decoder drop is
 reported one core cycle later than in release 1.6, and a basis or
 ``CONFIG`` drop two cycles later. Commands act one cycle later at every
 unit, so the margins of ``PERM_SELECT`` and ``TABLE_COMMIT`` in the
@@ -1368,7 +1371,7 @@ Reset-domain crossings after ECO 1
 This is the table that ``scripts/reset_crossings.py`` reads for the
 patched netlist (``--title "Reset-domain crossings after ECO 1"``). We wrote
 it from the patch and then ran the query on the patched RTL's synthesis by
-the frozen settings. It found 224 crossings to 1,093 registers, all in the
+the frozen settings. It found 225 crossings to 1,104 registers, all in the
 table, against 219 to 1,031 in release 1.6. Against the table of release
 1.6, the rows of ``key_rd_ptr`` and of the input FIFO read are changed, two
 rows from ``host_core_rst_n`` itself are new, and no row goes. The added queue entry, counter, marker gate and
@@ -1438,26 +1441,24 @@ rows from ``host_core_rst_n`` itself are new, and no row goes. The added queue e
    * - ``host_core_rst_n``
      - ``u_host_if.u_in_fifo.rd_valid``, ``u_host_if.u_in_fifo.rd_data``
      - ``core_rst_n``, ``none``
-     - ``u_host_if.u_decoder``, ``u_host_if.own_valid``, ``u_host_if.own_block``, ``u_host_if.own_reason``, ``u_host_if.own_type``
+     - ``u_host_if.u_decoder``, ``u_host_if.own_pending``, ``u_host_if.own_block``, ``u_host_if.own_reason``, ``u_host_if.own_type``
      - ``in_valid`` falls and ``in_data`` clears. The decoder and the own
        event register take the word at the port, leave it or take it with
        cleared data, each flop on its own.
-     - Nothing taken here is used before the next edge, where the bus valid
-       flop takes ``host_core_rst_n`` and ``own_valid`` needs
-       ``own_checked``. The stream reset clears the decoder and discards an
-       unchecked ``own_valid``.
+     - Nothing taken here is used before the next edge, where ``cmd_valid``
+       and ``own_valid`` take ``host_core_rst_n``. The stream reset clears
+       the decoder, and a drop left in ``own_pending`` is discarded.
      - ``host_reset_crossings``
    * - ``host_core_rst_n``
-     - ``u_host_if.host_core_rst_n``
+     - ``u_host_if.host_core_rst_n``, ``u_host_if.u_decoder.host_core_rst_n``
      - ``core_rst_n``
-     - ``u_host_if.cmd_valid``, ``u_host_if.own_checked``
-     - The bus valid flop takes the decoder's word or not, and
-       ``own_checked`` takes ``own_valid`` or not.
+     - ``u_host_if.u_decoder.cmd_valid``, ``u_host_if.own_valid``
+     - ``cmd_valid`` takes the decoder's word or not, and ``own_valid``
+       takes the drop in ``own_pending`` or not.
      - The decoder's word at that edge was taken before the assertion and is
        a word the host sent, and every unit sees the one settled valid, so
-       the word is taken whole by all or by none. A ``DROPPED`` left
-       unchecked is discarded at the stream reset, as the note allows for a
-       packet in the input queue.
+       the word is taken whole by all or by none. A ``DROPPED`` not taken
+       is lost, as the note allows for a packet in the input queue.
      - ``host_reset_crossings``
    * - ``host_rst_n``
      - ``u_host_if.u_in_fifo.wr_rst_n``, ``u_host_if.u_in_fifo.wr_ptr``, ``u_host_if.u_in_fifo.u_rd_gray_sync.sync_out``, ``u_host_if.host_in_ready``
@@ -1491,7 +1492,7 @@ rows from ``host_core_rst_n`` itself are new, and no row goes. The added queue e
        each is loaded again before it is read. This is not checked here.
      - ``core_reset``, ``all_resets``
 
-The bus valid flop and ``own_checked`` are the only destinations of
+``cmd_valid`` and ``own_valid`` are the only destinations of
 ``host_core_rst_n`` used as data in ``host_if``. The units behind the bus
 read a flop of the core domain and are no crossing destinations. The reset
 probe on the patched RTL is expected to pass every run, with the
@@ -1513,7 +1514,7 @@ of the domain's tree. Then follow incremental routing, antenna repair, decap
 and filler insertion, metal fill and GDS.
 
 The patch adds 17 flops (a queue entry of 10, the 4-bit marker count,
-``det_abandoned``, the bus valid flop and ``own_checked``), the gates of the
+``det_abandoned``, ``word_valid`` and ``own_pending``), the gates of the
 queue loops, the marker and the guards, some hundred cells at most.
 
 Budget of the ECO

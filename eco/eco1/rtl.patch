@@ -1,7 +1,7 @@
 diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
 --- a/rtl/host_if.sv
 +++ b/rtl/host_if.sv
-@@ -111,7 +111,10 @@
+@@ -111,23 +111,30 @@
  
    // DECODER
    // Words wait while any event is still on its way into the queue, so that
@@ -11,56 +11,39 @@ diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
 +  // or CONFIG drop on the bus holds the take, else it would meet a decoder
 +  // drop of the next word in the own event register.
    logic       own_valid;
++  logic       own_pending;
    logic       own_ready;
    logic       events_nearly_full;
-@@ -119,9 +122,12 @@
+   logic       hold;
    logic       decoder_drop;
    logic [3:0] decoder_drop_type;
    logic [7:0] decoder_drop_block;
-+  logic       decoder_valid;
 +  logic       basis_drop;
 +  logic       config_drop;
  
 -  assign hold = own_valid || sift_ev_valid || recon_ev_valid || table_ev_valid ||
 -                hash_ev_valid || events_nearly_full;
-+  assign hold = own_valid || basis_drop || config_drop || sift_ev_valid || recon_ev_valid ||
-+                table_ev_valid || hash_ev_valid || events_nearly_full;
++  assign hold = own_valid || own_pending || basis_drop || config_drop || sift_ev_valid ||
++                recon_ev_valid || table_ev_valid || hash_ev_valid || events_nearly_full;
  
    host_if_decoder u_decoder (
      .clk             (clk),
-@@ -132,7 +138,7 @@
+     .rst_n           (rst_n),
+     .scan_enable     (scan_enable),
+     .host_stream_rst (host_stream_rst),
++    .host_core_rst_n (host_core_rst_n),
+     .hold            (hold),
      .in_valid        (in_valid),
      .in_data         (in_data),
-     .in_ready        (in_ready),
--    .cmd_valid       (cmd_valid),
-+    .cmd_valid       (decoder_valid),
-     .cmd_head        (cmd_head),
-     .cmd_last        (cmd_last),
-     .cmd_drop        (cmd_drop),
-@@ -146,8 +152,21 @@
-     .drop_block      (decoder_drop_block)
+@@ -147,7 +154,6 @@
    );
  
-+  // COMMAND BUS VALID
-+  // The only flop that takes host_core_rst_n for the bus. The decoder may
-+  // capture a word half cleared in the cycle in which the host reset
-+  // asserts, and the reset level is stably low at the next edge, so every
-+  // unit sees that word as taken by all or by none. The bus registers hold
-+  // through this cycle, since the decoder takes one word in two cycles.
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      cmd_valid <= 1'b0;
-+    end else begin
-+      cmd_valid <= decoder_valid && host_core_rst_n;
-+    end
-+  end
-+
    // BASIS QUEUE
 -  logic       basis_drop;
    logic [3:0] basis_drop_reason;
  
    host_if_basis u_basis (
-@@ -172,7 +191,6 @@
+@@ -172,7 +178,6 @@
  
    // CONFIG REGISTERS
    logic config_word;
@@ -68,37 +51,35 @@ diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
  
    assign config_word = cmd_valid && !cmd_head && (cmd_type == PKT_CONFIG) && !host_stream_rst;
    assign config_drop = cmd_valid && cmd_head && (cmd_type == PKT_CONFIG) && !host_stream_rst &&
-@@ -218,8 +236,9 @@
+@@ -218,7 +223,7 @@
  
    // OWN DROP EVENTS
    // The decoder and the receivers here see a word in different cycles, and
 -  // words are at least two cycles apart, so two drops never meet.
 +  // the hold above keeps two drops apart.
    logic       own_drop;
-+  logic       own_checked;
    logic [3:0] own_reason;
    logic [3:0] own_type;
-   logic [7:0] own_block;
-@@ -247,11 +266,16 @@
+@@ -247,11 +252,16 @@
      end
    end
  
 +  // A decoder drop can come from a word taken half cleared at a host reset.
-+  // It is queued only after an edge with host_core_rst_n high, and the
-+  // stream reset discards it otherwise.
++  // It waits one cycle in own_pending, and own_valid, the only flop that
++  // takes host_core_rst_n here, queues it only if the reset is still high.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 -      own_valid <= 1'b0;
++      own_pending <= 1'b0;
 +      own_valid   <= 1'b0;
-+      own_checked <= 1'b0;
      end else begin
 -      own_valid <= own_drop || (own_valid && !own_ready);
-+      own_valid   <= own_drop || (own_valid && !own_ready && !(host_stream_rst && !own_checked));
-+      own_checked <= own_valid && !own_ready && (own_checked || host_core_rst_n);
++      own_pending <= own_drop;
++      own_valid   <= (own_pending && host_core_rst_n) || (own_valid && !own_ready);
      end
    end
  
-@@ -260,13 +284,16 @@
+@@ -260,6 +270,8 @@
    logic [27:0] ev_entry;
    logic        ev_pop;
    logic [4:0]  port_ready;
@@ -107,16 +88,7 @@ diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
  
    host_if_events #(.PORTS(5)) u_events (
      .clk             (clk),
-     .rst_n           (rst_n),
-     .scan_enable     (scan_enable),
-     .host_stream_rst (host_stream_rst),
--    .port_valid      ({hash_ev_valid, table_ev_valid, recon_ev_valid, sift_ev_valid, own_valid}),
-+    .port_valid      ({hash_ev_valid, table_ev_valid, recon_ev_valid, sift_ev_valid,
-+                       own_valid && own_checked}),
-     .port_event      ({{hash_ev_code, hash_ev_block, hash_ev_detail},
-                        {table_ev_code, table_ev_block, table_ev_detail},
-                        {recon_ev_code, recon_ev_block, recon_ev_detail},
-@@ -276,7 +303,9 @@
+@@ -276,7 +288,9 @@
      .head_valid      (ev_valid),
      .head_event      (ev_entry),
      .pop             (ev_pop),
@@ -127,7 +99,7 @@ diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
    );
  
    assign own_ready      = port_ready[0];
-@@ -291,6 +320,7 @@
+@@ -291,6 +305,7 @@
    logic [15:0] mask_word;
    logic        marker_valid;
    logic [7:0]  marker_block;
@@ -135,7 +107,7 @@ diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
    logic        mask_start;
    logic        pop_word;
    logic        pop_marker;
-@@ -309,6 +339,9 @@
+@@ -309,6 +324,9 @@
      .head_data       (mask_word),
      .marker_valid    (marker_valid),
      .marker_block    (marker_block),
@@ -145,7 +117,7 @@ diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
      .packet_start    (mask_start),
      .pop_word        (pop_word),
      .pop_marker      (pop_marker)
-@@ -327,7 +360,7 @@
+@@ -327,7 +345,7 @@
      .mask_due        (mask_due),
      .mask_words      (mask_words),
      .mask_word       (mask_word),
@@ -154,6 +126,57 @@ diff -ruN a/rtl/host_if.sv b/rtl/host_if.sv
      .marker_block    (marker_block),
      .mask_start      (mask_start),
      .pop_word        (pop_word),
+diff -ruN a/rtl/host_if_decoder.sv b/rtl/host_if_decoder.sv
+--- a/rtl/host_if_decoder.sv
++++ b/rtl/host_if_decoder.sv
+@@ -4,6 +4,7 @@
+   input  logic        rst_n,
+   input  logic        scan_enable,
+   input  logic        host_stream_rst,
++  input  logic        host_core_rst_n,  // host FIFOs, core side
+   input  logic        hold,
+ 
+   input  logic        in_valid,
+@@ -33,6 +34,7 @@
+   logic [17:0] left;               // payload words still to come
+   logic        gap;
+   logic        take;
++  logic        word_valid;         // word taken, bus valid follows
+ 
+   // At most one word in two cycles
+   assign take     = in_valid && !gap && !hold && !host_stream_rst;
+@@ -128,22 +130,29 @@
+ 
+   assign next_last = (next_left == '0);
+ 
++  // The bus valid follows the taken word by one cycle and is the only flop
++  // of the bus that takes host_core_rst_n. A word captured half cleared as
++  // the host reset asserts is then taken by every unit or by none. The bus
++  // registers hold through that cycle, because words are two cycles apart.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       in_packet  <= 1'b0;
+       count_next <= 1'b0;
+       discard    <= 1'b0;
+       gap        <= 1'b0;
++      word_valid <= 1'b0;
+       cmd_valid  <= 1'b0;
+     end else if (host_stream_rst) begin
+       in_packet  <= 1'b0;
+       count_next <= 1'b0;
+       discard    <= 1'b0;
+       gap        <= 1'b0;
++      word_valid <= 1'b0;
+       cmd_valid  <= 1'b0;
+     end else begin
+-      gap       <= take;
+-      cmd_valid <= broadcast;
++      gap        <= take;
++      word_valid <= broadcast;
++      cmd_valid  <= word_valid && host_core_rst_n;
+       if (at_header) begin
+         in_packet  <= known && !next_last;
+         count_next <= has_count;
 diff -ruN a/rtl/host_if_events.sv b/rtl/host_if_events.sv
 --- a/rtl/host_if_events.sv
 +++ b/rtl/host_if_events.sv
