@@ -2,7 +2,7 @@ CONFIG  := signoff/saury_qkd.toml
 THREADS ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test ci function cases check-cases model-test model formal early signoff clean reset-crossings reset-bench \
+.PHONY: all test ci function function-eco1 cases check-cases model-test model formal early signoff clean reset-crossings reset-bench \
         eco1-sources reset-bench-eco1
 
 all: place
@@ -27,6 +27,11 @@ check-cases:
 
 function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The same checks of the ECO's level on the patched copies.
+function-eco1: eco1-sources
+	signoff run signoff/saury_qkd_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function_eco1
 
 # RESET-DOMAIN CROSSINGS
 # The netlist query fails on a crossing that the specification's table does not list.
@@ -76,7 +81,7 @@ reset-bench-eco1: eco1-sources
 test: ci
 
 ci:
-	bash scripts/ci_steps.sh model-test check-cases function ci-flow reset-crossings early
+	bash scripts/ci_steps.sh model-test check-cases function function-eco1 ci-flow reset-crossings early
 
 early: place-global
 	signoff run $(CONFIG) -j $(THREADS) --early build/flow/place_global.odb --out build/signoff/early
