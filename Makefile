@@ -68,12 +68,16 @@ include eco/eco1/eco1.mk
 endif
 
 # The probe on the patched copies, with the runs that force single flops at the crossings that
-# the ECO changes and the run that fills recon's queue of sifted blocks.
+# the ECO changes, the run that fills recon's queue of sifted blocks and the run in which its pop
+# meets a completed block.
 RESET_TESTS_ECO1 ?= $(RESET_TESTS) host_reset_crossings:decoder:240 host_reset_crossings:bus:120 \
-                    host_reset_crossings:pointer_bits key_end_crossings:close:16 tag_hold,tag_hold_reset:none
+                    host_reset_crossings:pointer_bits key_end_crossings:close:16 tag_hold,tag_hold_reset:none \
+                    queue_pop_done:none:32
 
+# The probe leaves out the flops that only the patched RTL has when it is built on the frozen copy.
 reset-bench-eco1: eco1-sources
 	PROBE_DESIGN=eco/eco1/design.json PROBE_RTL=build/eco1/rtl PROBE_TB=build/eco1/tb \
+	PROBE_DEFINES=$(if $(ECO1_RTL_PATCH),,-DFROZEN_RTL) \
 	  bash scripts/reset_bench.sh build/reset_bench_eco1 $(RESET_ROUNDS) $(RESET_TESTS_ECO1)
 
 # CONTINUOUS INTEGRATION

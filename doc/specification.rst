@@ -1495,9 +1495,171 @@ rows from ``host_core_rst_n`` itself are new, and no row goes. The added queue e
 ``cmd_valid`` and ``own_valid`` are the only destinations of
 ``host_core_rst_n`` used as data in ``host_if``. The units behind the bus
 read a flop of the core domain and are no crossing destinations. The reset
-probe on the patched RTL is expected to pass every run, with the
-``key_rd_ptr`` and input FIFO read rows forced as in release 1.6, and with a
-run for each new row that forces one destination flop at a time.
+probe runs on the patched RTL and their results are given under "Bench and
+probe at ECO 1".
+
+Bench and probe at ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test patch adds runs to the copies of the signoff testbench and the
+reset probe. Four new bench runs join existing sign-off entries, so the
+bench keeps twelve. Two more runs are too long for the bench's 40 s and run
+only under the probe. The figures below are from run ``bench-4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Run
+     - What it checks
+     - Where it runs
+   * - ``tag_hold``
+     - The ``TAG`` of block 1 waits while blocks 2 to 4 are sifted, so recon
+       holds three queued blocks, and the host then leaves its output
+       unread for 40 us. Every block must be reconciled once, in order.
+     - entry 12, probe
+   * - ``tag_hold_reset``
+     - The same state meets a host reset after 10 us. Blocks 1 to 4 must
+       each be abandoned (cause 2), and the segment runs again under new
+       numbers.
+     - entry 12, probe
+   * - ``number_wrap``
+     - Blocks 252 to 1 and event numbers across 256, with a host reset
+       while blocks 255, 0 and 1 are open and five reports wait in the chip.
+     - entry 6
+   * - ``det_reset_host_reset``
+     - A detector reset's ``ABANDONED`` waits in the mask queue behind a
+       held output, and a host reset clears it. Block 4 must still be
+       abandoned once, now with cause 2.
+     - entry 3
+   * - ``key_end_crossings``
+     - Sixteen host resets, each zero to seven core cycles after the last
+       byte of a complete key leaves the key port.
+     - probe
+   * - ``queue_pop_done``
+     - Recon pops its queue of sifted blocks in the cycle in which the
+       sifter completes a block, at depth 1 and at depth 2 (below). Every
+       block must be reconciled once, in order, with its key.
+     - probe
+
+The sign-off entries of ``saury_qkd_eco1`` are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Entry
+     - Runs
+   * - 1
+     - ``workload``
+   * - 2
+     - ``high_error``, ``seed_change``
+   * - 3
+     - ``det_reset``, ``det_reset_crossings``, ``det_reset_host_reset``
+   * - 4
+     - ``host_reset``, ``host_reset_replay``, ``host_reset_queue_full``
+   * - 5
+     - ``all_resets``, ``host_reset_block_end``
+   * - 6
+     - ``peer_order``, ``number_wrap``
+   * - 7
+     - ``perm_rewrite``
+   * - 8
+     - ``backpressure``
+   * - 9
+     - ``verify_fail``, ``core_reset``
+   * - 10
+     - ``exchange``, ``pipeline_three_stale_events``, ``discard_ring``, ``perm_timing``
+   * - 11
+     - ``exchange_tag_after_send``, ``host_reset_crossings``
+   * - 12
+     - ``tag_wait``, ``det_reset_started_order``, ``tag_hold``, ``tag_hold_reset``
+
+Every entry passes on the patched copies, and the twelve took 37.4 s of
+simulation together (``rtl_simulation_s``, one core) against the limit of
+40 s. ``queue_pop_done`` (58 s) and ``key_end_crossings`` therefore run only
+under the probe, so the sign-off bench never reaches a pop that meets a
+completed block, and the coverage report lists that branch of ``recon`` as
+not reached.
+
+With coverage and mutants on the same copies, the runs reach 98.9% of the
+RTL's lines and 98.0% of its branches. The mutant draws catch 27 of 30 and
+20 of 20, and the three survivors are those of "Mutants that no bench run
+kills".
+
+``make reset-bench-eco1`` builds the probe on the patched copies and runs
+the release 1.6 list followed by the runs of the ECO. The runs that force a
+single flop were retargeted after the RTL patch moved the bus valid into the
+decoder. ``word_valid`` now takes the decoder's word and ``cmd_valid`` takes
+``word_valid`` and ``host_core_rst_n``, and a decoder ``DROPPED`` waits in
+``own_pending`` until ``own_valid`` takes it with ``host_core_rst_n``. The
+``bus`` run therefore forces ``u_host_if.u_decoder.cmd_valid`` and
+``u_host_if.own_valid``, the two flops that now sample the reset, where it
+forced the removed ``u_host_if.cmd_valid`` and ``own_checked`` before. The
+``decoder`` run forces ``word_valid`` as one more decoder flop. Its force of
+the decoder's ``cmd_valid`` is kept, but that flop no longer samples the
+input, so the shadow decoder gives it the value the design takes.
+
+All 17 runs pass on the patched copies, and every one of the 73 cover points
+is reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Crossing forced
+     - Result and covers
+   * - release 1.6 list, 11 runs
+     - as in "Reset-domain crossings"
+     - pass, including the ``key_rd_ptr`` and input FIFO read runs that
+       fail on the frozen RTL
+   * - ``host_reset_crossings``, 240 rounds
+     - one decoder flop (16 flops, ``word_valid`` among them, and the own
+       event register) against the rest of the decoder
+     - pass; 33 words taken at an assertion, each flop on its own side 2
+       or 3 times, each pair of sides 5 or 6 times
+   * - ``host_reset_crossings``, 120 rounds
+     - ``u_host_if.u_decoder.cmd_valid`` and ``u_host_if.own_valid``
+     - pass; a word in ``word_valid`` at 2 assertions (taken once, left
+       once), a ``DROPPED`` in ``own_pending`` at 12 (6 each way)
+   * - ``host_reset_crossings``, 64 rounds
+     - ``key_rd_ptr`` bits mixed from held, last and cleared values, or
+       set to the last key's end
+     - pass; 40 mixed, 8 at the end of an open key
+   * - ``key_end_crossings``, 16 rounds
+     - the last key's close, allowed or blocked
+     - pass; a close at 2 assertions
+   * - ``tag_hold``, ``tag_hold_reset``
+     - none
+     - pass; three queued blocks 6 times over the probe runs
+   * - ``queue_pop_done``, 32 rounds
+     - none
+     - pass; a pop with a completed block at depth 2 in 4 rounds and at
+       depth 1 in 3
+
+The bus and decoder runs meet few words at an assertion, because only one
+host round in two places the reset near a one-word packet, so each side of
+the bus valid is reached once.
+
+Review row E9 is reached by ``queue_pop_done``. A block completes at a
+fixed delay after its last slot at the detector pins, and recon pops its
+queue at a fixed delay after the host reads the ``TAG`` word that lets the
+``TAG`` finish. Both delays were taken from runs of the probe, and the host
+reads that word 142 to 182 ns after the detector resumes, in 10 ns steps,
+each step at four phases of the core clock. The probe counts the pops that
+meet ``block_done`` at each depth and fails when either depth is missed.
+On the patched RTL every block is reconciled once, in order, with its key.
+The same run on the frozen RTL (probe built with ``FROZEN_RTL``) meets the
+state in its first round, at 314,683.5 ns, and fails::
+
+    ERROR at 353265.6 ns: second PARITY pass 1 of block 3
+
+Recon had taken block 2, entry 1 kept block 3 where block 4 belonged, and
+block 4 was lost. A round whose pop comes a cycle after ``block_done`` fails
+on the frozen RTL with the third queue entry instead (``PARITY pass 1 of
+block 4 before the SYNDROME pass 2 of block 3``). The run depends on those
+two delays, so an RTL change that moves either of them can make it miss the
+state, which the probe's cover then reports.
 
 Layout of the ECO
 ~~~~~~~~~~~~~~~~~

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: scripts/reset_bench.sh WORK ROUNDS TEST... Builds the reset probe and runs each test once.
-# PROBE_DESIGN, PROBE_RTL and PROBE_TB name another design file and source folders (an ECO's copies).
+# PROBE_DESIGN, PROBE_RTL and PROBE_TB name another design file and source folders (an ECO's copies),
+# PROBE_DEFINES adds Verilator defines to the build, and PROBE_JOBS sets its jobs (2).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$1
@@ -55,8 +56,8 @@ for file in $rtl; do
 done
 start=$(date +%s)
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$work/obj" --cc --main --exe \
-    --build -j 2 --prefix Vprobe --top-module saury_qkd_reset_tb -o probe --x-initial unique --x-assign unique \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= ${PROBE_DEFINES:-} --Mdir "$work/obj" --cc --main --exe \
+    --build -j ${PROBE_JOBS:-2} --prefix Vprobe --top-module saury_qkd_reset_tb -o probe --x-initial unique --x-assign unique \
     --output-groups 4 --output-split-cfuncs 1000 "-I$tb_dir" "-I$rtl_dir" "$work/models.sv" $rtl "$tb_dir/saury_qkd_tb.sv" \
     "$tb_dir/saury_qkd_reset_tb.sv" > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"

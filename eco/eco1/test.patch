@@ -7,31 +7,34 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
    int queue_full_hits = 0;
 +  int queue_three_hits = 0;
 +  int bus_hits = 0;
-+  int checked_hits = 0;
++  int pending_hits = 0;
 +  int close_hits = 0;
    int pop_combo [4];
    int mask_combo [4];
    int packet_combo [4];
-@@ -63,6 +67,12 @@
+@@ -63,6 +67,11 @@
    logic        entry_valid_q;
    logic [12:0] entry_data_q;
    logic        entry_ready_q;
-+  logic        decoder_valid_q;
-+  logic        own_valid_q;
-+  logic        own_checked_q;
++  logic        word_valid_q;
++  logic        own_pending_q;
 +  logic        last_open_q;
 +  logic [5:0]  last_end_q;
 +  logic [5:0]  key_rd_q;
    realtime     edge_time = 0.0;
    realtime     sample_time = -1.0;
  
-@@ -85,12 +95,18 @@
+@@ -85,12 +94,22 @@
      entry_valid_q = `CORE.entry_valid;
      entry_data_q  = `CORE.entry_data;
      entry_ready_q = `CORE.entry_ready;
-+    decoder_valid_q = `CORE.u_host_if.u_decoder.cmd_valid;
-+    own_valid_q   = `CORE.u_host_if.own_valid;
-+    own_checked_q = `CORE.u_host_if.own_checked;
++`ifdef FROZEN_RTL
++    word_valid_q  = 1'b0;
++    own_pending_q = 1'b0;
++`else
++    word_valid_q  = `CORE.u_host_if.u_decoder.word_valid;
++    own_pending_q = `CORE.u_host_if.own_pending;
++`endif
 +    last_open_q   = `CORE.u_toeplitz.last_key_open;
 +    last_end_q    = `CORE.u_toeplitz.last_key_end;
 +    key_rd_q      = `CORE.u_key_if.key_rd_ptr;
@@ -47,7 +50,7 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
    string probe = "all";
    int order [4] = '{0, 3, 2, 1};
  
-@@ -118,6 +134,212 @@
+@@ -118,6 +137,247 @@
      return sample_time >= edge_time && sample_time < $realtime;
    endfunction
  
@@ -86,6 +89,9 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +    .rst_n           (`DECODER.rst_n),
 +    .scan_enable     (`DECODER.scan_enable),
 +    .host_stream_rst (`DECODER.host_stream_rst),
++`ifndef FROZEN_RTL
++    .host_core_rst_n (`DECODER.host_core_rst_n),
++`endif
 +    .hold            (`DECODER.hold),
 +    .in_valid        (shadow_in_valid),
 +    .in_data         (shadow_in_data),
@@ -104,11 +110,13 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +    .drop_block      (shadow_drop_block)
 +  );
 +
-+  localparam int DECODER_FLOPS = 15;
++  // word_valid takes the word decision at the port. cmd_valid now takes word_valid and
++  // host_core_rst_n, so its shadow holds the design's own value, and the bus run forces its other side.
++  localparam int DECODER_FLOPS = 16;
 +  localparam string FLOP_NAME [DECODER_FLOPS] = '{"in_packet", "count_next", "discard", "gap", "cmd_valid",
 +                                                  "left", "cmd_type", "cmd_aux", "cmd_block", "cmd_head",
 +                                                  "cmd_last", "cmd_drop", "cmd_index", "cmd_data",
-+                                                  "own event register"};
++                                                  "word_valid", "own event register"};
 +  int flop_hits [DECODER_FLOPS];
 +  int pair_hits [6];
 +  // sides of a word at the port: taken whole, left, taken with cleared data
@@ -153,6 +161,9 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +    force shadow.cmd_drop   = `DECODER.cmd_drop;
 +    force shadow.cmd_index  = `DECODER.cmd_index;
 +    force shadow.cmd_data   = `DECODER.cmd_data;
++`ifndef FROZEN_RTL
++    force shadow.word_valid = `DECODER.word_valid;
++`endif
 +    #0.001;
 +    release shadow.in_packet;
 +    release shadow.count_next;
@@ -168,6 +179,9 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +    release shadow.cmd_drop;
 +    release shadow.cmd_index;
 +    release shadow.cmd_data;
++`ifndef FROZEN_RTL
++    release shadow.word_valid;
++`endif
 +
 +    shadow_forced = 1'b1;
 +    shadow_in_valid = side_valid(PAIR_ONE[pair]);
@@ -203,6 +217,9 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +      11: force `DECODER.cmd_drop   = shadow.cmd_drop;
 +      12: force `DECODER.cmd_index  = shadow.cmd_index;
 +      13: force `DECODER.cmd_data   = shadow.cmd_data;
++`ifndef FROZEN_RTL
++      14: force `DECODER.word_valid = shadow.word_valid;
++`endif
 +      default: ;
 +    endcase
 +    #0.001;
@@ -220,14 +237,22 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +    release `DECODER.cmd_drop;
 +    release `DECODER.cmd_index;
 +    release `DECODER.cmd_data;
++`ifndef FROZEN_RTL
++    release `DECODER.word_valid;
++`endif
 +    shadow_forced = 1'b0;
 +  endtask
 +
++  // The frozen RTL has neither word_valid nor own_pending, so built on it (FROZEN_RTL) the probe
++  // leaves them out and the decoder and bus runs force nothing of the ECO.
++
 +  // COMMAND BUS AT A HOST RESET
-+  // Two flops sample host_core_rst_n as data: the bus valid, which takes the decoder's word or
-+  // not, and own_checked, which takes a waiting DROPPED or not. Each takes its side on its own.
++  // Two flops sample host_core_rst_n as data: the decoder's cmd_valid, which takes word_valid or
++  // not, and own_valid, which takes a DROPPED waiting in own_pending or not. Each takes its side on
++  // its own. These were host_if's own bus valid flop and own_checked until the fix removed both,
++  // so the forces moved to the two flops that took over their role.
 +  int bus_sides [2] = '{0, 0};
-+  int checked_sides [2] = '{0, 0};
++  int pending_sides [2] = '{0, 0};
 +
 +  // SINGLE BITS OF THE READ POINTER COPY
 +  // Each synchronizer bit of the Gray-coded pointer clears on its own, so the copy can take any
@@ -253,14 +278,27 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +
 +  initial for (int i = 0; i < 3; i++) pop_done_hits[i] = 0;
 +
-+  always @(posedge bench.core_clk)
-+    if (`CORE.u_recon.queue_pop && `CORE.u_recon.block_done && `CORE.u_recon.queue_count != 2'd0)
++  // Pops and completed blocks, printed on request to place the host's read in queue_pop_done.
++  bit show_queue = 1'b0;
++
++  initial show_queue = $test$plusargs("show_queue");
++
++  always @(posedge bench.core_clk) begin
++    if (`CORE.u_recon.queue_pop && `CORE.u_recon.block_done && `CORE.u_recon.queue_count != 2'd0) begin
 +      pop_done_hits[`CORE.u_recon.queue_count - 1]++;
++      $display("%0.1f ns: RESET PROBE recon queue pop with a block completed at depth %0d", $realtime,
++               `CORE.u_recon.queue_count);
++    end
++    if (show_queue && `CORE.u_recon.queue_pop)
++      $display("%0.1f ns: RESET PROBE recon queue pop at depth %0d", $realtime, `CORE.u_recon.queue_count);
++    if (show_queue && `CORE.u_recon.block_done)
++      $display("%0.1f ns: RESET PROBE block completed at depth %0d", $realtime, `CORE.u_recon.queue_count);
++  end
 +
    // HOST RESET
    // A write into the host output FIFO is taken as written by the arbiter or not, and as written
    // or not by the one unit that it serves. A key FIFO write is counted as taken or not, with the
-@@ -129,6 +351,16 @@
+@@ -129,6 +389,16 @@
      bit take;
      int combo;
      int choice;
@@ -269,15 +307,15 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +    bit split;
 +    bit bus;
 +    bit bus_take;
-+    bit checked;
-+    bit checked_take;
++    bit pending;
++    bit pending_take;
 +    bit close;
 +    bit bits;
 +    logic [5:0] pointer;
      string note;
      string unit;
      host_asserts++;
-@@ -190,6 +422,39 @@
+@@ -190,6 +460,39 @@
      end
  
      if (take) take_hits++;
@@ -288,22 +326,22 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +                       FLOP_NAME[flop], SIDE_NAME[PAIR_ONE[pair]]);
 +    end
 +
-+    // a word of the decoder and a DROPPED not yet checked, in the cycle of the assertion
-+    bus = decoder_valid_q;
-+    checked = own_valid_q && !own_checked_q;
++    // a word of the decoder and a DROPPED in own_pending, in the cycle of the assertion
++    bus = word_valid_q;
++    pending = own_pending_q;
 +    if (bus) bus_hits++;
-+    if (checked) checked_hits++;
++    if (pending) pending_hits++;
 +    bus_take = 1'b0;
-+    checked_take = 1'b0;
++    pending_take = 1'b0;
 +    if (probe == "bus" && bus) begin
 +      bus_take = bus_hits % 2 == 1;
 +      bus_sides[int'(bus_take)]++;
 +      note = $sformatf("%s forced bus valid %s;", note, bus_take ? "taking the word" : "leaving the word");
 +    end
-+    if (probe == "bus" && checked) begin
-+      checked_take = checked_hits % 2 == 1;
-+      checked_sides[int'(checked_take)]++;
-+      note = $sformatf("%s forced own_checked %s;", note, checked_take ? "set" : "clear");
++    if (probe == "bus" && pending) begin
++      pending_take = pending_hits % 2 == 1;
++      pending_sides[int'(pending_take)]++;
++      note = $sformatf("%s forced own_valid %s;", note, pending_take ? "taking the DROPPED" : "leaving the DROPPED");
 +    end
 +
 +    // the last key's close, allowed or blocked
@@ -317,7 +355,7 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
      if (take && probed("input")) begin
        combo = pick(take_combo);
        take_combo[combo]++;
-@@ -198,6 +463,20 @@
+@@ -198,6 +501,20 @@
        note = $sformatf("%s forced input take, valid %s, data %s;", note, side(combo[0]), side(combo[1]));
      end
  
@@ -338,7 +376,7 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
      choice = 0;
      if (!probed("pointer")) begin
        if (read_ptr_q != 6'd0) pointer_hits++;
-@@ -218,7 +497,21 @@
+@@ -218,7 +535,21 @@
      if (ev_pop_q && !out_write) note = {note, " event pop without a write"};
      $display("%0.1f ns: RESET PROBE host reset,%s", $realtime, note);
  
@@ -346,11 +384,11 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
      @(posedge bench.core_clk);
 +    #0.001;
 +    if (split) decoder_join(flop);
-+    if (bus_take) force `CORE.u_host_if.cmd_valid = 1'b1;
-+    if (checked_take) force `CORE.u_host_if.own_checked = 1'b1;
++    if (bus_take) force `CORE.u_host_if.u_decoder.cmd_valid = 1'b1;
++    if (pending_take) force `CORE.u_host_if.own_valid = 1'b1;
 +    #0.001;
-+    release `CORE.u_host_if.cmd_valid;
-+    release `CORE.u_host_if.own_checked;
++    if (bus_take) release `CORE.u_host_if.u_decoder.cmd_valid;
++    if (pending_take) release `CORE.u_host_if.own_valid;
 +    if (close && probe == "close") begin
 +      if (combo == 1) force `CORE.u_toeplitz.last_key_open = 1'b0;
 +      else force `CORE.u_toeplitz.last_key_open = 1'b1;
@@ -360,7 +398,7 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
      #0.01;
      release `CORE.u_host_if.u_arbiter.out_ready;
      release `CORE.u_host_if.u_events.pop;
-@@ -236,6 +529,11 @@
+@@ -236,6 +567,11 @@
        #0.01;
        release `CORE.u_key_if.key_rd_ptr;
      end
@@ -372,7 +410,7 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
    endtask
  
    // DETECTOR RESET
-@@ -291,6 +589,19 @@
+@@ -291,6 +627,19 @@
    end
    always @(negedge bench.rst_det_n) if (bench.rst_core_n && !bench.scan_phase) det_assert();
  
@@ -392,17 +430,18 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
    // COVER REPORT
    function automatic void report_cover(string name, int count);
      if (count == 0) $display("RESET COVER %s: %0d MISSED", name, count);
-@@ -307,6 +618,9 @@
+@@ -307,6 +656,10 @@
  
    final begin
      $display("RESET PROBE %0d host and %0d detector resets, %0d not forced", host_asserts, det_asserts, unsampled);
 +    report_cover("recon queue of sifted blocks at three", queue_three_hits);
-+    for (int i = 0; i < 3; i++)
-+      $display("RESET PROBE recon queue pop with a block completed at depth %0d: %0d", i + 1, pop_done_hits[i]);
++    report_cover("recon queue pop with a block completed at depth 1", pop_done_hits[0]);
++    report_cover("recon queue pop with a block completed at depth 2", pop_done_hits[1]);
++    $display("RESET PROBE recon queue pop with a block completed at depth 3: %0d", pop_done_hits[2]);
      if (host_asserts > 0) begin
        report_cover("host output FIFO write", out_write_hits);
        report_cover("key FIFO write", key_write_hits);
-@@ -338,6 +652,26 @@
+@@ -338,6 +691,26 @@
        if (probed("input"))
          for (int c = 0; c < 4; c++)
            report_cover($sformatf("input take, valid %s, data %s", side(c[0]), side(c[1])), take_combo[c]);
@@ -415,11 +454,11 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 +      end
 +      if (probe == "bus") begin
 +        report_cover("decoder word at the assertion", bus_hits);
-+        report_cover("DROPPED not yet checked at the assertion", checked_hits);
++        report_cover("DROPPED in own_pending at the assertion", pending_hits);
 +        report_cover("bus valid leaves the word", bus_sides[0]);
 +        report_cover("bus valid takes the word", bus_sides[1]);
-+        report_cover("own_checked clear", checked_sides[0]);
-+        report_cover("own_checked set", checked_sides[1]);
++        report_cover("own_valid leaves the DROPPED", pending_sides[0]);
++        report_cover("own_valid takes the DROPPED", pending_sides[1]);
 +      end
 +      if (probe == "pointer_bits") begin
 +        report_cover("read pointer copy bits mixed", bits_mixed_hits);
@@ -432,7 +471,7 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 --- a/tb/saury_qkd_tb.sv
 +++ b/tb/saury_qkd_tb.sv
-@@ -70,6 +70,11 @@
+@@ -70,6 +70,12 @@
    localparam int S_QUEUE_FULL     = 20;
    localparam int S_TAG_WAIT       = 21;
    localparam int S_STARTED_ORDER  = 22;
@@ -441,10 +480,11 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +  localparam int S_NUMBER_WRAP    = 25;
 +  localparam int S_KEY_END        = 26;
 +  localparam int S_DET_THEN_HOST  = 27;
++  localparam int S_POP_DONE       = 28;
  
    localparam int DET_OFF     = 0;
    localparam int DET_RUN     = 1;
-@@ -1618,7 +1623,10 @@
+@@ -1618,7 +1624,10 @@
          fail($sformatf("block %0d, outside the running segment, abandoned by the host reset", b));
    endtask
  
@@ -455,7 +495,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
      spare_start = spare_start + 2;
      return spare_start - 2;
    endfunction
-@@ -2431,6 +2439,264 @@
+@@ -2431,6 +2440,378 @@
      wait_settled(0, 1'b1);
    endtask
  
@@ -717,10 +757,124 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +    wait_settled(0, 1'b0);
 +  endtask
 +
++  // QUEUE POP WITH A BLOCK COMPLETED
++  // As in host_reset_queue_full, a TAG waits behind mask packets while recon queues the blocks
++  // after it. In even rounds the TAG of block 1 waits with blocks 2 and 3 queued, and the
++  // detector pauses short of the end of block 4. In odd rounds the TAG of block 0 waits with
++  // block 1 queued, and the detector pauses short of the end of block 2. The host reads all but
++  // the TAG's last word, resumes the detector and reads that word at a time stepped from round to
++  // round around the one found to let recon pop its queue in the cycle in which the sifter
++  // completes the block. Block 4 ends a detector cycle, and the stream stops there until block 2
++  // has left reconciliation, since no bank slot is free before. Each round starts from a core
++  // reset, and every block must be reconciled once, in block order, with its key.
++  // The host reads on its 20 ns grid, so an odd step also starts the detector one cycle later.
++  // A 10 ns step still moves the read by more than a core cycle, so each step is taken at four
++  // phases of the core clock, from resumes one host cycle (2.6 ns of core phase) apart.
++  localparam realtime POP_LEAD [2] = '{145.0, 135.0};  // depth 1, depth 2
++  localparam int      POP_STEP [4] = '{1, 0, 2, -1};
++
++  task automatic run_pop_done();
++    localparam int PAUSE_LEAD = 64;
++    int rounds;
++    int depth;
++    int tag_block;
++    int done_block;
++    int reads;
++    int waited;
++    int step;
++    int late;
++    realtime base_time;
++    realtime resume_time;
++    realtime read_time;
++    rounds = 32;
++    if ($value$plusargs("cross_rounds=%d", rounds)) $display("%0d rounds", rounds);
++    watchdog_ns = 1.0e6 + 4.0e5 * rounds;
++    for (int round = 0; round < rounds; round++) begin
++      if (round > 0) begin
++        check_keys();
++        check_blocks();
++        pulse_resets(1'b1, 1'b0, 1'b0, 200.0, NONE);
++        clear_round();
++      end
++      depth = (round % 2 == 0) ? 2 : 1;
++      tag_block = depth - 1;
++      done_block = tag_block + depth + 1;
++      setup_chip();
++      watch_slot = slot_of_kept(0, (done_block + 1) * 4096);
++      watch_time = -1.0;
++      start_segment(0);
++
++      while (!block_syndrome2[tag_block]) @(posedge host_clk);
++      out_pace = 3;
++      while (det_slots < watch_slot - PAUSE_LEAD && !block_tag[tag_block]) @(posedge det_clk);
++      if (block_tag[tag_block])
++        fail($sformatf("TAG of block %0d read before the end of block %0d in round %0d", tag_block, done_block, round));
++
++      // Bases go past the block's end first, as in host_reset_queue_full.
++      det_pause = 1'b1;
++      out_hold = 1'b1;
++      host_cycles(20);
++      for (int i = 0; i < 24 && bases_delivered < watch_slot + 16; i++) begin
++        out_budget = 1;
++        out_hold = 1'b0;
++        while (out_budget != 0) @(posedge host_clk);
++        out_hold = 1'b1;
++        host_cycles(20);
++      end
++      if (bases_delivered < watch_slot + 16)
++        fail($sformatf("bases sent up to slot %0d, short of the end of block %0d at %0d", bases_delivered, done_block,
++                       watch_slot));
++      basis_enable = 1'b0;
++      wait_packet_done();
++      host_cycles(200);
++
++      // all but the TAG's last word
++      reads = reads_to_waiting_packet(4);
++      out_pace = 0;
++      out_budget = reads - 1;
++      out_hold = 1'b0;
++      while (out_budget != 0) @(posedge host_clk);
++      out_hold = 1'b1;
++      out_budget = -1;
++      host_cycles(50 + (round / 2) % 4);
++      if (block_tag[tag_block] || block_parity1[tag_block + 1])
++        fail($sformatf("TAG of block %0d or PARITY of block %0d read before the last TAG word in round %0d", tag_block,
++                       tag_block + 1, round));
++
++      if (depth == 2) det_stop_at = (watch_slot / 4 + 1) * 4;
++      step = POP_STEP[(round / 8) % 4];
++      late = (step % 2 != 0) ? 1 : 0;
++      @(posedge det_clk);
++      base_time = $realtime;
++      if (late == 1) @(posedge det_clk);
++      resume_time = $realtime;
++      det_pause = 1'b0;
++      read_time = base_time + POP_LEAD[depth - 1] + 10.0 * (step + late);
++      #(read_time - $realtime);
++      out_budget = 1;
++      out_hold = 1'b0;
++      while (out_budget != 0) @(posedge host_clk);
++      $display("%0.1f ns: last TAG word of block %0d read %0.1f ns after the detector resumed, %0.1f ns after the last slot of block %0d, %0d blocks queued",
++               $realtime, tag_block, $realtime - resume_time, $realtime - watch_time, done_block, depth);
++      out_budget = -1;
++      basis_enable = 1'b1;
++      if (depth == 2) begin
++        waited = 0;
++        while (!block_recon_done[2] && waited < 5000) begin
++          @(posedge host_clk);
++          waited++;
++        end
++        if (!block_recon_done[2]) fail($sformatf("no RECON_DONE of block 2 within 100 us of the TAG in round %0d", round));
++        det_stop_at = 1 << 30;
++      end
++      wait_settled(0, 1'b1);
++    end
++  endtask
++
    // RESETS ACROSS TRANSFERS
    // Each pair of rounds starts from a core reset and runs segment 0, then segment 1, with a host or
    // detector reset in mid-traffic in each. Every other host round puts the reset two to six core
-@@ -2441,6 +2707,8 @@
+@@ -2441,6 +2822,8 @@
    // the host reads, and the HASH_DONE of a key whose last bytes wait in the key FIFO. There the
    // offset grows by one core cycle every eighth round. The detector reset falls in the first block
    // of the segment, while entries flow from the detector FIFO into the sifter.
@@ -729,7 +883,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
    localparam int CROSS_ROUNDS_HOST = 8;
    localparam int CROSS_ROUNDS_DET  = 4;
    localparam int CROSS_SPAN        = 6;
-@@ -2484,8 +2752,8 @@
+@@ -2484,8 +2867,8 @@
        fail($sformatf("host_reset_crossings case has no key in the segment from block %0d", segment_first));
        return;
      end
@@ -740,7 +894,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
  
      // Away from the mask marks the stream stops once the key has started, so that the host has
      // every mask word and knows the open block when the reset falls.
-@@ -2497,10 +2765,11 @@
+@@ -2497,10 +2880,11 @@
      case (kind)
        0: begin
          while (block_bytes[first_key] < 16) @(posedge host_clk);
@@ -754,7 +908,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
          do @(posedge host_clk); while (!(in_transfer && host_in_data == junk));
          mark = $realtime;
          #(mark + offset * core_period - $realtime);
-@@ -2531,13 +2800,22 @@
+@@ -2531,13 +2915,22 @@
          while (last_output_time == mark) @(posedge host_clk);
          what = "the first word after a 600 ns hold of the host output";
        end
@@ -778,7 +932,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
      endcase
      @(posedge core_clk);
      if (kind != 0) #(offset * core_period);
-@@ -2838,6 +3116,11 @@
+@@ -2838,6 +3231,12 @@
        "host_reset_queue_full":       scenario = S_QUEUE_FULL;
        "tag_wait":                    scenario = S_TAG_WAIT;
        "det_reset_started_order":     scenario = S_STARTED_ORDER;
@@ -787,10 +941,11 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +      "number_wrap":                 scenario = S_NUMBER_WRAP;
 +      "key_end_crossings":           scenario = S_KEY_END;
 +      "det_reset_host_reset":        scenario = S_DET_THEN_HOST;
++      "queue_pop_done":              scenario = S_POP_DONE;
        default: return 1'b0;
      endcase
      return 1'b1;
-@@ -2854,9 +3137,9 @@
+@@ -2854,9 +3253,9 @@
        return;
      end
      case_name = (case_given != "") ? case_given : (scenario == S_CORE_RESET) ? "all_resets"
@@ -798,12 +953,12 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 -                : (scenario == S_QUEUE_FULL || scenario == S_TAG_WAIT) ? "workload"
 -                : (scenario == S_STARTED_ORDER) ? "exchange" : name;
 +                : (scenario inside {S_HOST_CROSSINGS, S_KEY_END}) ? "host_reset" : (scenario == S_DET_CROSSINGS) ? "det_reset"
-+                : (scenario inside {S_QUEUE_FULL, S_TAG_WAIT, S_TAG_HOLD, S_TAG_HOLD_RESET, S_NUMBER_WRAP}) ? "workload"
++                : (scenario inside {S_QUEUE_FULL, S_TAG_WAIT, S_TAG_HOLD, S_TAG_HOLD_RESET, S_NUMBER_WRAP, S_POP_DONE}) ? "workload"
 +                : (scenario == S_STARTED_ORDER) ? "exchange" : (scenario == S_DET_THEN_HOST) ? "det_reset" : name;
      random_state = 32'h2545_f491 + 7919 * scenario;
  
      folder = {"tests/cases/", case_name, "/"};
-@@ -2915,6 +3198,11 @@
+@@ -2915,6 +3314,12 @@
            S_QUEUE_FULL:     run_queue_full();
            S_TAG_WAIT:       run_tag_wait();
            S_STARTED_ORDER:  run_det_reset_started_order();
@@ -812,6 +967,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +          S_NUMBER_WRAP:    run_number_wrap();
 +          S_KEY_END:        run_reset_crossings(1'b1);
 +          S_DET_THEN_HOST:  run_det_then_host();
++          S_POP_DONE:       run_pop_done();
            default:          run_plain();
          endcase
          #3000.0;
