@@ -3,7 +3,7 @@ THREADS ?= 8
 PYTHON  ?= python3
 
 .PHONY: all test ci function function-eco1 cases check-cases model-test model formal early signoff clean reset-crossings reset-bench \
-        eco1-sources reset-bench-eco1
+        reset-bench-eco1
 
 all: place
 
@@ -51,21 +51,9 @@ reset-bench:
 	bash scripts/reset_bench.sh build/reset_bench $(RESET_ROUNDS) $(RESET_TESTS)
 
 # ECO 1
-# The patches apply to copies of rtl/ and tb/ under build/eco1. An empty ECO1_RTL_PATCH copies the
-# frozen RTL, to show the new runs failing on it.
-ECO1_RTL_PATCH  ?= eco/eco1/rtl.patch
-ECO1_TEST_PATCH ?= eco/eco1/test.patch
-
-ifeq ($(wildcard eco/eco1/eco1.mk),)
-eco1-sources:
-	rm -rf build/eco1/rtl build/eco1/tb
-	mkdir -p build/eco1
-	cp -r rtl tb build/eco1/
-	$(if $(ECO1_RTL_PATCH),patch -s -p1 -d build/eco1 < $(ECO1_RTL_PATCH),@echo "eco1-sources: rtl/ copied without a patch")
-	patch -s -p1 -d build/eco1 < $(ECO1_TEST_PATCH)
-else
+# The patches apply to copies of rtl/ and tb/ under build/eco1, and the
+# ECO's stages run on release 1.6's database.
 include eco/eco1/eco1.mk
-endif
 
 # The probe on the patched copies, with the runs that force single flops at the crossings that
 # the ECO changes, the run that fills recon's queue of sifted blocks and the run in which its pop
@@ -97,7 +85,14 @@ columns:
 	$(PYTHON) scripts/hash_columns.py --columns 96 128 160
 include flow/backend.mk
 include flow/views.mk
+
+# make signoff judges the ECO's level, make signoff-base release 1.6's. The
+# base level's own checks and views are reused on the ECO's files.
+ifeq ($(LEVEL),base)
 include flow/signoff.mk
+else
+include eco/eco1/signoff.mk
+endif
 
 # Picture of the final GDS with fill and seal ring, for runs/.
 picture: gds
