@@ -140,12 +140,12 @@ same faults and the RTL, found E6 to E13.
      - Faults 3 and 4 fixed by having the destination ignore its source while the source's reset is asserted. ``key_rd_ptr`` already does that with the same asynchronous reset, so the race stays. A synchronously asserted reset copy alone does not help either, because the probe forces the destinations: the decoder still takes a type-0 header, and the hash still closes the last key on ``key_rd_ptr == last_key_end``, in the two or three cycles before the stream reset.
      - serious (limits)
      - Faults 3 and 4 are fixed where the value is used: the hash closes the last key and the units take the command bus only while ``host_core_rst_n`` is high, and a ``DROPPED`` of the host's own packets is queued only by ``own_valid`` taking it one cycle later with that reset high.
-     - the frozen reset probe passing every run on the patched RTL, and a probe run forcing single crossing flops for the changed rows
+     - the frozen reset probe passing every run on the patched RTL, and the probe runs ``decoder``, ``bus`` and ``pointer_bits`` forcing single flops (run bench-4)
    * - E2
      - Fault 1 fixed by abandoning a block before the queue overflows. ``tag_wait`` has no reset, and the bench fails on any ``ABANDONED`` outside a reset.
      - moderate (ordinary)
      - A third queue entry, the most that the bank-slot rotation allows. Taking the bank slot from the sifter while the queue is full was the other choice.
-     - ``tag_wait`` unchanged, and a test-patch run holding the host output longer than any block takes, with a cover point on the deepest queue state
+     - ``tag_wait`` unchanged, and ``tag_hold``, which holds the host output for 40 us, with the probe's cover point on three queued blocks (run bench-4)
    * - E3
      - Register names carry the inferred cell type, so a cone copy that matches names misses exactly the changed registers.
      - moderate (budgets)
@@ -155,7 +155,7 @@ same faults and the RTL, found E6 to E13.
      - The pipeline Murphi model has a two-entry queue and a budget of two blocks, so it never reaches three waiting blocks. A patch that widens the queue but leaves the loops over two entries leaks a bank slot and loses an ``ABANDONED`` at a host reset with three blocks queued.
      - moderate (limits)
      - The pipeline model runs at the patched depth with four blocks, and the two-entry queue is kept as a case that must fail.
-     - ``make model``, and a test-patch bench run with a host reset while three blocks wait behind a held ``TAG``
+     - ``make model`` (``pipeline_tag_wait``, ``pipeline_tag_wait_two_entries``, ``pipeline_short_abandon_loop``, run model-7), and ``tag_hold_reset`` (run bench-4)
    * - E5
      - The frozen placement check compares only the start cells, so an exception for the added flops' clock connections under placement matches nothing and fails.
      - minor (budgets)
@@ -165,7 +165,7 @@ same faults and the RTL, found E6 to E13.
      - The bus valid gated combinationally with the asynchronous ``host_core_rst_n`` makes every bus consumer a crossing destination, registers kept through a host reset included. With a ``LENGTH`` payload on the bus and the reset asserting in the setup window, ``slot_m_rx`` and ``m_store`` in ``toeplitz`` settle apart, the block is hashed to a wrong ``m`` and the ``LENGTH`` sent again is dropped as unexpected. The verify key of ``CONFIG`` can take a mix of bits.
      - serious (limits)
      - The bus valid that the units see, the decoder's ``cmd_valid``, now follows the taken word by one cycle and is the only flop that samples ``host_core_rst_n`` for the bus. The bus registers hold their word through the extra cycle. The decoder keeps one word in two cycles, and it holds while a unit's drop of the previous word is on the bus. The margins of ``PERM_SELECT`` and ``TABLE_COMMIT`` grow by one cycle.
-     - the frozen reset probe passing every run on the patched RTL, with a run forcing the bus valid flop and ``own_valid`` each on its own; ``perm_timing``
+     - the frozen reset probe passing every run on the patched RTL, with the ``bus`` run forcing the decoder's ``cmd_valid`` and ``own_valid`` each on its own (run bench-4); ``perm_timing``
    * - E7
      - With ``core_clk`` stopped during a host reset that ends before the clock restarts, ``host_stream_rst`` never asserts and the FIFOs' core sides are cleared without a stream reset. No ``REPLAY`` is sent, the decoder stays in mid-packet, and the header fault comes back.
      - serious (limits)
@@ -175,17 +175,17 @@ same faults and the RTL, found E6 to E13.
      - A detector reset's ``ABANDONED`` is lost when a host reset follows. The sifter is idle once the marker is in the mask queue, the host reset clears that queue and the output FIFO, and recon never held the block, so the block gets ``STARTED`` and no outcome.
      - moderate (limits)
      - The sifter keeps a flag from the marker until the next accepted ``START`` and, at a host reset, loads ``ABANDONED`` (cause 2) for the block even when idle. A duplicate is harmless, because the host ignores an ``ABANDONED`` for a block it does not hold open.
-     - a test-patch bench run with a detector reset, a held host output and then a host reset
+     - ``det_reset_host_reset`` (run bench-4)
    * - E9
      - Release 1.6 also loses a block when a pop at depth 2 meets ``block_done``. Only entry 0 is written, the count stays 2, entry 1 keeps the block that moved to entry 0, and the new block and its bank slot are lost, even across a host reset.
      - moderate (ordinary)
      - A case of fault 1, fixed by the pop rule of the ECO, which moves every entry down and writes the new block to entry ``queue_count - 1``.
-     - a cover point and a directed run for a pop with ``block_done`` at depths 1 and 2, and a Murphi case
+     - the probe run ``queue_pop_done`` with its cover points at depths 1 and 2 (run bench-4). No Murphi case reaches it, and the sign-off bench has no time left for it
    * - E10
      - ``key_rd_ptr`` is decoded from Gray code through an XOR chain of synchronizer bits that clear on their own, so it can capture any 6-bit value, not only the three named.
      - minor (limits)
      - The crossing row says any value, and the probe forces each bit on its own.
-     - the reset probe's ``pointer`` run
+     - the probe runs ``pointer`` and ``pointer_bits`` (run bench-4)
    * - E11
      - The note's missing-event case named a ``STARTED`` taken in the last core cycle before the reset, but a ``STARTED`` or a sifter ``DROPPED`` that waits in the sifter's event register behind a held output is overwritten any number of cycles later.
      - minor (interface)
