@@ -405,3 +405,21 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; DRC clean; LVS clean; 0 antenna nets; open on the routing tool row and on the bench entry of two design faults; reset probe 2 of 11 runs failed on design faults
      - 876,558 (55.22%)
      - ``closure-13.rst``, ``release-1.6.rst``
+   * - bench-4 and model-7
+     - ECO 1 on the RTL: bench, coverage and mutants of ``saury_qkd_eco1``, the reset probe, the Murphi models and the crossing query on the patched copies of commits 5c0866f to ca049df
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-4.rst``
+   * - eco1-1
+     - ECO 1 layout stages on a copy of closure-13's database (development run, five threads): patch and placement of 884 cells; first route left the new nets unrouted, second crashed in antenna repair, route split into two sessions
+     - -0.442 (placement estimate)
+     - -0.44
+     - +0.025 (placement estimate)
+     -
+     - router 0 before the antenna repair
+     -
+     - ``eco1-1.rst``

@@ -113,10 +113,11 @@ eco1-route: eco1-place
 	@if $(FLOW_HASH) check $(ECO1_LAYOUT)/route $(ECO1_ROUTE_INPUTS); then \
 	  echo "eco1-route: inputs unchanged"; \
 	else \
-	  $(ECO1_OPENROAD) $(ECO1_DIR)/route.tcl > $(ECO1_LAYOUT)/route.log 2>&1 && \
+	  ECO1_ROUTE_STEP=detail $(ECO1_OPENROAD) $(ECO1_DIR)/route.tcl > $(ECO1_LAYOUT)/route_detail.log 2>&1 && \
+	  ECO1_ROUTE_STEP=finish $(ECO1_OPENROAD) $(ECO1_DIR)/route.tcl > $(ECO1_LAYOUT)/route.log 2>&1 && \
 	  $(FLOW_HASH) write $(ECO1_LAYOUT)/route $(ECO1_ROUTE_INPUTS) && \
 	  cat $(ECO1_LAYOUT)/route_report.txt || \
-	  { tail -20 $(ECO1_LAYOUT)/route.log; exit 1; }; \
+	  { tail -20 $(ECO1_LAYOUT)/route_detail.log $(ECO1_LAYOUT)/route.log; exit 1; }; \
 	fi
 
 # The base flow's own finishing script, on the ECO's routed database under

@@ -1,0 +1,96 @@
+eco1-1: development run of ECO 1 on release 1.6's database
+=========================================================
+
+``make eco1 FLOW_THREADS=5`` ran in a scratch worktree of commit
+``5c0866f`` with the layout scripts of commit ``1b64272``, on a copy of
+closure-13's build (release 1.6, ``build/flow/final.odb`` with the sha256
+that the start stage checks). It is a development run: five threads
+instead of the eight of a build of record, and its route stage was run
+three times as the scripts changed (below). Two earlier trials of the
+scripts, on a trial patch and on the first form of the RTL patch, are
+summarized at the end.
+
+Patch and placement
+-------------------
+
+The patched RTL synthesized by the frozen settings to 37,964 logic cells
+(release 1.6: 37,911). The patch stage read::
+
+    endpoints compared: 20637, differing in structure: 2897, changed before the moves: 875 (201 in simulation, 674 unproven), changed: 135, on new registers: 51
+    registers changed: 131, new: 17, removed: 0
+    cells added: 884 (17 flops, 815 gates copied, 52 inverters and ties)
+    moved pins: 30 onto 19 nets of new logic, 755 endpoints behind them proved again, 740 of them no longer changed, 0 changed now
+    nets taken from the database: 313 (130 by structure, 52 through an inverter), 504 pairs tried in 5 rounds, 271 not proved
+    cells removed: 481 (480 gates and buffers, 1 diodes, 0 flops)
+    nets touched: 1512
+
+The placement stage read::
+
+    repair buffers on new nets: 170
+    filler removed: 4731, decap removed: 1098
+    new cells placed: 1051, longest legalization move 372.4 um (u_core/u_host_if/u_decoder/eco1_960), 15 over 50 um
+    decap 330517 um2, 22.5% of 1468617 um2 free core area
+    estimated func slow setup: WNS -0.442 ns, TNS -0.44 ns
+    estimated func fast hold: WNS 0.025 ns, TNS 0.00 ns
+    slew violations: 809 pins, capacitance violations: 27 pins
+
+The 17 new flops and the 131 changed registers are those that the
+specification's ECO 1 section names, in recon, the sifter, ``host_if``,
+its decoder, mask queue and event queue, and the hash. Release 1.6's own
+cells did not move. The setup estimate at placement is on the kit's wire
+model and is judged again after routing.
+
+Route
+-----
+
+The first route (the scripts of the second trial) left every net of a new
+cell without a wire and reported no router violation. The incremental
+router takes only nets that it saw change in its own session, and nets
+that the earlier stages made are not among them. The route stage now makes
+each such net again inside the incremental session and fails when a
+touched net has no wire. That route ran the detailed router to 0
+violations in 31.7 minutes::
+
+    [INFO DRT-0199]   Number of violations = 4768.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+The antenna check then found 8 nets, and ``repair_antennas`` stopped with
+a segmentation fault in ``RepairAntennas::setDiodeLoc`` (``dbInst::getBBox``).
+The fault comes in the session whose nets were destroyed and made again,
+which the base flow's ECO never does. The route stage now runs in two
+sessions with ``route_detail.odb`` between them: the detailed route in the
+first, the antenna rounds, the unrouted-net check, filler and the net
+repair in the second.
+
+Earlier trials
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Patch
+     - Changed endpoints
+     - Cells added
+     - Cells removed
+     - Result
+   * - first
+     - a trial patch (queue entry and marker gate only)
+     - 759
+     - 3,716 with repair buffers
+     - 2,676
+     - equiv and rtl passed, frozen passed with the generated exceptions; 3,716 new nets unrouted, found by the routing and LVS checks; setup +0.570 ns, hold +0.018 ns on the partial parasitics
+   * - second
+     - the first RTL patch, with a bus valid flop in ``host_if``
+     - 1,159
+     - 2,567 placed
+     - 1,896
+     - every bus reader counted as changed, because its valid came from a new flop; the route ran 85 minutes on four cores and was stopped with 36 Metal5 shorts of a rerouted long net
+   * - eco1-1
+     - the present patch, the bus valid delay inside the decoder
+     - 135
+     - 884 and 170 repair buffers
+     - 481
+     - see above
