@@ -249,6 +249,13 @@ low for at least 200 ns, which covers three cycles of the slowest clock and
 the crossing into the other two domains. What each reset clears is in the
 interface note, section "Starting and resets".
 
+With ECO 1, ``core_clk`` must also run for at least three cycles while any
+reset pin is low. A detector or host reset that starts and ends while
+``core_clk`` is stopped never reaches the core's stream reset, and the chip
+then needs a core reset. The ECO also moves the command bus one core cycle
+later, so ``PERM_SELECT`` and ``TABLE_COMMIT`` need four cycles ahead of
+pass 2 instead of three (interface note, "Where requests meet").
+
 The testbench brings the chip up in this order, which we recommend:
 
 #. Hold ``test_mode`` and ``det_valid`` low, start the three clocks, and
