@@ -1585,7 +1585,10 @@ not reached.
 With coverage and mutants on the same copies, the runs reach 98.9% of the
 RTL's lines and 98.0% of its branches. The mutant draws catch 27 of 30 and
 20 of 20, and the three survivors are those of "Mutants that no bench run
-kills".
+kills". They lie in ``index_table_ram``, ``qkd_reset_sync`` and
+``hash_buffer``, which the patch leaves as they are, so ``make formal``'s
+proofs of two of them hold for the patched design without a new run, and
+the reset synchronizer mutant stays neither killed nor proved.
 
 ``make reset-bench-eco1`` builds the probe on the patched copies and runs
 the release 1.6 list followed by the runs of the ECO. The runs that force a
