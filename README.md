@@ -8,7 +8,9 @@ Winnow passes (parities and Hamming syndromes, exchanged through the host),
 checks the result with a 32-bit verification tag, and compresses it with a
 Toeplitz hash into a final key of up to 2,048 bits that leaves only on the
 key port. The chip has eleven SRAMs and 84 pads and is signed off as one flat
-level, `saury_qkd`. It is not signed off yet.
+level. Release 1.6 (`saury_qkd`) carries four design faults, and ECO 1
+fixes them on its layout as the level `saury_qkd_eco1`. Neither is signed
+off yet.
 
 ![placed design](runs/closure-13/place.png)
 
@@ -26,46 +28,58 @@ magenta, cells coloured by unit. The filled GDS is in runs/closure-13/final.png.
 | teal | `hash_buffer` | grey | `seed_ram` |
 | peach | `sifter` | olive | `toeplitz` outside the array |
 
-Release 1.6 is the build of run closure-13. It is not signed off. Its
-release run reads `SIGNOFF FAIL saury_qkd (not signed off): 25 passed;
-failed: bench, coverage, mutants, gatesim, routing` (runs/release-1.6.rst). Besides the
-routing check's `tool:` row, four design faults of the frozen RTL are open.
-The bench, the Murphi model and the new reset-crossing probe found them
-after release 1.5, and they wait for a functional ECO. The layout repeats
-closure-12 byte for byte, so every layout figure is unchanged.
+Release 1.6 is the build of run closure-13. Its release run reads
+`SIGNOFF FAIL saury_qkd (not signed off): 25 passed; failed: bench,
+coverage, mutants, gatesim, routing` (runs/release-1.6.rst). Besides the
+routing check's `tool:` row, four design faults of its frozen RTL are open
+there: recon's queue of sifted blocks overflows behind a held `TAG`, a
+detector reset's `ABANDONED` can pass the `STARTED` of its block, and two
+host-reset crossings (the key read pointer and the packet decoder).
 
-| Target | Release 1.6 (run closure-13) | Release 1.5 (run closure-12) |
+ECO 1 fixes the four faults without touching the frozen design. Its RTL
+and test patches, scripts and make rules are in eco/eco1, the
+specification's section "ECO 1" gives the fixes and their review, and
+`signoff/saury_qkd_eco1.toml` judges the result with the same limits and a
+`[frozen]` table from release 1.6's database. On the patched RTL every
+bench entry, the reset probe, the crossing query and the Murphi models pass
+(run bench-4). The layout side has run once as a development run (eco1-1,
+runs/eco1-1.rst) on a copy of closure-13's database. Release 1.7, one
+`make signoff` from an empty build with the ECO, has not been made.
+
+| Target | Release 1.6 (run closure-13) | ECO 1 (runs bench-4 and eco1-1) |
 |---|---|---|
-| setup at 8.695 ns, slow corner, extracted | met, +0.661 ns | met, +0.661 ns |
-| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | the same |
-| hash cycles per block at 128 columns, at most 2,200 | 2,164.5 (2,886 at 96 columns) | the same |
+| setup at 8.695 ns, slow corner, extracted | met, +0.661 ns | not measured yet |
+| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | not measured yet |
+| hash cycles per block at 128 columns, at most 2,200 | 2,164.5 (2,886 at 96 columns) | 2,164.5 on the patched RTL (bench-4) |
 | hash output bits, at least 2,048 | 2,048 | 2,048 |
-| reconciliation no slower than the hash | 1,846 against 2,886 cycles | the same |
-| planned size 37,912 logic cells at 96 columns (first estimate 31,000) | 37,911 after synthesis | the same |
-| utilization at most 56% of the frozen square core | met, 55.22% (876,558 um2 of cells); core 1,814.4 um, die 2,534 um | the same |
-| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | the same |
-| current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | the same |
-| DRC and LVS clean without waiver | both clean | both clean |
-| no antenna violation | none | none |
-| decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | the same |
-| no cell over 200 um from a spare cluster | 161.0 um at most, own check | the same |
-| clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | both met; own check 0.179 ns slow, 0.139 ns typical, 0.112 ns fast | the same |
-| clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.382, 2.479, 0.310 and 0.066 ns | the same |
-| port skew at port registers | met in both modes (shift 0.496 ns) | the same |
-| slew, capacitance and fanout | met | met |
-| signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row | the same |
-| bench on RTL and netlists | 21 of 23 runs pass; `tag_wait` and `det_reset_started_order` fail on design faults | all 12 entries (18 runs) pass |
-| coverage and mutants | not judged while those two runs fail; in a scratch copy without them 99.1% lines, 97.7% branches, 27 of 30 and 20 of 20 mutants caught | 98.8% lines, 97.6% branches; 27 of 30 and 20 of 20 |
-| surviving mutants | 2 of 3 proved harmless (`make formal`), 1 neither killed nor proved | 3, reasoned only |
-| reset-domain crossings | 219 found in the netlist, all in the specification's table; the probe passes 9 of 11 runs, 2 fail on design faults | not analysed |
-| model check of the reconciliation exchange | 26 of 27 cases (run model-6), replay checked, 1 known miss on a design fault | not run again |
+| reconciliation no slower than the hash | 1,846 against 2,886 cycles | 1,844 against 2,886 cycles |
+| planned size 37,912 logic cells at 96 columns (first estimate 31,000) | 37,911 after synthesis | 37,964 after synthesis of the patched RTL |
+| utilization at most 56% of the frozen square core | met, 55.22% (876,558 um2 of cells); core 1,814.4 um, die 2,534 um | not measured yet |
+| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | not measured yet |
+| current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | not measured yet |
+| DRC and LVS clean without waiver | both clean | not measured yet |
+| no antenna violation | none | not measured yet |
+| decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | not measured yet |
+| no cell over 200 um from a spare cluster | 161.0 um at most, own check | not measured yet |
+| clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | both met; own check 0.179 ns slow, 0.139 ns typical, 0.112 ns fast | not measured yet |
+| clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.382, 2.479, 0.310 and 0.066 ns | not measured yet |
+| port skew at port registers | met in both modes (shift 0.496 ns) | not measured yet |
+| slew, capacitance and fanout | met | not measured yet |
+| signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row | not measured yet |
+| bench on RTL and netlists | 21 of 23 runs pass; `tag_wait` and `det_reset_started_order` fail on design faults | all 12 entries (27 runs) pass on the RTL; netlists not run yet |
+| coverage and mutants | not judged while those two runs fail; in a scratch copy without them 99.1% lines, 97.7% branches, 27 of 30 and 20 of 20 mutants caught | 98.9% lines, 98.0% branches; 27 of 30 and 20 of 20 |
+| surviving mutants | 2 of 3 proved harmless (`make formal`), 1 neither killed nor proved | the same 3 in units that the patch leaves unchanged, so release 1.6's proofs stand |
+| reset-domain crossings | 219 found in the netlist, all in the specification's table; the probe passes 9 of 11 runs, 2 fail on design faults | 225 found in the patched synthesis, all in the table after ECO 1; the probe passes 17 of 17 runs, 73 covers |
+| model check of the reconciliation exchange | 26 of 27 cases (run model-6), replay checked, 1 known miss on a design fault | 34 of 34 cases (run model-7), the release 1.6 queue and marker order kept as failing cases |
 
 The release 1.6 figures come from run closure-13 (runs/closure-13.rst and
 runs/signoff.csv from its `--record`), one `make signoff` of commit
 4cb4c73 in a fresh clone with an empty build, and from run bench-3
 (runs/bench-3.rst) for the verification work. runs/release-1.6.rst holds
-the release run and the comparison with release 1.5, and runs/index.rst
-the table of runs.
+the release run. The ECO 1 figures come from run bench-4
+(runs/bench-4.rst, commits 5c0866f to ca049df) for the RTL and from the
+development run eco1-1 (runs/eco1-1.rst) for the layout. runs/index.rst
+holds the table of runs.
 
 Closed and open
 ---------------
@@ -74,43 +88,43 @@ Closed: the specification, interface note, integration notes, review
 table and checklist record (doc/, with release 1.6's figures); the
 reference model and cases; the full RTL; the constraints by mode; the flow
 from synthesis to a GDS with seal ring and fill; the hand-off views
-(`make views`); the clock distribution and its budgets; and every layout
-sign-off item and own layout check.
+(`make views`); the clock distribution and its budgets; every layout
+sign-off item and own layout check of release 1.6; and, for ECO 1, the
+specification section with its review (rows E1 to E13), the RTL and test
+patches with every bench entry, probe run, model case and the crossing
+query passing on the patched RTL.
 
 Open, each in signoff/pending with its figure and cause:
 
-* The routing check's top-layer item is a `tool:` row. It counts the 66
-  signal bond pads, which the kit's pads draw on TopMetal2, as signal
-  metal above Metal5. signoff 1.6d read the same 66 nets again in
-  closure-13. The project's `signal_layers` check stands in and passes.
-* Recon's queue of sifted blocks holds two entries, while the key-bank
-  slots let three blocks wait behind a reconciled block whose `TAG` waits
-  on a slowly read host output. The bench run `tag_wait` fails on it.
-* A detector reset's `ABANDONED` rides with the mask words and can reach
-  the host ahead of the `STARTED` of its block, so the host opens a block
-  that the chip has abandoned. The Murphi case
-  `exchange_replay_detector_reset` found it, and the bench run
-  `det_reset_started_order` fails on it.
-* At a host reset the key port's read pointer copy can capture 0, and a
-  256-byte key with bytes left in the key FIFO is then neither sent whole
-  nor abandoned. The packet decoder can take a header whose valid is from
-  before the reset and whose data is already cleared, and report
-  `DROPPED` for a packet that the host never sent. `make reset-bench`
-  fails on both.
-* While the entry of the two failing bench runs fails, the sign-off
-  coverage and mutant checks judge nothing, and the gate-level runs of
-  that entry fail too.
-
-The RTL stays frozen, and the four faults wait for a functional ECO
-(specification, section "Faults of the frozen RTL").
+* The routing check's top-layer item is a `tool:` row at both levels. It
+  counts the 66 signal bond pads, which the kit's pads draw on
+  TopMetal2, as signal metal above Metal5. The project's `signal_layers`
+  check stands in and passes.
+* Release 1.6's level keeps its rows for the four design faults (bench,
+  gate-level runs, coverage, mutants and the reset probe) as its record.
+  They are fixed in ECO 1.
+* ECO 1's layout has not been through a full `make signoff` from an empty
+  build, nor a release run, so release 1.7 does not exist yet. Its
+  development run eco1-1 placed the patch (884 cells, 481 removed) and
+  routed it to no router violation, but the first antenna repair crashed
+  in OpenROAD, and the route stage was split into two sessions. No
+  sign-off item of the ECO's layout is judged yet, and the ECO's goals on
+  cells added, removed and rerouted are not set.
 
 Known weaknesses, which no check fails on:
 
 * The bench cannot see recon's event queue, so nothing in the sign-off
   bench fails if `host_reset_queue_full` stops filling it. The probe's
   cover point does, and reaching it rests on sub-cycle reset offsets.
-* The probe forces unit input ports rather than each flop, so the flops
-  inside one unit always take the same side of a crossing.
+* The probe forces unit input ports rather than each flop for the
+  crossing rows that ECO 1 leaves as they are, so the flops inside one
+  unit take the same side there. For the changed rows it forces single
+  registers, but whole registers rather than single bits of `cmd_data`,
+  and its `bus` run meets a word in `word_valid` at only 2 of 120 resets.
+* ECO 1's queue pop that meets a completed block (review row E9) is
+  reached only by the probe run `queue_pop_done`, on delays calibrated
+  from probe runs. The sign-off bench has no time left for it (37.4 s of
+  its 40 s), and no Murphi case reaches it.
 * The crossing query leaves out test mode and output ports, knows
   synchronizers by module name, and accepts the core reset into registers
   without reset by one row, on an argument that is not checked.
@@ -121,7 +135,12 @@ Known weaknesses, which no check fails on:
 * The Murphi replay is checked at one block and one host reset, with
   event numbers modulo 5, and eleven older cases were cut to one block to
   stay within five minutes.
-* Block numbers never wrap in a bench run.
+* `number_wrap` wraps block and event numbers across a host reset, but
+  not a seed change or a permutation selection.
+* The ECO's cone copy proves an endpoint unchanged only where Yosys's
+  `equiv_simple` can: 674 of 875 endpoints that differ in structure were
+  left unproven and taken as changed in eco1-1, so the patch copies 815
+  gates for 17 new flops and 131 changed registers.
 * The clock tree's latency balancing estimates its chains' delays at the
   slow corner. At the fast corner a delay cell and a buffer scale
   differently, and closure-10's one hold miss was a scan link between
@@ -157,17 +176,21 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and Python 3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, lock, design, bench, coverage and mutants, the flow through global placement with its checks, the reset-domain crossing query, and the early sign-off |
+| `make ci` | the test command: model self-test, case check, lock, design, bench, coverage and mutants of both levels, the flow through global placement with its checks, the reset-domain crossing query, and the early sign-off |
 | `make place` | synthesis, floorplan and placement into build/flow |
-| `make gds` | clock trees, routing, the ECO stage, final database and netlist, GDS with seal ring and fill |
-| `make views` | the hand-off views in build/flow/views |
-| `make signoff` | everything through GDS, then `signoff run`, the project's own checks (the reset crossing query and probe among them) and the views (`SIGNOFF_ARGS=--record` keeps the figures) |
+| `make gds` | clock trees, routing, the timing ECO stage, final database and netlist, GDS with seal ring and fill: release 1.6's layout |
+| `make eco1` | ECO 1 on that layout: patched copies in build/eco1, their synthesis, the cone copy, placement, routing, finishing and GDS in build/eco1/layout |
+| `make views` | the hand-off views of release 1.6 in build/flow/views (`make views-eco1` those of the ECO) |
+| `make signoff` | release 1.6's layout, then ECO 1, then `signoff run` of `saury_qkd_eco1`, the own checks on the ECO's files (the reset crossing query and probe among them) and its views (`SIGNOFF_ARGS=--record` keeps the figures) |
+| `make signoff-base` | the same for release 1.6's level alone, as its record |
+| `make function-eco1` | lock, design, bench, coverage and mutants of `saury_qkd_eco1` on the patched copies (in CI) |
 | `make columns` | the sustained run at 96, 128 and 160 columns against the hash bound |
 | `make cases` | regenerate tests/cases from the reference model |
-| `make model` | the Murphi models of the reconciliation exchange, outside CI (needs Debian's `rumur`) |
+| `make model` | the Murphi models of the reconciliation exchange and pipeline, outside CI (needs Debian's `rumur`) |
 | `make formal` | the proofs of the surviving mutants, outside CI (needs SymbiYosys with the slang front end, Yices and ABC) |
 | `make reset-crossings` | the reset-domain crossings of the synthesized netlist against the specification's table (in CI and in `make signoff`) |
-| `make reset-bench` | the bench's reset runs under the probe that forces the crossing registers at each host and detector reset, outside CI and in `make signoff` (about 3 minutes) |
+| `make reset-bench` | the bench's reset runs under the probe that forces the crossing registers at each host and detector reset, on release 1.6's RTL (about 3 minutes) |
+| `make reset-bench-eco1` | the probe on ECO 1's copies with its own runs, in `make signoff` (about 15 minutes) |
 
-Only a `SIGNOFF PASS` from `signoff run signoff/saury_qkd.toml` is signed
-off.
+Only a `SIGNOFF PASS` from `signoff run signoff/saury_qkd_eco1.toml`, with
+the own checks passing, will sign the chip off.
