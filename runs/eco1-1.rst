@@ -94,3 +94,70 @@ Earlier trials
      - 884 and 170 repair buffers
      - 481
      - see above
+
+Second route and the rest of the run
+------------------------------------
+
+The route in two sessions ran the detailed router to 0 violations again
+(36.7 minutes on five threads, with ``route_detail.odb`` written), and the
+antenna repair of the second session crashed in the same place, in a fresh
+session. So the crash does not come from the nets made again but from the
+data: every one of the 8 nets lies in ``host_if``'s decoder, whose new
+cells the legalization moved up to 372 um into a region that the decap
+refill had closed again, and we take it that the repair finds no site for
+a diode. That is not proved. To judge the rest of the layout, the second
+session was run once more by hand with the antenna rounds set to none,
+then ``flow/finish.tcl``, ``flow/shift.tcl`` and the GDS recipe by hand
+(the stage hashes of route and final were therefore not written). The
+committed scripts were not changed for this, and they still stop in the
+antenna repair.
+
+The finishing report read::
+
+    func slow setup: WNS -1.122 ns, TNS -1.12 ns
+    func fast hold: WNS 0.016 ns, TNS 0.00 ns
+    func slow hold: WNS 0.084 ns, TNS 0.00 ns
+
+Sign-off of the development build
+---------------------------------
+
+``signoff run signoff/saury_qkd_eco1.toml -j 4`` ran every check but
+lock, coverage, mutants (run bench-4), DRC and LVS (a separate run on the
+GDS), rebuilt, levels, faults and record. Items as they read when this
+record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, structure, crossings, placement, grid, parasitics, corners, clocks, sdc, constrained, exceptions, power
+     - pass
+   * - bench (RTL)
+     - pass, 17 of 17 items
+   * - routing
+     - open on the ``tool:`` row alone (5 of 6 items)
+   * - equiv
+     - FAIL: 24 of 6,663 registers' next states differ from the patched synthesis: the input FIFO's read side (``rd_data``, ``rd_ptr``, ``rd_gray``) and the decoder's ``discard``
+   * - slack
+     - FAIL: setup -1.122 ns at the slow corner, one endpoint, ``u_events/rd_ptr[0]`` to ``u_decoder/left[4]``; hold met
+   * - electrical
+     - FAIL: fanout, 4 pins over 8 in func (worst ``fanout25034/X`` 19, ``clkbuf_leaf_235_core_clk_core_regs/X`` 15)
+   * - antenna
+     - FAIL: 8 nets, from the skipped repair (worst ratio 245 against 200)
+   * - frozen
+     - FAIL on one listed exception: ``ANTENNA_352``, which the patch removed and the final database holds again under the same name
+
+The equivalence miss is a fault of the cone comparison, found by the
+sign-off check as intended. Each of the 24 registers is fed through the
+decoder's ``take``, which the patch changes through ``hold`` (now with
+``own_pending``, ``basis_drop`` and ``config_drop``), and the comparison
+took them as unchanged. The setup miss is on the same logic: the event
+queue's read pointer reaches the decoder's count through ``hold``, and the
+copied gates sit where the legalization moved them. The fanout misses are
+on repair buffers of the place stage and on a clock leaf that a new flop
+joined. None of these was fixed in this run.
+
+The RTL comparison, the gate-level runs, the IR drop and the goals were
+still running, and DRC and LVS had started on the GDS, when this record
+was written.

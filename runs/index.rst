@@ -415,11 +415,11 @@ after placement up to place-3 and after routing from signoff-1 on.
      -
      - ``bench-4.rst``
    * - eco1-1
-     - ECO 1 layout stages on a copy of closure-13's database (development run, five threads): patch and placement of 884 cells; first route left the new nets unrouted, second crashed in antenna repair, route split into two sessions
-     - -0.442 (placement estimate)
-     - -0.44
-     - +0.025 (placement estimate)
+     - ECO 1 layout stages on a copy of closure-13's database (development run, five threads): patch and placement of 884 cells; first route left the new nets unrouted, antenna repair crashed in one and in two sessions, finished by hand without it; sign-off fails on equiv (24 registers), setup, fanout, 8 antenna nets and one frozen exception
+     - -1.122
+     - -1.12
+     - +0.016 (fast)
      -
-     - router 0 before the antenna repair
+     - router 0; 8 antenna nets unrepaired
      -
      - ``eco1-1.rst``

@@ -48,8 +48,8 @@ runs/eco1-1.rst) on a copy of closure-13's database. Release 1.7, one
 
 | Target | Release 1.6 (run closure-13) | ECO 1 (runs bench-4 and eco1-1) |
 |---|---|---|
-| setup at 8.695 ns, slow corner, extracted | met, +0.661 ns | not measured yet |
-| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | not measured yet |
+| setup at 8.695 ns, slow corner, extracted | met, +0.661 ns | missed, -1.122 ns on one endpoint (eco1-1, development run) |
+| hold at slow and fast corners, both modes | met, +0.016 ns at worst (fast) | met, +0.016 ns (fast, eco1-1) |
 | hash cycles per block at 128 columns, at most 2,200 | 2,164.5 (2,886 at 96 columns) | 2,164.5 on the patched RTL (bench-4) |
 | hash output bits, at least 2,048 | 2,048 | 2,048 |
 | reconciliation no slower than the hash | 1,846 against 2,886 cycles | 1,844 against 2,886 cycles |
@@ -58,14 +58,14 @@ runs/eco1-1.rst) on a copy of closure-13's database. Release 1.7, one
 | static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | not measured yet |
 | current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | not measured yet |
 | DRC and LVS clean without waiver | both clean | not measured yet |
-| no antenna violation | none | not measured yet |
+| no antenna violation | none | 8 nets, repair crashed (eco1-1) |
 | decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | not measured yet |
 | no cell over 200 um from a spare cluster | 161.0 um at most, own check | not measured yet |
 | clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | both met; own check 0.179 ns slow, 0.139 ns typical, 0.112 ns fast | not measured yet |
 | clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.382, 2.479, 0.310 and 0.066 ns | not measured yet |
 | port skew at port registers | met in both modes (shift 0.496 ns) | not measured yet |
-| slew, capacitance and fanout | met | not measured yet |
-| signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row | not measured yet |
+| slew, capacitance and fanout | met | fanout missed on 4 pins (eco1-1) |
+| signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row | sign-off's item the same `tool:` row (eco1-1); own check not run |
 | bench on RTL and netlists | 21 of 23 runs pass; `tag_wait` and `det_reset_started_order` fail on design faults | all 12 entries (27 runs) pass on the RTL; netlists not run yet |
 | coverage and mutants | not judged while those two runs fail; in a scratch copy without them 99.1% lines, 97.7% branches, 27 of 30 and 20 of 20 mutants caught | 98.9% lines, 98.0% branches; 27 of 30 and 20 of 20 |
 | surviving mutants | 2 of 3 proved harmless (`make formal`), 1 neither killed nor proved | the same 3 in units that the patch leaves unchanged, so release 1.6's proofs stand |
@@ -106,10 +106,13 @@ Open, each in signoff/pending with its figure and cause:
 * ECO 1's layout has not been through a full `make signoff` from an empty
   build, nor a release run, so release 1.7 does not exist yet. Its
   development run eco1-1 placed the patch (884 cells, 481 removed) and
-  routed it to no router violation, but the first antenna repair crashed
-  in OpenROAD, and the route stage was split into two sessions. No
-  sign-off item of the ECO's layout is judged yet, and the ECO's goals on
-  cells added, removed and rerouted are not set.
+  routed it to no router violation, but the antenna repair crashes in
+  OpenROAD on that database (a `tool:` row), and the run was finished by
+  hand without it. Its sign-off fails on equivalence (24 registers behind
+  the decoder's take that the cone comparison left unchanged), setup
+  (-1.122 ns on one endpoint), fanout, the 8 unrepaired antenna nets and
+  one exception of the frozen table, each a row in signoff/pending. The
+  ECO's goals on cells added, removed and rerouted are not set.
 
 Known weaknesses, which no check fails on:
 
