@@ -161,3 +161,7 @@ joined. None of these was fixed in this run.
 The RTL comparison, the gate-level runs, the IR drop and the goals were
 still running, and DRC and LVS had started on the GDS, when this record
 was written.
+
+The picture of the development build's GDS with fill and seal ring is
+eco1-1/final.png, and the sign-off lines as far as they had come are in
+eco1-1/report.txt.
