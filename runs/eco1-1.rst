@@ -148,11 +148,14 @@ record was written:
    * - frozen
      - FAIL on one listed exception: ``ANTENNA_352``, which the patch removed and the final database holds again under the same name
 
-The equivalence miss is a fault of the cone comparison, found by the
-sign-off check as intended. Each of the 24 registers is fed through the
-decoder's ``take``, which the patch changes through ``hold`` (now with
-``own_pending``, ``basis_drop`` and ``config_drop``), and the comparison
-took them as unchanged. The setup miss is on the same logic: the event
+The equivalence miss is a fault of the patch stage, found by the sign-off
+check as intended. Each of the 24 registers is fed through the decoder's
+``take``, which the patch changes through ``hold`` (now with
+``own_pending``, ``basis_drop`` and ``config_drop``). The patch report
+lists them as changed and reconnected to copied logic, so the copy itself
+is wrong there. We suspect a net of the database that the copy reused
+after proving it equal, while the step that moves readers onto new logic
+changed that net's function afterwards; this was not checked. The setup miss is on the same logic: the event
 queue's read pointer reaches the decoder's count through ``hold``, and the
 copied gates sit where the legalization moved them. The fanout misses are
 on repair buffers of the place stage and on a clock leaf that a new flop

@@ -109,7 +109,7 @@ Open, each in signoff/pending with its figure and cause:
   routed it to no router violation, but the antenna repair crashes in
   OpenROAD on that database (a `tool:` row), and the run was finished by
   hand without it. Its sign-off fails on equivalence (24 registers behind
-  the decoder's take that the cone comparison left unchanged), setup
+  the decoder's take whose copied logic is wrong), setup
   (-1.122 ns on one endpoint), fanout, the 8 unrepaired antenna nets and
   one exception of the frozen table, each a row in signoff/pending. The
   ECO's goals on cells added, removed and rerouted are not set.
