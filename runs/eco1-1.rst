@@ -145,6 +145,10 @@ record was written:
      - FAIL: fanout, 4 pins over 8 in func (worst ``fanout25034/X`` 19, ``clkbuf_leaf_235_core_clk_core_regs/X`` 15)
    * - antenna
      - FAIL: 8 nets, from the skipped repair (worst ratio 245 against 200)
+   * - macros, ir
+     - pass
+   * - gatesim
+     - FAIL on the final netlist in 2 entries (``backpressure``: no host output word for 400 us; ``tag_wait,...``: block 2 fails verification), from every start state; every entry passes on the synthesized netlist, which matches the equivalence miss
    * - frozen
      - FAIL on one listed exception: ``ANTENNA_352``, which the patch removed and the final database holds again under the same name
 
@@ -161,9 +165,8 @@ copied gates sit where the legalization moved them. The fanout misses are
 on repair buffers of the place stage and on a clock leaf that a new flop
 joined. None of these was fixed in this run.
 
-The RTL comparison, the gate-level runs, the IR drop and the goals were
-still running, and DRC and LVS had started on the GDS, when this record
-was written.
+The RTL comparison and the goals were still running, and DRC and LVS had
+started on the GDS, when this record was written.
 
 The picture of the development build's GDS with fill and seal ring is
 eco1-1/final.png, and the sign-off lines as far as they had come are in

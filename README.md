@@ -55,7 +55,7 @@ runs/eco1-1.rst) on a copy of closure-13's database. Release 1.7, one
 | reconciliation no slower than the hash | 1,846 against 2,886 cycles | 1,844 against 2,886 cycles |
 | planned size 37,912 logic cells at 96 columns (first estimate 31,000) | 37,911 after synthesis | 37,964 after synthesis of the patched RTL |
 | utilization at most 56% of the frozen square core | met, 55.22% (876,558 um2 of cells); core 1,814.4 um, die 2,534 um | not measured yet |
-| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | not measured yet |
+| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | met (sign-off item, eco1-1) |
 | current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | not measured yet |
 | DRC and LVS clean without waiver | both clean | not measured yet |
 | no antenna violation | none | 8 nets, repair crashed (eco1-1) |
@@ -66,7 +66,7 @@ runs/eco1-1.rst) on a copy of closure-13's database. Release 1.7, one
 | port skew at port registers | met in both modes (shift 0.496 ns) | not measured yet |
 | slew, capacitance and fanout | met | fanout missed on 4 pins (eco1-1) |
 | signal routing on Metal2 to Metal5 | met by the own check; sign-off's item is a `tool:` row | sign-off's item the same `tool:` row (eco1-1); own check not run |
-| bench on RTL and netlists | 21 of 23 runs pass; `tag_wait` and `det_reset_started_order` fail on design faults | all 12 entries (27 runs) pass on the RTL; netlists not run yet |
+| bench on RTL and netlists | 21 of 23 runs pass; `tag_wait` and `det_reset_started_order` fail on design faults | all 12 entries (27 runs) pass on the RTL and the synthesized netlist; 2 entries fail on eco1-1's final netlist |
 | coverage and mutants | not judged while those two runs fail; in a scratch copy without them 99.1% lines, 97.7% branches, 27 of 30 and 20 of 20 mutants caught | 98.9% lines, 98.0% branches; 27 of 30 and 20 of 20 |
 | surviving mutants | 2 of 3 proved harmless (`make formal`), 1 neither killed nor proved | the same 3 in units that the patch leaves unchanged, so release 1.6's proofs stand |
 | reset-domain crossings | 219 found in the netlist, all in the specification's table; the probe passes 9 of 11 runs, 2 fail on design faults | 225 found in the patched synthesis, all in the table after ECO 1; the probe passes 17 of 17 runs, 73 covers |
@@ -110,7 +110,8 @@ Open, each in signoff/pending with its figure and cause:
   OpenROAD on that database (a `tool:` row), and the run was finished by
   hand without it. Its sign-off fails on equivalence (24 registers behind
   the decoder's take whose copied logic is wrong), setup
-  (-1.122 ns on one endpoint), fanout, the 8 unrepaired antenna nets and
+  (-1.122 ns on one endpoint), the final netlist's gate-level runs, fanout,
+  the 8 unrepaired antenna nets and
   one exception of the frozen table, each a row in signoff/pending. The
   ECO's goals on cells added, removed and rerouted are not set.
 
