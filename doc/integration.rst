@@ -298,6 +298,56 @@ uses the host pads:
    * - ``host_in_ready``, ``host_out_valid``, ``key_valid``, ``key_data``
      - held low
 
+No key bit may reach a host pad through the chains, so the chip clears
+every flop that can hold one when ``test_mode`` rises, before the first
+shift. Two flops on ``core_clk`` in the clock and reset unit (``test_seen``
+and ``test_ready``) mark the first two ``core_clk`` edges after the rise.
+Until the second edge:
+
+- every reset output is held asserted, which clears every flop with a reset
+  in all three domains,
+- the flops without a reset that can hold key bits load 0 on both edges
+  (their clock gates are enabled for it),
+- scan enable and the scan outputs on ``host_out_data`` stay low.
+
+The tester must therefore give at least two ``core_clk`` edges with
+``test_mode`` high before it raises ``host_in_valid``. The two entry flops
+are kept out of the chains and hold their value during shift. The flops
+cleared at entry without a reset are these (96 hash columns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flops
+   * - detector port
+     - detector FIFO storage, captured detector bits
+     - 212
+   * - sifter
+     - match and line registers
+     - 72
+   * - key banks
+     - address, write data and read registers of the four banks
+     - 160
+   * - reconciliation
+     - line accumulator, pending line, sweep stage, verification tag
+     - 188
+   * - hash buffer
+     - address, write data and read registers
+     - 82
+   * - hash
+     - input word, accumulators, output register
+     - 224
+   * - key port
+     - key FIFO storage
+     - 256
+
+The read registers of the key banks and the hash buffer capture 0 while
+``test_mode`` is high and for two ``core_clk`` edges after it falls, so a
+capture cycle cannot bring key bits out of the SRAM macros, even with a
+short low pulse on ``test_mode``. The macros themselves are not cleared.
+
 The 16 chains hold 6,646 flops, each chain within one functional domain:
 14 chains of 439 or 440 flops on ``core_clk``, chain 1 of 260 on
 ``det_clk`` and chain 13 of 232 on ``host_clk``. The project's scan flush

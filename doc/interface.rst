@@ -795,3 +795,10 @@ reset pins act directly, ``host_in_valid`` is scan enable,
 ``host_in_data[15:0]`` are the scan inputs of chains 0 to 15 and
 ``host_out_data[15:0]`` their outputs. ``host_in_ready``, ``host_out_valid``,
 ``key_valid`` and ``key_data`` are held low in test mode.
+
+The flops that can hold key bits are cleared over the first two ``core_clk``
+edges after ``test_mode`` rises. Every reset is held asserted for that time,
+and scan enable and the scan outputs stay low. Shift can start from the third
+edge.
+The read registers of the key banks and the hash buffer capture 0 in test
+mode and for two ``core_clk`` edges after ``test_mode`` falls.

@@ -14,6 +14,35 @@ foreach gate $gates {
 set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 utl::info FLW 202 "Scan enable is [$scan_enable getName], test mode [$test_mode getName]."
 
+# TEST ENTRY FLOPS
+# The two flops that hold scan enable and the scan outputs off for two
+# core_clk edges after test_mode rises stay out of the chains. Each one
+# shifts its own D, so it acts the same in shift as in capture. Older RTL
+# has neither flop and passes through unchanged.
+set entry_flops [find_insts sg13g2_sdf* {^u_core/u_clock_reset/test_}]
+set test_ready ""
+if {[llength $entry_flops] == 2} {
+  lassign $entry_flops first second
+  set first_q [[$first findITerm Q] getNet]
+  set second_q [[$second findITerm Q] getNet]
+  if {$first_q ne "NULL" && $first_q eq [[$second findITerm D] getNet]} {
+    set test_ready $second
+  } elseif {$second_q ne "NULL" && $second_q eq [[$first findITerm D] getNet]} {
+    set test_ready $first
+  }
+}
+if {[llength $entry_flops] != 0 && $test_ready eq ""} {
+  utl::error FLW 207 "Found [llength $entry_flops] test entry flops, not none or a pair in series."
+}
+foreach flop $entry_flops {
+  if {[[$flop findITerm SCD] getNet] ne "NULL"} {
+    utl::error FLW 203 "Flop [$flop getName] already has a scan input."
+  }
+  [$flop findITerm SCD] connect [[$flop findITerm D] getNet]
+  [$flop findITerm SCE] connect $scan_enable
+}
+utl::info FLW 208 "[llength $entry_flops] test entry flops kept out of the chains."
+
 # CLOCK DOMAINS
 # A flop belongs to the root that its clock pin reaches through clock
 # gates and buffers. The two test clock muxes root the detector and host
@@ -59,6 +88,9 @@ foreach domain $domains {
   dict set members $domain {}
 }
 foreach flop [find_insts sg13g2_sdf* .] {
+  if {$flop in $entry_flops} {
+    continue
+  }
   if {[[$flop findITerm SCD] getNet] ne "NULL"} {
     utl::error FLW 203 "Flop [$flop getName] already has a scan input."
   }
@@ -152,6 +184,21 @@ foreach domain $domains {
 # Chains are numbered from west to east, like their pads.
 set strips [lsort -real -index 0 $strips]
 
+# SCAN OUTPUT ENABLE
+# With the test entry flops, the scan outputs wait for test_ready as well as
+# test_mode. One AND gate next to the second flop drives every output mux.
+set scan_out_enable $test_mode
+if {$test_ready ne ""} {
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_enable_gate]
+  set scan_out_enable [odb::dbNet_create $block scan_out_enable]
+  [$gate findITerm A] connect $test_mode
+  [$gate findITerm B] connect [[$test_ready findITerm Q] getNet]
+  [$gate findITerm X] connect $scan_out_enable
+  set location [$test_ready getLocation]
+  $gate setLocation [lindex $location 0] [lindex $location 1]
+  $gate setPlacementStatus PLACED
+}
+
 # STITCHING
 set chain_file [open $build_dir/scan_chains.txt w]
 set chain 0
@@ -183,7 +230,7 @@ foreach strip $strips {
   }
 
   # The functional output is already held low in test mode, so an AND-OR
-  # cell adds the chain's last flop when test_mode is high.
+  # cell adds the chain's last flop when the scan outputs are enabled.
   set c2p [$out_pad findITerm c2p]
   set functional [$c2p getNet]
   set driver ""
@@ -197,7 +244,7 @@ foreach strip $strips {
   $c2p disconnect
   $c2p connect $scan_out
   [$mux findITerm X] connect $scan_out
-  [$mux findITerm A1] connect $test_mode
+  [$mux findITerm A1] connect $scan_out_enable
   [$mux findITerm A2] connect $previous
   [$mux findITerm B1] connect $functional
   set location [$driver getLocation]
