@@ -1,5 +1,4 @@
 ECO1_CONFIG = signoff/saury_qkd_eco1.toml
-ECO1_LAYOUT = build/eco1/layout
 ECO1_SIGNOFF_OUT = build/signoff/saury_qkd_eco1
 ECO1_OWN_BUILD = build/eco1/own_checks
 
@@ -7,13 +6,13 @@ ECO1_OWN_BUILD = build/eco1/own_checks
 # the ECO's crossing table, design file and bench copies.
 ECO1_OWN_ENV = RESET_CROSSINGS_TITLE="Reset-domain crossings after ECO 1" \
                PROBE_DESIGN=eco/eco1/design.json PROBE_RTL=build/eco1/rtl PROBE_TB=build/eco1/tb
-ECO1_BASE_MAKE = $(MAKE) --no-print-directory LEVEL=base -o final -o gds FLOW_BUILD=$(ECO1_LAYOUT)
+ECO1_BASE_MAKE = $(MAKE) --no-print-directory LEVEL=base -o final -o gds FLOW_BUILD=$(ECO1_FLOW)
 
 .PHONY: signoff signoff-base own-checks-eco1 views-eco1
 
 # SIGN-OFF
-# make signoff builds release 1.6's database, the ECO on it, and judges the
-# ECO's level. Every step runs, and the target fails if any of them did.
+# make signoff builds release 1.6's database, which the [frozen] table
+# starts from, lays out the patched RTL, and judges the ECO's level. Every step runs, and the target fails if any of them did.
 SIGNOFF_ARGS ?=
 
 signoff: gds eco1
@@ -26,7 +25,6 @@ signoff: gds eco1
 	exit $$status
 
 own-checks-eco1: eco1-sources
-	@ln -sfn ../flow/results $(ECO1_LAYOUT)/results
 	@$(ECO1_OWN_ENV) $(ECO1_BASE_MAKE) own-checks SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) OWN_BUILD=$(ECO1_OWN_BUILD) \
 	  RESET_TESTS="$(RESET_TESTS_ECO1)"
 
