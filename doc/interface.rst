@@ -181,6 +181,11 @@ numbered from 0 from the start of a segment (see "Starting and resets"), four
 to a valid cycle, in order of arrival and of ``i``. Cycles with ``det_valid``
 low carry no slot and take no slot number.
 
+``det_clk`` may stop while ``det_valid`` is low. It must run from the
+assertion of any reset pin until the host has seen ``STARTED``, because the
+detector domain leaves reset and learns of the accepted ``START`` only
+through synchronizers on ``det_clk``.
+
 The port has no ready. When the chip cannot take a slot it reports it as not
 kept, so the host and the peer drop it too. Two causes exist:
 
@@ -244,7 +249,7 @@ Host input packets
      - ``SYNDROME``
      - pass (1 or 2)
      - block
-     - a count word ``n`` (entries), then ``ceil(n/4)`` words of 4-bit entries, entry ``e`` in bits ``4(e mod 4)+3`` to ``4(e mod 4)`` of word ``e/4``
+     - a count word ``n`` (entries), then ``ceil(n/4)`` words of 4-bit entries, entry ``e`` in bits ``4(e mod 4)+3`` to ``4(e mod 4)`` of word ``e/4``. Unused entries of the last word are 0 on output and ignored on input
    * - 5
      - ``TAG``
      - 0
@@ -269,7 +274,7 @@ Host input packets
      - ``SEED_WRITE``
      - 0
      - 0
-     - a count word ``n`` (seed words, 1 to 256), a start address word, then ``2 n`` words, low half of each seed word first
+     - a count word ``n`` (seed words, 1 to 256), a start address word, then ``2 n`` words, low half of each seed word first. The address counts modulo 256 from bits 7:0 of the start word, so a write past word 255 continues at word 0
    * - 10
      - ``SEED_RELEASE``
      - 0
@@ -295,17 +300,19 @@ A table entry is 16 bits: the index in bits 11:0 and bits 15:12 reserved
 (written as 0, ignored). Entry ``e`` of a permutation (``e`` from 0 to 4095)
 is entry ``e mod 4`` of index word ``e/4``.
 
-The host input is never held back by a busy memory, an early packet or a
-packet that the chip rejects. ``host_in_ready`` is low only while the host or
-core domain is in reset and for at most 8 ``host_clk`` cycles after the later
-of the two resets ends, and when the 8-word input FIFO is full. The core
-drains that FIFO at one word every two core cycles, so it fills only if the
-core clock stops, or if the host leaves the host output unread while events
-wait: the decoder takes no word while an event that an earlier packet raised
-has not yet entered the 4-entry event queue, so that no ``DROPPED`` report is
-ever lost. The index tables raise theirs one cycle later than the other
-units and keep up to four in a queue of their own, so the ``DROPPED`` report
-of a table packet can follow that of the packet after it.
+The host input is never held back by a busy memory or an early packet.
+``host_in_ready`` is low only while the host or core domain is in reset and
+for at most 8 ``host_clk`` cycles after the later of the two resets ends, and
+when the 8-word input FIFO is full. The core drains that FIFO at one word
+every two core cycles, so it fills only if the core clock stops, if the host
+leaves the host output unread while events wait, or while events are raised
+faster than the host output carries them (a run of rejected packets, or the
+events after a host reset). The decoder takes no word while an event that an
+earlier packet raised has not yet entered the 4-entry event queue, so that no
+``DROPPED`` report is ever lost. The index tables raise theirs one cycle
+later than the other units and keep up to four in a queue of their own, so
+the ``DROPPED`` report of a table packet can follow that of the packet after
+it.
 
 Host output packets
 ~~~~~~~~~~~~~~~~~~~
@@ -347,18 +354,31 @@ Host output packets
 A ``MASK`` packet is sent when four or more mask words are queued, when a
 mask word has waited 256 core cycles, or when a segment ends. The mask queue
 holds 32 words (512 slots, 1.28 us at full detector rate), and a packet
-carries at most 16 of them. A packet in progress is never interrupted, so
-while a long ``PARITY`` or ``SYNDROME`` packet leaves, mask words wait in the
-queue. At full detector rate the queue and the detector FIFO cover about
-1.4 us of other output, which is a ``SYNDROME`` packet of up to about 60
-words (240 differing groups, an error rate near 10%). Beyond that the sifter
-waits, the detector FIFO overflows and slots are reported as not kept. Mask words
-always leave in slot order. The other packet types may leave in any order
-between mask packets, and the host must not assume one, with one exception
-for a segment: its ``STARTED`` comes first, then its mask words, and the
-``ABANDONED`` of a detector reset comes after both (see "Events"). The output port
-never sends a packet with a gap between its words other than one that
-``host_out_ready`` causes.
+carries at most 16 of them. Mask words always leave in slot order. The other
+packet types may leave in any order between mask packets, and the host must
+not assume one, with one exception for a segment: its ``STARTED`` comes
+first, then its mask words, and the ``ABANDONED`` of a detector reset comes
+after both (see "Events"). The output port never sends a packet with a gap
+between its words other than one that ``host_out_ready`` or a stopped
+``core_clk`` causes.
+
+A packet in progress is never interrupted, so while a long ``PARITY`` or
+``SYNDROME`` packet leaves, mask words wait in the queue and the host learns
+of no new slot. For a host that keeps the rule in "Basis flow", the bases and
+not the queue then set the limit. The host keeps 496 slots of bases beyond
+the last slot reported to it. Up to about 80 of them are already sifted when
+the hold begins (three mask words that wait for a packet, a partial word and
+the slots sifted while the last ``MASK`` packet crossed to the host). After
+the hold, the answer to the next ``MASK`` word takes about 200 ns (80 slots)
+to reach the sifter: two words out, two ``host_clk`` cycles to answer, two
+words in and the crossings. With the 64 slots of the detector FIFO, other
+output may therefore hold the mask words for less than
+496 - 80 - 80 + 64 = 400 slots, 1 us at full detector rate, which is 50 words
+read at one word per ``host_clk`` cycle. A 33-word ``PARITY`` packet fits,
+and so does a ``SYNDROME`` packet of up to 48 words (184 differing groups).
+These figures are derived from the sizes given here, not measured. Beyond
+that the sifter waits, the detector FIFO overflows and slots are reported as
+not kept.
 
 Events
 ~~~~~~
@@ -404,18 +424,22 @@ Events
    * - 6
      - ``HASH_DONE``
      - block
-     - hash cycles spent on the block
+     - hash cycles spent on the block, from its first seed read to the copy of its last pass, cycles held by a full key FIFO included, at most 65,535
      - the block's last key byte has entered the key FIFO
    * - 7
      - ``RECON_DONE``
      - block
-     - reconciliation cycles, peer waits left out
+     - reconciliation cycles, from the block's first read until it enters the hash buffer, with waits for peer packets, for ``TABLE_COMMIT`` and for a free hash-buffer slot left out and waits for the host output counted, at most 65,535
      - the reconciled block is in the hash buffer and its ``TAG`` packet is queued
    * - 8
      - ``REPLAY``
      - number of the next event, modulo 256
      - number of events sent again (0 to 4)
      - sent first after a host reset; see Starting and resets
+
+When the tags differ and ``m`` is 0 or over ``L2``, the first of the two
+packets to arrive decides: a ``LENGTH`` of 0 or over ``L2`` gives
+``DISCARDED``, a differing ``TAG`` gives ``VERIFY_FAILED``.
 
 ``DROPPED`` reasons:
 
@@ -430,7 +454,7 @@ Events
      - unknown type, a count out of range, a ``SYNDROME`` count that differs from the number of differing blocks, ``m`` other than 0 or a multiple of 8 from 256 to 2,048, a register address that does not exist, a permutation other than 0 or 1, a selection other than 0 to 2, a table start address and count that pass word 1,023
    * - 2
      - ``UNEXPECTED``
-     - a ``PARITY``, ``SYNDROME``, ``TAG`` or ``LENGTH`` packet for which the chip has not yet sent its own packet of that type, block and pass, or which has already been received; a ``SEED_RELEASE`` while the hash is not stopped for a seed
+     - a ``PARITY``, ``SYNDROME``, ``TAG`` or ``LENGTH`` packet for which the chip has not yet sent its own packet of that type, block and pass, or which has already been received; a ``SEED_RELEASE`` while the hash is not stopped for a seed; a ``START`` while sifting runs or while the detector domain is in reset
    * - 3
      - ``IN_USE``
      - a ``TABLE_WRITE`` to a ready permutation that a selection in force or pending names, a ``SEED_WRITE`` while the hash is not stopped for a seed change, a ``SEED_CHANGE`` while another is pending or while the hash is stopped for a seed
@@ -441,11 +465,12 @@ Events
      - ``OVERFLOW``
      - a ``BASIS`` packet that does not fit in the 32-word basis queue
 
-A ``TAG`` or ``LENGTH`` for a block that has already failed verification or
-been discarded, while it still holds its buffer slot, is taken once and has
-no effect. An unknown type is dropped as a single word, and the next word is read as a
-header. Every other dropped packet is consumed to its end. The host must send
-again every packet reported as dropped, once the cause has gone.
+A ``TAG`` or ``LENGTH`` for a block whose ``VERIFY_FAILED`` or ``DISCARDED``
+has been raised is taken with no effect or dropped (``UNEXPECTED``), and is
+not sent again. An unknown type is dropped as a single word, and the next
+word is read as a header. Every other dropped packet is consumed to its end.
+The host must send again every packet reported as dropped, once the cause has
+gone.
 
 The host never reads a block's ``ABANDONED`` ahead of its ``STARTED``. The
 ``ABANDONED`` of a detector reset (cause 1) leaves after the last mask word
@@ -556,13 +581,23 @@ Basis flow
 
 The chip queues up to 32 basis words (512 slots). The host must keep fewer
 than 512 slots of bases outstanding beyond the last slot reported in a
-``MASK`` word, and should keep at least 320 outstanding at full detector
-rate. A 33-word ``PARITY`` packet holds the host input for 660 ns, in which
-the detector delivers 264 slots, and the mask report of a slot comes back
-within about 600 ns, so a shorter lead lets the sifter run dry and the
-detector FIFO overflow. A ``BASIS`` packet that does not fit whole is dropped
-with reason ``OVERFLOW``; the host has then lost alignment and must restart
-the segment by a detector reset.
+``MASK`` word. At full detector rate no slot is lost when the host also:
+
+* keeps 496 slots outstanding, answering each ``MASK`` word with bases
+  within two ``host_clk`` cycles;
+* sends ``BASIS`` packets of at most 4 words;
+* sends a peer packet longer than 8 words only after a ``MASK`` word that
+  arrived after the packet was queued has been answered with bases.
+
+A 33-word ``PARITY`` packet holds the mask reports (the chip's packet) or the
+bases (the peer's packet) for 660 ns, in which the detector delivers 264
+slots. The bases kept outstanding cover such a hold of the mask reports (see
+"Host output packets"). A long peer packet starts only with the bases just
+topped up, and short ``BASIS`` packets keep every answer quick, so the sifter
+does not run dry. Otherwise the detector FIFO overflows and the lost slots
+are reported as not kept. A ``BASIS`` packet that does not fit whole is
+dropped with reason ``OVERFLOW``. The host has then lost alignment and must
+restart the segment by a detector reset.
 
 Permutations
 ~~~~~~~~~~~~
@@ -607,13 +642,20 @@ Seed
 ~~~~
 
 After a core reset the hash is stopped for a seed load, as after
-``SEED_STOPPED``, with block 0 named. ``SEED_CHANGE`` names the first block
-of the new seed. The hash finishes every block before it, stops before that
-block (or the first later one that reaches it) and sends ``SEED_STOPPED``.
+``SEED_STOPPED``, with block 0 named. No ``SEED_STOPPED`` is sent for the
+stop after a core reset. ``SEED_CHANGE`` names the first block ``k`` of the
+new seed. The hash finishes every block before it, stops before that block
+(or the first later one that reaches it) and sends ``SEED_STOPPED``.
 ``SEED_WRITE`` packets are then accepted, and ``SEED_RELEASE`` resumes the
 hash. Bases, masks and reconciliation go on meanwhile, and the four
-hash-buffer slots take the blocks that wait. Block numbers are compared
-modulo 256: block ``b`` has reached ``k`` when ``(b - k) mod 256 < 128``.
+hash-buffer slots take the blocks that wait.
+
+``SEED_STOPPED`` is sent once the next block to be hashed has reached ``k``,
+and the hash does not stop while no such block has arrived. A block whose
+hash has started keeps the seed it started with, so the host sends
+``SEED_CHANGE`` for ``k`` before the ``LENGTH`` of ``k``. Block numbers are
+compared modulo 256: block ``b`` has reached ``k`` when
+``(b - k) mod 256 < 128``.
 
 Where requests meet
 -------------------
@@ -673,11 +715,11 @@ Starting and resets
 Each reset is asserted asynchronously and released through a synchronizer in
 each clock domain that it clears. The minimum low time of every reset pin is
 200 ns, which covers three cycles of the slowest clock and the crossing of
-the reset into the two other domains. ``core_clk`` must run for at least
-three cycles while any reset pin is low, because the stream resets are
-formed in the core domain. A host or detector reset that begins and ends
-while ``core_clk`` is stopped leaves the core in an undefined state, and the
-chip then needs a core reset.
+the reset into the two other domains. ``core_clk`` may stop in functional
+use, but it must run for at least three cycles while any reset pin is low,
+because the stream resets are formed in the core domain. A host or detector
+reset that begins and ends while ``core_clk`` is stopped leaves the core in
+an undefined state, and the chip then needs a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +734,7 @@ chip then needs a core reset.
      - nothing
    * - ``rst_det_n``
      - the detector FIFO, the sifter's slot count and mask state, the basis queue
-     - the open sifting block
+     - the open sifting block, with ``ABANDONED`` (1) also when it holds no kept bit
      - blocks already sifted, in reconciliation, verification or hash
    * - ``rst_host_n``
      - both host FIFOs, the key FIFO, the packet decoder, the basis and mask queues, the sifter's slot count
@@ -779,7 +821,19 @@ ended by then. Its last mask words may have been lost in the reset.
 
 ``START`` numbers the blocks of the new segment from its ``block`` field.
 The host chooses a number that no block in flight has. ``START`` while
-sifting is running is dropped (``UNEXPECTED``).
+sifting runs or while the detector domain is in reset is dropped
+(``UNEXPECTED``). After a detector reset, sifting runs until the open
+block's ``ABANDONED`` (1) has been queued, which is before the host
+receives it.
+
+A ``START`` is outstanding from the time the host sends it until its
+``STARTED`` or ``DROPPED`` arrives, and the host must not assert
+``rst_det_n`` while a ``START`` is outstanding. Otherwise the ``START`` is
+taken before the reset reaches the sifter (``STARTED``, then ``ABANDONED``
+(1) for its block up to eight events later), dropped while the detector
+domain is in reset, or taken after it (the segment runs), and the host
+cannot tell the first case from the last before the front end drives
+``det_valid``.
 
 No port takes a transfer while the logic behind it is in reset:
 ``host_in_ready``, ``host_out_valid`` and ``key_valid`` are low while the
