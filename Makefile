@@ -80,9 +80,12 @@ early: place-global
 
 include flow/flow.mk
 
-# Hash cycles at both ends of the accepted column range, against the scaled bound.
+# The sustained run at each offered column count, against the scaled hash bound and the hash's
+# pace. PROBE_DESIGN names another level's design file.
+COLUMNS_OUT ?= build/hash_columns
+
 columns:
-	$(PYTHON) scripts/hash_columns.py --columns 96 128 160
+	$(PYTHON) scripts/hash_columns.py --columns 96 128 --out $(COLUMNS_OUT)
 include flow/backend.mk
 include flow/views.mk
 

@@ -184,17 +184,14 @@ a block.
      - 2,112 + 4
      - 2,116
      - 2,200
-   * - 160
-     - 6
-     - 13
-     - 133
-     - 1,729 + 4
-     - 2,165
-     - 2,200
 
-The bound is 2,200 cycles at 128 columns, scaled by ``128/C``. At ``C = 96``
-the hash is slower than sifting at full rate, so the chain is then paced by
-the hash and the sifter reports slots as not kept when no bank slot is free.
+The column count can be set to 96 or 128. The bound is 2,200 cycles at 128
+columns, scaled by ``128/C``. At ``C = 96`` the hash is slower than sifting at
+full rate, so the chain is then paced by the hash and the sifter reports
+slots as not kept when no bank slot is free.
+
+We do not offer 160 columns, because the hash would then finish a block
+before reconciliation does (see "Reconciliation").
 
 Reconciliation
 ~~~~~~~~~~~~~~
@@ -226,14 +223,35 @@ Reconciliation
    * - final sweep
      - 128
      - 32 bits a cycle on port A of the hash buffer
-   * - total
+   * - total, planned
      - about 1,650
      - without peer waits
 
 Zero fill of the buffer slot beyond ``L2`` runs while the gather holds port A
-idle, so it costs nothing. With about 1,650 cycles, reconciliation leaves
-about 460 cycles in hand against the hash at ``C = 128``, and 80 at
-``C = 160``.
+idle, so it costs nothing.
+
+The sustained workload (about 1% errors, m = 2,048) measures more than the
+plan. Its ``RECON_DONE`` details run from 1,784 to 1,844 cycles (run
+``columns-1``), and they do not depend on the column count. Against the hash
+that leaves a margin at each offered column count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns
+     - Hash cycles
+     - Reconciliation cycles, most
+     - Margin
+   * - 96
+     - 2,886
+     - 1,844
+     - 1,042
+   * - 128
+     - 2,116
+     - 1,844
+     - 272
+
+At 160 columns the hash takes 1,733 cycles, 111 fewer than reconciliation.
 
 Host port and key port bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -423,3 +423,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      - router 0; 8 antenna nets unrepaired
      -
      - ``eco1-1.rst``
+   * - columns-1
+     - RTL bench, sustained run on ECO 1's patched copies at 96, 128 and 160 columns; reconciliation 111 cycles slower than the hash at 160, which is no longer offered
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``columns-1.rst``

@@ -1,8 +1,15 @@
 #!/bin/bash
-# Usage: scripts/xcheck.sh [NETLIST]. Without a netlist only the RTL is simulated.
+# Usage: scripts/xcheck.sh [--design FILE] [NETLIST]. Without a netlist only the RTL is simulated.
+# The design file, relative to the checkout, names the RTL and macros of the level (PROBE_DESIGN, else
+# design.json).
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${XCHECK_WORK:-$root/build/own_checks/xcheck}
+design=${PROBE_DESIGN:-design.json}
+if [ "${1:-}" = "--design" ]; then
+  design=${2:-}
+  shift 2
+fi
 netlist=${1:-}
 outputs="host_in_ready host_out_valid host_out_data key_valid key_data"
 misses=0
@@ -24,13 +31,15 @@ for tool in yosys iverilog vvp timeout python3; do
   command -v $tool > /dev/null || give_up "tools: $tool is not installed"
 done
 [ -n "${PDK_ROOT:-}" ] && [ -n "${FLOW_HOME:-}" ] || give_up "inputs: PDK_ROOT or FLOW_HOME is not set"
+[ -f "$design" ] || give_up "inputs: design file $design does not exist"
+echo "xcheck: RTL of $design"
 [ -z "$netlist" ] || [ -f "$netlist" ] || give_up "inputs: $netlist does not exist"
 
 # KIT VIEWS
 lib_dir=$FLOW_HOME/platforms/ihp-sg13g2/lib
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-macros=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))') ||
-  give_up "inputs: design.json has no macro list"
+macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design") ||
+  give_up "inputs: $design has no macro list"
 sram_libs=""
 sram_models=""
 for macro in $macros; do
@@ -76,7 +85,11 @@ simulate() {
 # Icarus cannot read the RTL as written (inside, casts, genvar selects), so
 # it runs the elaboration that synthesis starts from, with every register
 # and mux in place and nothing optimized away.
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  give_up "inputs: $design has no file list"
+for file in $files; do
+  [ -f "$file" ] || give_up "inputs: $file is missing"
+done
 if yosys -m slang -q -l "$work/rtl_elaboration.log" -p "
     read_liberty -lib $lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib $lib_dir/sg13g2_io_typ_1p2V_3p3V_25C.lib $sram_libs
     read_slang --no-implicit-memories --top saury_qkd $files

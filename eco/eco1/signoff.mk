@@ -24,9 +24,19 @@ signoff: gds eco1
 	$(MAKE) --no-print-directory views-eco1 || status=1; \
 	exit $$status
 
+# The four-state check reads the ECO's design file from the environment, and
+# the column runs follow the base level's checks.
 own-checks-eco1: eco1-sources
-	@$(ECO1_OWN_ENV) $(ECO1_BASE_MAKE) own-checks SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) OWN_BUILD=$(ECO1_OWN_BUILD) \
-	  RESET_TESTS="$(RESET_TESTS_ECO1)"
+	@status=0; \
+	$(ECO1_OWN_ENV) $(ECO1_BASE_MAKE) own-checks SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) OWN_BUILD=$(ECO1_OWN_BUILD) \
+	  RESET_TESTS="$(RESET_TESTS_ECO1)" || status=1; \
+	echo "=== columns"; \
+	mkdir -p $(ECO1_OWN_BUILD); \
+	$(ECO1_OWN_ENV) $(MAKE) --no-print-directory columns COLUMNS_OUT=$(ECO1_OWN_BUILD)/hash_columns \
+	  > $(ECO1_OWN_BUILD)/columns.log 2>&1 || status=1; \
+	grep -E "^( +columns| +[0-9]+ |hash_columns)" $(ECO1_OWN_BUILD)/columns.log; \
+	echo "=== own checks of ECO 1 $$([ $$status -eq 0 ] && echo passed || echo FAILED), logs in $(ECO1_OWN_BUILD)"; \
+	exit $$status
 
 views-eco1:
 	@$(ECO1_BASE_MAKE) views

@@ -188,7 +188,7 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and Python 3 with numpy.
 | `make signoff` | release 1.6's layout, then ECO 1, then `signoff run` of `saury_qkd_eco1`, the own checks on the ECO's files (the reset crossing query and probe among them) and its views (`SIGNOFF_ARGS=--record` keeps the figures) |
 | `make signoff-base` | the same for release 1.6's level alone, as its record |
 | `make function-eco1` | lock, design, bench, coverage and mutants of `saury_qkd_eco1` on the patched copies (in CI) |
-| `make columns` | the sustained run at 96, 128 and 160 columns against the hash bound |
+| `make columns` | the sustained run at 96 and 128 columns against the hash bound and the hash's pace, on the design file in `PROBE_DESIGN` (else design.json); the ECO's own checks run it on the patched copies |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make model` | the Murphi models of the reconciliation exchange and pipeline, outside CI (needs Debian's `rumur`) |
 | `make formal` | the proofs of the surviving mutants, outside CI (needs SymbiYosys with the slang front end, Yices and ABC) |
