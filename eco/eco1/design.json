@@ -84,12 +84,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=high_error,seed_change",
+      "+test=high_error,seed_change,key_read_clock_stop",
       "+test=det_reset,det_reset_crossings,det_reset_host_reset",
       "+test=host_reset,host_reset_replay,host_reset_queue_full",
       "+test=all_resets,host_reset_block_end",
       "+test=peer_order,number_wrap",
-      "+test=perm_rewrite",
+      "+test=perm_rewrite,host_reset_double_replay",
       "+test=backpressure",
       "+test=verify_fail,core_reset",
       "+test=exchange,pipeline_three_stale_events,discard_ring,perm_timing",

@@ -471,7 +471,7 @@ diff -ruN a/tb/saury_qkd_reset_tb.sv b/tb/saury_qkd_reset_tb.sv
 diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 --- a/tb/saury_qkd_tb.sv
 +++ b/tb/saury_qkd_tb.sv
-@@ -70,6 +70,12 @@
+@@ -70,6 +70,14 @@
    localparam int S_QUEUE_FULL     = 20;
    localparam int S_TAG_WAIT       = 21;
    localparam int S_STARTED_ORDER  = 22;
@@ -481,10 +481,48 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +  localparam int S_KEY_END        = 26;
 +  localparam int S_DET_THEN_HOST  = 27;
 +  localparam int S_POP_DONE       = 28;
++  localparam int S_DOUBLE_REPLAY  = 29;
++  localparam int S_CLOCK_STOP     = 30;
  
    localparam int DET_OFF     = 0;
    localparam int DET_RUN     = 1;
-@@ -1618,7 +1624,10 @@
+@@ -144,6 +152,7 @@
+   int      scenario = S_WORKLOAD;
+   real     core_period = 8.695;
+   real     core_half = 4.3475;
++  bit      core_stopped = 1'b0;   // core_clk stays low from its next falling edge
+   int unsigned random_state = 32'h1234_5678;
+   int      errors = 0;
+   realtime stop_time = 0.0;
+@@ -264,6 +273,9 @@
+   int      replay_skip = 0;
+   int      replay_index = 0;
+   int      replayed = 0;
++  int      replays_taken = 0;
++  int      replay_number = NONE;      // number and detail of the last REPLAY
++  int      replay_detail = NONE;
+   int      fresh_events = 0;
+   int      abandoned_events = 0;
+   int      host_resets = 0;
+@@ -329,6 +341,7 @@
+       #(core_half);
+       core_clk = 1'b0;
+       #(core_half);
++      wait (!core_stopped);
+     end
+   end
+ 
+@@ -892,6 +905,9 @@
+     skip = (next_event - number) & 255;
+     $display("%0.1f ns: REPLAY from event %0d, %0d sent again, %0d already taken", $realtime, number, count, skip);
+     if (!replay_due && !replay_allowed) fail($sformatf("REPLAY from event %0d without a host reset", number));
++    replays_taken = replays_taken + 1;
++    replay_number = number;
++    replay_detail = count;
+     replay_due = 1'b0;
+     replay_allowed = 1'b0;
+     if (count > 4 || skip > count || skip > recent_code.size()) begin
+@@ -1618,7 +1634,10 @@
          fail($sformatf("block %0d, outside the running segment, abandoned by the host reset", b));
    endtask
  
@@ -495,7 +533,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
      spare_start = spare_start + 2;
      return spare_start - 2;
    endfunction
-@@ -2431,6 +2440,378 @@
+@@ -2431,6 +2450,493 @@
      wait_settled(0, 1'b1);
    endtask
  
@@ -871,10 +909,125 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +    end
 +  endtask
 +
++  // SECOND HOST RESET BEHIND A REPLAY
++  // The host reads events 0 to 4, all one-word packets of an unknown type, and a host reset makes
++  // the chip send events 1 to 4 again behind REPLAY. The output is held until the REPLAY and events
++  // 1 to 3 fill the host output FIFO, so that event 4 waits in the event queue. The host reads the
++  // REPLAY alone and resets again 1 ns after the edge that takes its last word. Events 1 to 4 are
++  // then still the ones sent again, so both REPLAYs must name event 1 with four sent again.
++  localparam int REPLAY_EVENTS = 5;
++
++  function automatic void check_replay(int round);
++    if (replays_taken != round || replay_number != 1 || replay_detail != 4)
++      fail($sformatf("REPLAY %0d after host reset %0d: event %0d with %0d sent again, event 1 with 4 expected",
++                     replays_taken, round, replay_number, replay_detail));
++  endfunction
++
++  task automatic run_double_replay();
++    int waited;
++    send_config(0, param[7][15:0]);
++    send_config(1, param[7][31:16]);
++    wait_sent();
++    host_cycles(40);
++
++    // events 0 to 4, read whole
++    replays_taken = 0;
++    for (int i = next_event; i < REPLAY_EVENTS; i++) begin
++      open_packet(4'd15, 4'd0, 8'h70 + i);
++      close_packet();
++      expect_drop(MALFORMED, 15, 8'h70 + i, 1'b0);
++    end
++    waited = 0;
++    while (next_event < REPLAY_EVENTS && waited < 500) begin
++      @(posedge host_clk);
++      waited++;
++    end
++    host_cycles(40);
++    if (next_event != REPLAY_EVENTS || rx_busy)
++      fail($sformatf("host holds events up to %0d before the first host reset, %0d expected", next_event - 1,
++                     REPLAY_EVENTS - 1));
++
++    out_hold = 1'b1;
++    pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
++    while (!host_in_ready) @(posedge host_clk);
++    host_cycles(8);
++
++    // the REPLAY alone, then the second reset
++    out_budget = 2;
++    out_hold = 1'b0;
++    while (out_budget != 0) @(posedge host_clk);
++    out_hold = 1'b1;
++    out_budget = -1;
++    check_replay(1);
++    #1.0;
++    $display("%0.1f ns: second host reset one edge after the REPLAY was read, events 1 to 3 unread", $realtime);
++    pulse_resets(1'b0, 1'b0, 1'b1, 200.0, NONE);
++    out_hold = 1'b0;
++    waited = 0;
++    while ((replays_taken < 2 || replay_skip > 0) && waited < 500) begin
++      @(posedge host_clk);
++      waited++;
++    end
++    check_replay(2);
++    host_cycles(100);
++    if (next_event != REPLAY_EVENTS)
++      fail($sformatf("host expects event %0d after the second REPLAY, %0d expected", next_event, REPLAY_EVENTS));
++  endtask
++
++  // KEY READ WHILE THE CORE CLOCK IS STOPPED
++  // The key port is held with the last KEY_TAIL bytes of block 0 unread, so the hash fills the key
++  // FIFO with the first bytes of block 1 behind them. With the detector, the bases and the host
++  // output quiet, core_clk stops for CLOCK_STOP_NS and the key user reads every byte in the FIFO.
++  // The host reset comes RESTART_NS after core_clk runs again, while the key of block 1 is partial.
++  // The key of block 0 left whole microseconds before the reset, so it must not be abandoned.
++  localparam int      KEY_TAIL      = 6;
++  localparam realtime CLOCK_STOP_NS = 5000.0;
++  localparam realtime RESTART_NS    = 2000.0;
++
++  task automatic run_key_clock_stop();
++    setup_chip();
++    start_segment(0);
++    while (block_bytes[0] < key_length(0) - KEY_TAIL) @(posedge host_clk);
++    key_hold = 1'b1;
++    while (!block_hash_done[0]) @(posedge host_clk);
++    // block 1 fills the key FIFO behind the held bytes
++    #5000.0;
++
++    // quiet ports, then the stop
++    det_pause = 1'b1;
++    basis_enable = 1'b0;
++    control_hold = 1'b1;
++    wait_packet_done();
++    while (rx_busy) @(posedge host_clk);
++    out_hold = 1'b1;
++    host_cycles(4);
++    core_stopped = 1'b1;
++    #(2.0 * core_period);
++    key_hold = 1'b0;
++    #(CLOCK_STOP_NS);
++    if (block_bytes[0] != key_length(0) || block_bytes[1] == 0 || key_valid)
++      fail($sformatf("key FIFO not read empty with core_clk stopped: block 0 at %0d bytes, block 1 at %0d, key_valid %0b",
++                     block_bytes[0], block_bytes[1], key_valid));
++    $display("%0.1f ns: core_clk stopped %0.0f ns, the key user read the last %0d bytes of block 0 and %0d of block 1",
++             $realtime, CLOCK_STOP_NS, KEY_TAIL, block_bytes[1]);
++    core_stopped = 1'b0;
++    out_hold = 1'b0;
++    control_hold = 1'b0;
++    #(RESTART_NS);
++
++    // host reset with block 1 partly out
++    if (block_bytes[1] == key_length(1)) fail("key of block 1 complete before the host reset");
++    judge_host_reset(8);
++    if (block_abandoned[0]) fail("key of block 0, read whole while core_clk was stopped, reported ABANDONED");
++    if (!block_abandoned[1]) fail($sformatf("key of block 1, %0d bytes out at the host reset, not abandoned",
++                                            block_bytes[1]));
++    wait_settled(0, 1'b0);
++  endtask
++
    // RESETS ACROSS TRANSFERS
    // Each pair of rounds starts from a core reset and runs segment 0, then segment 1, with a host or
    // detector reset in mid-traffic in each. Every other host round puts the reset two to six core
-@@ -2441,6 +2822,8 @@
+@@ -2441,6 +2947,8 @@
    // the host reads, and the HASH_DONE of a key whose last bytes wait in the key FIFO. There the
    // offset grows by one core cycle every eighth round. The detector reset falls in the first block
    // of the segment, while entries flow from the detector FIFO into the sifter.
@@ -883,7 +1036,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
    localparam int CROSS_ROUNDS_HOST = 8;
    localparam int CROSS_ROUNDS_DET  = 4;
    localparam int CROSS_SPAN        = 6;
-@@ -2484,8 +2867,8 @@
+@@ -2484,8 +2992,8 @@
        fail($sformatf("host_reset_crossings case has no key in the segment from block %0d", segment_first));
        return;
      end
@@ -894,7 +1047,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
  
      // Away from the mask marks the stream stops once the key has started, so that the host has
      // every mask word and knows the open block when the reset falls.
-@@ -2497,10 +2880,11 @@
+@@ -2497,10 +3005,11 @@
      case (kind)
        0: begin
          while (block_bytes[first_key] < 16) @(posedge host_clk);
@@ -908,7 +1061,7 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
          do @(posedge host_clk); while (!(in_transfer && host_in_data == junk));
          mark = $realtime;
          #(mark + offset * core_period - $realtime);
-@@ -2531,13 +2915,22 @@
+@@ -2531,13 +3040,22 @@
          while (last_output_time == mark) @(posedge host_clk);
          what = "the first word after a 600 ns hold of the host output";
        end
@@ -932,7 +1085,25 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
      endcase
      @(posedge core_clk);
      if (kind != 0) #(offset * core_period);
-@@ -2838,6 +3231,12 @@
+@@ -2687,6 +3205,7 @@
+     stop_time = 0.0;
+     watchdog_ns = 2.0e6;
+     scan_phase = 1'b0;
++    core_stopped = 1'b0;
+     reset_samples = 0;
+     key_epoch = 0;
+     abandon_cause = 0;
+@@ -2771,6 +3290,9 @@
+     replay_skip = 0;
+     replay_index = 0;
+     replayed = 0;
++    replays_taken = 0;
++    replay_number = NONE;
++    replay_detail = NONE;
+     fresh_events = 0;
+     abandoned_events = 0;
+     host_resets = 0;
+@@ -2838,6 +3360,14 @@
        "host_reset_queue_full":       scenario = S_QUEUE_FULL;
        "tag_wait":                    scenario = S_TAG_WAIT;
        "det_reset_started_order":     scenario = S_STARTED_ORDER;
@@ -942,23 +1113,26 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +      "key_end_crossings":           scenario = S_KEY_END;
 +      "det_reset_host_reset":        scenario = S_DET_THEN_HOST;
 +      "queue_pop_done":              scenario = S_POP_DONE;
++      "host_reset_double_replay":    scenario = S_DOUBLE_REPLAY;
++      "key_read_clock_stop":         scenario = S_CLOCK_STOP;
        default: return 1'b0;
      endcase
      return 1'b1;
-@@ -2854,9 +3253,9 @@
+@@ -2854,9 +3384,10 @@
        return;
      end
      case_name = (case_given != "") ? case_given : (scenario == S_CORE_RESET) ? "all_resets"
 -                : (scenario == S_HOST_CROSSINGS) ? "host_reset" : (scenario == S_DET_CROSSINGS) ? "det_reset"
 -                : (scenario == S_QUEUE_FULL || scenario == S_TAG_WAIT) ? "workload"
 -                : (scenario == S_STARTED_ORDER) ? "exchange" : name;
-+                : (scenario inside {S_HOST_CROSSINGS, S_KEY_END}) ? "host_reset" : (scenario == S_DET_CROSSINGS) ? "det_reset"
++                : (scenario inside {S_HOST_CROSSINGS, S_KEY_END, S_CLOCK_STOP}) ? "host_reset"
++                : (scenario == S_DET_CROSSINGS) ? "det_reset" : (scenario == S_DOUBLE_REPLAY) ? "host_reset_replay"
 +                : (scenario inside {S_QUEUE_FULL, S_TAG_WAIT, S_TAG_HOLD, S_TAG_HOLD_RESET, S_NUMBER_WRAP, S_POP_DONE}) ? "workload"
 +                : (scenario == S_STARTED_ORDER) ? "exchange" : (scenario == S_DET_THEN_HOST) ? "det_reset" : name;
      random_state = 32'h2545_f491 + 7919 * scenario;
  
      folder = {"tests/cases/", case_name, "/"};
-@@ -2915,6 +3314,12 @@
+@@ -2915,6 +3446,14 @@
            S_QUEUE_FULL:     run_queue_full();
            S_TAG_WAIT:       run_tag_wait();
            S_STARTED_ORDER:  run_det_reset_started_order();
@@ -968,6 +1142,8 @@ diff -ruN a/tb/saury_qkd_tb.sv b/tb/saury_qkd_tb.sv
 +          S_KEY_END:        run_reset_crossings(1'b1);
 +          S_DET_THEN_HOST:  run_det_then_host();
 +          S_POP_DONE:       run_pop_done();
++          S_DOUBLE_REPLAY:  run_double_replay();
++          S_CLOCK_STOP:     run_key_clock_stop();
            default:          run_plain();
          endcase
          #3000.0;
