@@ -3,7 +3,7 @@ THREADS ?= 8
 PYTHON  ?= python3
 
 .PHONY: all test ci function function-eco1 cases check-cases model-test model formal early signoff clean reset-crossings reset-bench \
-        reset-bench-eco1
+        reset-bench-eco1 scan-key
 
 all: place
 
@@ -50,9 +50,23 @@ RESET_ROUNDS ?= 64
 reset-bench:
 	bash scripts/reset_bench.sh build/reset_bench $(RESET_ROUNDS) $(RESET_TESTS)
 
+# KEY BYTES IN THE SCAN CHAINS
+# The bench reads one key through the key port of the final netlist, then every chain is shifted
+# out. It fails if a register holds a run of that key's bytes.
+SCAN_KEY_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_KEY_CHAINS  ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_KEY_BENCH   ?= tb/saury_qkd_tb.sv
+SCAN_KEY_WORK    ?= build/scan_key
+SCAN_KEY_ENTRY   ?= 2
+
+# Release 1.6 has no test entry edges, so its netlist is read with SCAN_KEY_ENTRY=0.
+scan-key:
+	$(PYTHON) scripts/scan_key.py --netlist $(SCAN_KEY_NETLIST) --chains $(SCAN_KEY_CHAINS) \
+	  --bench $(SCAN_KEY_BENCH) --work $(SCAN_KEY_WORK) --entry $(SCAN_KEY_ENTRY)
+
 # ECO 1
 # The patches apply to copies of rtl/ and tb/ under build/eco1, and the
-# ECO's stages run on release 1.6's database.
+# patched RTL is laid out by the base flow in build/eco1/flow.
 include eco/eco1/eco1.mk
 
 # The probe on the patched copies, with the runs that force single flops at the crossings that

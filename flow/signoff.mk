@@ -34,6 +34,11 @@ own-checks:
 	  --chains $(FLOW_BUILD)/scan_chains.txt --work $(OWN_BUILD)/scan_flush \
 	  > $(OWN_BUILD)/scan_flush.log 2>&1 || status=1; \
 	grep -E "^(PASS|MISS|scan_flush)" $(OWN_BUILD)/scan_flush.log; \
+	echo "=== scan_key"; \
+	$(OWN_ENV) $(PYTHON) scripts/scan_key.py --netlist $(FLOW_BUILD)/final.v \
+	  --chains $(FLOW_BUILD)/scan_chains.txt --bench $(or $(PROBE_TB),tb)/saury_qkd_tb.sv \
+	  --work $(OWN_BUILD)/scan_key > $(OWN_BUILD)/scan_key.log 2>&1 || status=1; \
+	grep -E "^(PASS|MISS|note|scan_key)" $(OWN_BUILD)/scan_key.log; \
 	echo "=== xcheck"; \
 	$(OWN_ENV) XCHECK_WORK=$(OWN_BUILD)/xcheck scripts/xcheck.sh $(FLOW_BUILD)/final.v \
 	  > $(OWN_BUILD)/xcheck.log 2>&1 || status=1; \

@@ -13,6 +13,7 @@ CHAINS = 16
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 
+NAME = "scan_flush"
 misses = 0
 
 
@@ -25,7 +26,7 @@ def report(passed, item, text):
 
 def give_up(item, text):
     report(False, item, text)
-    print(f"scan_flush: cannot run, {misses} misses")
+    print(f"{NAME}: cannot run, {misses} misses")
     sys.exit(1)
 
 
@@ -63,6 +64,86 @@ def read_chains(path):
     return chains
 
 
+def check_chains(chains, netlist, spares):
+    masters = {plain(name): master for master, name in INSTANCE.findall(netlist.read_text())
+               if master not in KEYWORDS}
+    # Spare flops are placed after stitching and belong to no chain.
+    scan_flops = {name for name, master in masters.items()
+                  if master.startswith("sg13g2_sdf") and not name.startswith(spares)}
+    listed = [flop for index in range(CHAINS) for flop in chains[index]]
+    unknown = [flop for flop in listed if flop not in scan_flops]
+    repeated = len(listed) - len(set(listed))
+    left_out = scan_flops - set(listed)
+    report(not unknown and not repeated and not left_out, "chains",
+           f"{len(listed)} flops listed in {CHAINS} chains, {len(scan_flops)} scan flops in the netlist, "
+           f"{len(unknown)} listed flops not scan flops of the netlist"
+           + (f" (first {unknown[0]})" if unknown else "")
+           + f", {repeated} repeated, {len(left_out)} in no chain"
+           + (f" (first {sorted(left_out)[0]})" if left_out else ""))
+
+
+def cell_models(work):
+    # Flops from read_liberty assign Q by a nonblocking assignment, so a
+    # deeper branch of the clock tree never sees the new value of a neighbour.
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
+    sram_dir = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+    cells = work / "cells.v"
+    run(["yosys", "-q", "-p",
+         f"read_liberty -ignore_miss_func {platform}/sg13g2_stdcell_typ_1p20V_25C.lib; "
+         f"read_liberty -ignore_miss_func {platform}/sg13g2_io_typ_1p2V_3p3V_25C.lib; "
+         f"write_verilog -noattr {cells}"], work / "cells.log", 300)
+    macros = json.loads((ROOT / "design.json").read_text())["macros"]
+    srams = [sram_dir / f"{macro}.v" for macro in macros] + \
+            [sram_dir / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+             sram_dir / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    return cells, srams
+
+
+def write_pattern(path, cycles):
+    # Every chain shifts its own random bits, so a chain that is longer,
+    # shorter or crossed with another cannot match by chance.
+    streams = []
+    for index in range(CHAINS):
+        generator = random.Random(7919 * (index + 1))
+        streams.append([generator.getrandbits(1) for _ in range(cycles)])
+    path.write_text("".join(
+        "".join(str(streams[index][cycle]) for index in reversed(range(CHAINS))) + "\n"
+        for cycle in range(cycles)))
+    return streams
+
+
+def read_outputs(log, cycles, done):
+    outputs = {}
+    for line in log.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "OUT" and len(fields[2]) == CHAINS:
+            outputs[int(fields[1])] = fields[2]
+    if sorted(outputs) != list(range(cycles)) or done not in log.read_text():
+        give_up("simulation", f"{log} holds {len(outputs)} of {cycles} cycles")
+    return outputs
+
+
+def check_shift(chains, streams, outputs, cycles, entry=0):
+    # The word applied before rising edge n leaves a chain of length L
+    # before edge n + L. Words applied during the test entry edges are not
+    # shifted in, so the comparison starts entry cycles later.
+    for index in range(CHAINS):
+        length = len(chains[index])
+        sent = [str(bit) for bit in streams[index]]
+        seen = [outputs[cycle][CHAINS - 1 - index] for cycle in range(cycles)]
+
+        def delay_fits(delay):
+            return all(seen[cycle] == sent[cycle - delay] for cycle in range(delay + entry, cycles))
+
+        if delay_fits(length):
+            report(True, f"chain {index}", f"{length} flops, the pattern leaves after {length} cycles")
+            continue
+        found = [delay for delay in range(cycles - 32) if delay_fits(delay)]
+        report(False, f"chain {index}", f"{length} flops, but the pattern "
+               + (f"leaves after {found[0]} cycles" if found else "never leaves intact")
+               + f" on host_out_data[{index}]")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift through every chain of the final netlist.")
     parser.add_argument("--netlist", default=ROOT / "build/flow/final.v", type=Path)
@@ -83,49 +164,13 @@ def main():
 
     # CHAINS AGAINST THE NETLIST
     chains = read_chains(args.chains)
-    masters = {plain(name): master for master, name in INSTANCE.findall(args.netlist.read_text())
-               if master not in KEYWORDS}
-    # Spare flops are placed after stitching and belong to no chain.
-    scan_flops = {name for name, master in masters.items()
-                  if master.startswith("sg13g2_sdf") and not name.startswith(args.spares)}
-    listed = [flop for index in range(CHAINS) for flop in chains[index]]
-    unknown = [flop for flop in listed if flop not in scan_flops]
-    repeated = len(listed) - len(set(listed))
-    left_out = scan_flops - set(listed)
-    report(not unknown and not repeated and not left_out, "chains",
-           f"{len(listed)} flops listed in {CHAINS} chains, {len(scan_flops)} scan flops in the netlist, "
-           f"{len(unknown)} listed flops not scan flops of the netlist"
-           + (f" (first {unknown[0]})" if unknown else "")
-           + f", {repeated} repeated, {len(left_out)} in no chain"
-           + (f" (first {sorted(left_out)[0]})" if left_out else ""))
-
-    # CELL MODELS
-    # Flops from read_liberty assign Q by a nonblocking assignment, so a
-    # deeper branch of the clock tree never sees the new value of a neighbour.
-    platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
-    sram_dir = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    cells = args.work / "cells.v"
-    run(["yosys", "-q", "-p",
-         f"read_liberty -ignore_miss_func {platform}/sg13g2_stdcell_typ_1p20V_25C.lib; "
-         f"read_liberty -ignore_miss_func {platform}/sg13g2_io_typ_1p2V_3p3V_25C.lib; "
-         f"write_verilog -noattr {cells}"], args.work / "cells.log", 300)
-    macros = json.loads((ROOT / "design.json").read_text())["macros"]
-    srams = [sram_dir / f"{macro}.v" for macro in macros] + \
-            [sram_dir / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-             sram_dir / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+    check_chains(chains, args.netlist, args.spares)
+    cells, srams = cell_models(args.work)
 
     # PATTERN
-    # Every chain shifts its own random bits, so a chain that is longer,
-    # shorter or crossed with another cannot match by chance.
     cycles = max(len(chain) for chain in chains.values()) + args.extra
-    streams = []
-    for index in range(CHAINS):
-        generator = random.Random(7919 * (index + 1))
-        streams.append([generator.getrandbits(1) for _ in range(cycles)])
     pattern = args.work / "pattern.mem"
-    pattern.write_text("".join(
-        "".join(str(streams[index][cycle]) for index in reversed(range(CHAINS))) + "\n"
-        for cycle in range(cycles)))
+    streams = write_pattern(pattern, cycles)
 
     # SIMULATION
     # iverilog exits with its error count, which wraps to 0 at 256, so the
@@ -141,32 +186,10 @@ def main():
     log = args.work / "simulation.log"
     run(["vvp", "-n", str(binary), f"+pattern={pattern}"], log, args.timeout)
 
-    outputs = {}
-    for line in log.read_text().splitlines():
-        fields = line.split()
-        if len(fields) == 3 and fields[0] == "OUT" and len(fields[2]) == CHAINS:
-            outputs[int(fields[1])] = fields[2]
-    if sorted(outputs) != list(range(cycles)) or "SCAN_FLUSH done" not in log.read_text():
-        give_up("simulation", f"{log} holds {len(outputs)} of {cycles} cycles")
+    outputs = read_outputs(log, cycles, "SCAN_FLUSH done")
 
     # RESULT
-    # The word applied before rising edge n leaves a chain of length L
-    # before edge n + L.
-    for index in range(CHAINS):
-        length = len(chains[index])
-        sent = [str(bit) for bit in streams[index]]
-        seen = [outputs[cycle][CHAINS - 1 - index] for cycle in range(cycles)]
-
-        def delay_fits(delay):
-            return all(seen[cycle] == sent[cycle - delay] for cycle in range(delay, cycles))
-
-        if delay_fits(length):
-            report(True, f"chain {index}", f"{length} flops, the pattern leaves after {length} cycles")
-            continue
-        found = [delay for delay in range(cycles - 32) if delay_fits(delay)]
-        report(False, f"chain {index}", f"{length} flops, but the pattern "
-               + (f"leaves after {found[0]} cycles" if found else "never leaves intact")
-               + f" on host_out_data[{index}]")
+    check_shift(chains, streams, outputs, cycles)
 
     print(f"scan_flush: {misses} misses" if misses else f"scan_flush: {CHAINS} chains flush in {args.netlist}")
     sys.exit(1 if misses else 0)

@@ -49,7 +49,9 @@ module scan_flush_tb;
       $finish;
     end
     $readmemb(pattern_file, pattern);
-    @(posedge core_clk);
+
+    // Test entry takes the first two edges, so the first word goes to the third.
+    repeat (2) @(posedge core_clk);
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
       @(negedge core_clk);
       host_in_data = pattern[cycle];
