@@ -2,7 +2,7 @@ CONFIG  := signoff/saury_qkd.toml
 THREADS ?= 8
 PYTHON  ?= python3
 
-.PHONY: all test ci function function-eco1 cases check-cases model-test model formal early signoff clean reset-crossings reset-bench \
+.PHONY: all test ci function function-eco1 early-eco1 cases check-cases model-test model formal early signoff clean reset-crossings reset-bench \
         reset-bench-eco1 scan-key
 
 all: place
@@ -87,10 +87,15 @@ reset-bench-eco1: eco1-sources
 test: ci
 
 ci:
-	bash scripts/ci_steps.sh model-test check-cases function function-eco1 ci-flow reset-crossings early
+	bash scripts/ci_steps.sh model-test check-cases function function-eco1 ci-flow reset-crossings early early-eco1
 
 early: place-global
 	signoff run $(CONFIG) -j $(THREADS) --early build/flow/place_global.odb --out build/signoff/early
+
+# CI places only release 1.6, so the ECO's level is judged on its synthesized netlist.
+early-eco1: eco1-synth
+	signoff run signoff/saury_qkd_eco1.toml -j $(THREADS) --early $(ECO1_FLOW)/results/1_synth.v \
+	  --out build/signoff/early_eco1
 
 include flow/flow.mk
 

@@ -180,12 +180,12 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and Python 3 with numpy.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case check, lock, design, bench, coverage and mutants of both levels, the flow through global placement with its checks, the reset-domain crossing query, and the early sign-off |
+| `make ci` | the test command: model self-test, case check, lock, design, bench, coverage and mutants of both levels, the flow through global placement with its checks, the reset-domain crossing query, and the early sign-off of both levels (ECO 1's on its synthesized netlist) |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make gds` | clock trees, routing, the timing ECO stage, final database and netlist, GDS with seal ring and fill: release 1.6's layout |
-| `make eco1` | ECO 1 on that layout: patched copies in build/eco1, their synthesis, the cone copy, placement, routing, finishing and GDS in build/eco1/layout |
+| `make eco1` | ECO 1: patched copies in build/eco1, laid out by the same flow from synthesis to GDS in build/eco1/flow |
 | `make views` | the hand-off views of release 1.6 in build/flow/views (`make views-eco1` those of the ECO) |
-| `make signoff` | release 1.6's layout, then ECO 1, then `signoff run` of `saury_qkd_eco1`, the own checks on the ECO's files (the reset crossing query and probe among them) and its views (`SIGNOFF_ARGS=--record` keeps the figures) |
+| `make signoff` | release 1.6's layout (the `[frozen]` table's start), then ECO 1's, then `signoff run` of `saury_qkd_eco1`, the own checks on the ECO's files (scan flush and key scan, the reset crossing query and probe, the column runs among them) and its views (`SIGNOFF_ARGS=--record` keeps the figures) |
 | `make signoff-base` | the same for release 1.6's level alone, as its record |
 | `make function-eco1` | lock, design, bench, coverage and mutants of `saury_qkd_eco1` on the patched copies (in CI) |
 | `make columns` | the sustained run at 96 and 128 columns against the hash bound and the hash's pace, on the design file in `PROBE_DESIGN` (else design.json); the ECO's own checks run it on the patched copies |
@@ -195,6 +195,7 @@ Verilator, Icarus Verilog, Yosys, OpenROAD, KLayout and Python 3 with numpy.
 | `make reset-crossings` | the reset-domain crossings of the synthesized netlist against the specification's table (in CI and in `make signoff`) |
 | `make reset-bench` | the bench's reset runs under the probe that forces the crossing registers at each host and detector reset, on release 1.6's RTL (about 3 minutes) |
 | `make reset-bench-eco1` | the probe on ECO 1's copies with its own runs, in `make signoff` (about 15 minutes) |
+| `make scan-key` | a key read through the key port of a final netlist, then every scan chain shifted out and searched for that key's bytes (in `make signoff`) |
 
 Only a `SIGNOFF PASS` from `signoff run signoff/saury_qkd_eco1.toml`, with
 the own checks passing, will sign the chip off.
