@@ -16,6 +16,9 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 NAME = "scan_flush"
 misses = 0
 
+# The test entry flops load their own data input in shift too, and stay out of the chains.
+UNCHAINED = re.compile(r"^u_core/u_clock_reset/test_(seen|ready)\$")
+
 
 def report(passed, item, text):
     global misses
@@ -73,13 +76,15 @@ def check_chains(chains, netlist, spares):
     listed = [flop for index in range(CHAINS) for flop in chains[index]]
     unknown = [flop for flop in listed if flop not in scan_flops]
     repeated = len(listed) - len(set(listed))
-    left_out = scan_flops - set(listed)
+    unchained = {name for name in scan_flops if UNCHAINED.match(name)}
+    left_out = scan_flops - set(listed) - unchained
     report(not unknown and not repeated and not left_out, "chains",
            f"{len(listed)} flops listed in {CHAINS} chains, {len(scan_flops)} scan flops in the netlist, "
            f"{len(unknown)} listed flops not scan flops of the netlist"
            + (f" (first {unknown[0]})" if unknown else "")
            + f", {repeated} repeated, {len(left_out)} in no chain"
-           + (f" (first {sorted(left_out)[0]})" if left_out else ""))
+           + (f" (first {sorted(left_out)[0]})" if left_out else "")
+           + f", {len(unchained - set(listed))} test entry flops kept out")
 
 
 def cell_models(work):
@@ -92,6 +97,18 @@ def cell_models(work):
          f"read_liberty -ignore_miss_func {platform}/sg13g2_stdcell_typ_1p20V_25C.lib; "
          f"read_liberty -ignore_miss_func {platform}/sg13g2_io_typ_1p2V_3p3V_25C.lib; "
          f"write_verilog -noattr {cells}"], work / "cells.log", 300)
+
+    # The scan multiplexer comes out as and-or gates, which give X for an unknown SCE even with
+    # SCD equal to D. A test entry flop's SCE is scan enable, which is unknown until that flop
+    # settles, so in four-state simulation it would never settle. A conditional operator gives
+    # the value of equal inputs, as the cell does.
+    text = cells.read_text()
+    text, count = re.subn(r"assign (_\d+_) = SCE & SCD;\n(\s*)assign (_\d+_) = (_\d+_) & D;\n\s*assign (_\d+_) = \1 \| \3;",
+                          r"assign \1 = SCE & SCD;\n\2assign \3 = \4 & D;\n\2assign \5 = SCE ? SCD : D;", text)
+    scan_cells = len(re.findall(r"^module sg13g2_sdf", text, re.M))
+    if count == 0 or count != scan_cells:
+        give_up("cell models", f"{count} scan multiplexers found in {scan_cells} scan flop models of {cells}")
+    cells.write_text(text)
     macros = json.loads((ROOT / "design.json").read_text())["macros"]
     srams = [sram_dir / f"{macro}.v" for macro in macros] + \
             [sram_dir / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
