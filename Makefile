@@ -70,11 +70,11 @@ scan-key:
 include eco/eco1/eco1.mk
 
 # The probe on the patched copies, with the runs that force single flops at the crossings that
-# the ECO changes, the run that fills recon's queue of sifted blocks and the run in which its pop
-# meets a completed block.
+# the ECO changes, the run that fills recon's queue of sifted blocks, the run in which its pop
+# meets a completed block and the test entry, whose reset outputs only the probe can read.
 RESET_TESTS_ECO1 ?= $(RESET_TESTS) host_reset_crossings:decoder:240 host_reset_crossings:bus:120 \
                     host_reset_crossings:pointer_bits key_end_crossings:close:16 tag_hold,tag_hold_reset:none \
-                    queue_pop_done:none:32
+                    queue_pop_done:none:32 test_entry:none
 
 # The probe leaves out the flops that only the patched RTL has when it is built on the frozen copy.
 reset-bench-eco1: eco1-sources

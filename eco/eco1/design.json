@@ -90,7 +90,7 @@
       "+test=all_resets,host_reset_block_end",
       "+test=peer_order,number_wrap",
       "+test=perm_rewrite,host_reset_double_replay",
-      "+test=backpressure",
+      "+test=backpressure,test_entry",
       "+test=verify_fail,core_reset",
       "+test=exchange,pipeline_three_stale_events,discard_ring,perm_timing",
       "+test=exchange_tag_after_send,host_reset_crossings",
