@@ -149,7 +149,7 @@ same faults and the RTL, found E6 to E13.
    * - E3
      - Register names carry the inferred cell type, so a cone copy that matches names misses exactly the changed registers.
      - moderate (budgets)
-     - The copy matches by RTL names without the suffix and fails on a name that matches no register or several.
+     - The copy matched by RTL names without the suffix and failed on a name that matched no register or several. The ECO is now a new layout of the patched RTL, so no cone is copied.
      - equivalence and RTL checks of ``saury_qkd_eco1``
    * - E4
      - The pipeline Murphi model has a two-entry queue and a budget of two blocks, so it never reaches three waiting blocks. A patch that widens the queue but leaves the loops over two entries leaks a bank slot and loses an ``ABANDONED`` at a host reset with three blocks queued.
@@ -159,7 +159,7 @@ same faults and the RTL, found E6 to E13.
    * - E5
      - The frozen placement check compares only the start cells, so an exception for the added flops' clock connections under placement matches nothing and fails.
      - minor (budgets)
-     - ``clock_tree`` joins the kept items, with each added flop's leaf connection listed as an exception.
+     - The ECO is now a new layout of the patched RTL, so its ``[frozen]`` table keeps pins, pin order and outline only, and placement and clock tree are not compared.
      - the frozen check of ``saury_qkd_eco1``
    * - E6
      - The bus valid gated combinationally with the asynchronous ``host_core_rst_n`` makes every bus consumer a crossing destination, registers kept through a host reset included. With a ``LENGTH`` payload on the bus and the reset asserting in the setup window, ``slot_m_rx`` and ``m_store`` in ``toeplitz`` settle apart, the block is hashed to a wrong ``m`` and the ``LENGTH`` sent again is dropped as unexpected. The verify key of ``CONFIG`` can take a mix of bits.
@@ -194,7 +194,7 @@ same faults and the RTL, found E6 to E13.
    * - E12
      - The ECO budget could not fail as written, because its figures were to be entered after the run.
      - moderate (budgets)
-     - The frozen check gives ``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved`` and ``nets_rerouted``. The ECO configuration bounds them from the patch's synthesis and the first ECO run, with repair buffers, diodes and the router's moves of neighbours counted, and lists each removed cell under ``except`` with a reason. Scan chains, clock leaves and the decap share are checked on the ECO build.
+     - The ECO is now a new layout of the patched RTL, which keeps release 1.6's pins, pin order and outline, so no budget of added, removed or moved cells applies. Every target of the release and the project's own checks (scan flush, clock budgets, layout checks) are judged on the ECO build.
      - the frozen check of ``saury_qkd_eco1``, scan flush, clock budgets and layout checks on the ECO build
    * - E13
      - "``START`` lies past every block opened before it, modulo 256" has no exact meaning.

@@ -1129,15 +1129,18 @@ with no mutant on.
 ECO 1
 -----
 
-Release 1.7 fixes the four faults above as a functional ECO on release 1.6's
-layout. The RTL under ``rtl/`` stays as released, and the changes are
-patches that the build applies to copies, signed off as the level
-``saury_qkd_eco1``. The fixes below are derived from the RTL of ``recon``,
-``sifter``, ``host_if``, ``host_if_events``, ``host_if_mask``,
+Release 1.7 fixes the four faults above and three more: a ``REPLAY`` count
+over two host resets, the close of the last key after a core clock stop,
+and key bits that scan could shift out. The RTL under ``rtl/`` stays as
+released, and the changes are patches that the build applies to copies.
+The patched RTL is laid out by the release's own flow, from synthesis to
+GDS, inside release 1.6's die, pad ring and pin order, and is signed off
+as the level ``saury_qkd_eco1``. The fixes below are derived from the RTL of
+``recon``, ``sifter``, ``host_if``, ``host_if_events``, ``host_if_mask``,
 ``host_if_arbiter``, ``host_if_decoder``, ``qkd_async_fifo``, ``key_if``,
 ``toeplitz`` and ``clock_reset``. The bounds in this section were read from
-that RTL and are not proved. The pipeline model is to check the queue bound
-at the new depth.
+that RTL and are not proved. The pipeline model checks the queue bound at
+the new depth.
 
 .. list-table::
    :header-rows: 1
@@ -1163,6 +1166,18 @@ at the new depth.
      - ``host_if``
      - 2
      - the decoder's bus valid ``cmd_valid`` follows the taken word (``word_valid``) by one cycle and takes ``host_core_rst_n``, and a ``DROPPED`` of the host's own packets waits a cycle in ``own_pending`` before ``own_valid`` takes it with ``host_core_rst_n``
+   * - ``REPLAY`` after a second host reset
+     - ``host_if_events``
+     - 3
+     - ``carried`` counts the events after ``rd_ptr`` that the host output already carried, and adds to ``replay_count``
+   * - last key after a core clock stop
+     - ``toeplitz``
+     - 0
+     - the last key closes once ``key_rd_ptr`` has reached or passed its end
+   * - key bits in the scan chains
+     - ``clock_reset`` and the units that hold key bits
+     - 2
+     - the flops that can hold key bits are cleared over the first two ``core_clk`` edges in test mode, before any shift
 
 Queue of sifted blocks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1288,8 +1303,9 @@ would come too late, because the decoder and the hash act on the captured
 values in the two or three cycles before ``host_stream_rst``.
 
 For the key read pointer, ``toeplitz`` gets the port ``host_core_rst_n``,
-and ``last_key_open`` clears on ``key_rd_ptr == last_key_end`` only while
-``host_core_rst_n`` is high and ``host_stream_rst`` is low. ``key_rd_ptr``
+and ``last_key_open`` clears once ``key_rd_ptr`` has reached or passed
+``last_key_end`` (below), only while ``host_core_rst_n`` is high and
+``host_stream_rst`` is low. ``key_rd_ptr``
 keeps its enable. It is decoded from Gray code through a chain of
 synchronizer bits that clear one by one, so at the assertion it may take any
 6-bit value. None of these can close the last key after the assertion, so a
@@ -1363,6 +1379,60 @@ interface note requires it to run for at least three cycles while any reset
 pin is low, and otherwise a core reset. At power-up ``rst_core_n`` clears
 every flop, and ``host_core_rst_n`` follows ``rst_host_n & rst_core_n``, so
 both gates stay shut until the core has left reset.
+
+REPLAY count over two host resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.6, ``host_if_events`` cleared ``sent`` at every host reset and
+gave ``REPLAY`` the count ``sent_after`` alone. A second host reset before
+the replayed events left the chip lost the count of the events that the
+first reset had stepped back over, so the second ``REPLAY`` named event 1
+with detail 3 while events 1 to 4 were sent again. ``carried`` now counts
+the events after ``rd_ptr`` that the host output carried before. It steps
+down on each pop and, at a host reset, becomes ``carried + sent_after``,
+which is also the new ``replay_count``. It needs 3 bits, since the detail is
+at most 4. The bench run ``host_reset_double_replay`` covers the case.
+
+Key end after a core clock stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key FIFO's read pointer reaches the core through a Gray-code
+synchronizer, one step a core cycle while both clocks run. While
+``core_clk`` is stopped the key user can read several bytes, and after the
+restart the core's copy can step from before ``last_key_end`` to past it in
+one cycle, so an equality never held and the key read whole was abandoned
+at the next host reset. The close now tests the 6-bit difference
+``key_rd_ptr - last_key_end`` below 32, the FIFO's depth. The pointer is at
+most 32 entries behind the end, so the difference is 32 or more while the
+key still has bytes in the FIFO. The other compares of pointers from
+another clock are the async FIFOs' full and empty flags and the host input
+ready. Each moves by one step from its own side and only needs to see the
+far pointer late, so none has this fault. The bench run
+``key_read_clock_stop`` covers the case.
+
+Key bits at test entry
+~~~~~~~~~~~~~~~~~~~~~~
+
+Full scan lets a tester shift out every flop on the host output pads. In
+release 1.6 test mode cleared nothing, so the key FIFO entries (the last 32
+bytes of a key) and the hash's accumulators and output register could
+leave on ``host_out_data`` after a key had been read. The patch clears
+every flop that can hold key bits over the first two ``core_clk`` edges
+after ``test_mode`` rises, and holds scan enable and the scan outputs low
+until then. The integration notes, section "Test mode and scan", give the
+rule and the 1,194 flops that are cleared without a reset. The two entry
+flops ``test_seen`` and ``test_ready`` have no reset and stay out of the
+chains (``scan_stitch`` ties each one's scan input to its own data input),
+because a reset or a shift could otherwise end the clear early. The read
+registers of the key banks and the hash buffer capture 0 while
+``test_mode`` or ``test_ready`` is high, so a capture edge in test mode
+cannot load a key word from a macro. The SRAM contents are not cleared,
+since the chains do not reach them.
+
+The own check ``scan_key`` reads a key through the key port of the final
+netlist, raises ``test_mode``, resets and scan enable together, shifts every
+chain out, and fails if a register holds four or more consecutive bytes of
+that key or if the scan outputs are not low over the two entry edges.
 
 Numbers at the wrap
 ~~~~~~~~~~~~~~~~~~~
@@ -1520,9 +1590,9 @@ Bench and probe at ECO 1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The test patch adds runs to the copies of the signoff testbench and the
-reset probe. Four new bench runs join existing sign-off entries, so the
-bench keeps twelve. Two more runs are too long for the bench's 40 s and run
-only under the probe. The figures below are from run ``bench-4``.
+reset probe. Seven new bench runs join existing sign-off entries, so the
+bench keeps twelve. Two more runs are too long for the bench and run only
+under the probe.
 
 .. list-table::
    :header-rows: 1
@@ -1550,6 +1620,17 @@ only under the probe. The figures below are from run ``bench-4``.
        held output, and a host reset clears it. Block 4 must still be
        abandoned once, now with cause 2.
      - entry 3
+   * - ``host_reset_double_replay``
+     - The host reads events 0 to 4, resets the host port, reads ``REPLAY``
+       and resets it again within a ``host_clk`` cycle, before the replayed
+       events leave. The second ``REPLAY`` must name event 1 with detail 4.
+     - entry 7
+   * - ``key_read_clock_stop``
+     - ``core_clk`` stops while the key user reads the rest of a complete
+       key and the start of the next, then runs again, and a host reset
+       follows before the next key completes. The key read whole must not
+       be abandoned, and the next one must.
+     - entry 2
    * - ``key_end_crossings``
      - Sixteen host resets, each zero to seven core cycles after the last
        byte of a complete key leaves the key port.
@@ -1559,6 +1640,15 @@ only under the probe. The figures below are from run ``bench-4``.
        sifter completes a block, at depth 1 and at depth 2 (below). Every
        block must be reconciled once, in order, with its key.
      - probe
+   * - ``test_entry``
+     - ``test_mode`` rises with the reset pins and ``host_in_valid`` high,
+       and each reset pin then falls on its own. The host and key outputs
+       must stay low, ``host_out_data`` until the two entry edges have
+       passed, and the chip must finish a block after the start-up resets.
+       Under the probe, every reset output must stay asserted and scan
+       enable low over two ``core_clk`` edges, and then follow its pins with
+       no clock edge.
+     - entry 8, probe
 
 The sign-off entries of ``saury_qkd_eco1`` are these.
 
@@ -1571,7 +1661,7 @@ The sign-off entries of ``saury_qkd_eco1`` are these.
    * - 1
      - ``workload``
    * - 2
-     - ``high_error``, ``seed_change``
+     - ``high_error``, ``seed_change``, ``key_read_clock_stop``
    * - 3
      - ``det_reset``, ``det_reset_crossings``, ``det_reset_host_reset``
    * - 4
@@ -1581,9 +1671,9 @@ The sign-off entries of ``saury_qkd_eco1`` are these.
    * - 6
      - ``peer_order``, ``number_wrap``
    * - 7
-     - ``perm_rewrite``
+     - ``perm_rewrite``, ``host_reset_double_replay``
    * - 8
-     - ``backpressure``
+     - ``backpressure``, ``test_entry``
    * - 9
      - ``verify_fail``, ``core_reset``
    * - 10
@@ -1593,20 +1683,34 @@ The sign-off entries of ``saury_qkd_eco1`` are these.
    * - 12
      - ``tag_wait``, ``det_reset_started_order``, ``tag_hold``, ``tag_hold_reset``
 
-Every entry passes on the patched copies, and the twelve took 37.4 s of
-simulation together (``rtl_simulation_s``, one core) against the limit of
-40 s. ``queue_pop_done`` (58 s) and ``key_end_crossings`` therefore run only
-under the probe, so the sign-off bench never reaches a pop that meets a
-completed block, and the coverage report lists that branch of ``recon`` as
-not reached.
+Every entry passes on the patched copies. In the sign-off run of
+``eco1-2`` the twelve took 45 s of simulation together, more than the 40 s
+that the sign-off command advises, which slows the gate-level runs and
+mutants but fails no item. In a ``make function-eco1`` run beside two
+syntheses they took 39.8 s. ``queue_pop_done`` (58 s) and
+``key_end_crossings`` run only under the probe, so the sign-off bench never
+reaches a pop that meets a completed block, and the coverage report lists
+that branch of ``recon`` as not reached.
 
 With coverage and mutants on the same copies, the runs reach 98.9% of the
-RTL's lines and 98.0% of its branches. The mutant draws catch 27 of 30 and
-20 of 20, and the three survivors are those of "Mutants that no bench run
-kills". They lie in ``index_table_ram``, ``qkd_reset_sync`` and
-``hash_buffer``, which the patch leaves as they are, so ``make formal``'s
-proofs of two of them hold for the patched design without a new run, and
-the reset synchronizer mutant stays neither killed nor proved.
+RTL's lines and 98.1% of its branches. The full draw catches 27 of 30, and
+its three survivors are those of "Mutants that no bench run kills" (the
+index table's read enable, the core reset synchronizer's first stage and
+the hash buffer's port A write enable). The control draw catches 19 of 20
+and proves one more mutant equivalent (the detector FIFO's drop test). Its
+survivor holds ``test_ready`` at 0 in the detector reset's test-mode gate,
+so the detector domain stays in reset for the whole of test mode. The bench
+cannot see that reset at the ports. The probe run ``test_entry`` reads it,
+and on a copy of the RTL with that mutant made by hand it failed with::
+
+    ERROR at 1188.5 ns: test mode, 2 core_clk edges after entry, pins 111, host_in_valid 1: det_rst_n 0 (expected 1)
+
+The patch leaves ``index_table_ram`` as it is, so ``make formal``'s proof
+of the first survivor stands. It adds the test entry inputs to
+``hash_buffer`` and ``qkd_reset_sync``. The proof of the hash buffer's
+survivor was not run again, and holds on the argument that those inputs
+are 0 in functional use, where the proof's assumptions apply. The reset
+synchronizer mutant stays neither killed nor proved.
 
 ``make reset-bench-eco1`` builds the probe on the patched copies and runs
 the release 1.6 list followed by the runs of the ECO. The runs that force a
@@ -1685,50 +1789,35 @@ state, which the probe's cover then reports.
 Layout of the ECO
 ~~~~~~~~~~~~~~~~~
 
-The ECO starts from release 1.6's final database. The patched RTL is
-synthesized by the frozen synthesis. The fan-in cones of the changed and new
-registers are copied from that netlist into the database, matched by their
-RTL names without the cell-type suffix that synthesis adds, and a name that
-matches no register or several fails the step. Gates that no longer drive
-anything are removed. New cells go into filler and decap sites, with every
-existing cell locked in place. New flops are scan flops on a chain of their
-own clock domain, and each takes its clock from a leaf of its clock gate or
-of the domain's tree. Then follow incremental routing, antenna repair, decap
-and filler insertion, metal fill and GDS.
+The patched RTL is synthesized by the frozen synthesis script and settings
+and laid out by the release's own flow (``make eco1-gds``) in a build folder
+of its own, with every stage and setting of release 1.6: floorplan, pad
+ring, macros, power grid, placement, scan stitching, clock tree, routing,
+the timing ECO stage, decap, filler, fill and the GDS with seal ring. The
+floorplan sizes the core from the planned cell and macro area, not from the
+netlist, so the die (2,534 um), the core (1,814.4 um) and the pads are
+release 1.6's. The ``[frozen]`` table of ``saury_qkd_eco1`` compares pins,
+pin order and outline with release 1.6's final database. Cells, clock trees
+and routes are new, so placement and clock tree are not compared.
 
-The patch adds 17 flops (a queue entry of 10, the 4-bit marker count,
-``det_abandoned``, ``word_valid`` and ``own_pending``), the gates of the
-queue loops, the marker and the guards, some hundred cells at most.
+Synthesis of the patched RTL gives 40,037 logic cells, 2,126 more than
+release 1.6, most of them the clear gates of the 1,194 reset-less flops
+that can hold key bits. After routing the standard cells take 898,511 um2,
+a utilization of 55.88% against the 56% limit (release 1.6 55.22%, run
+eco1-2).
 
-Budget of the ECO
-~~~~~~~~~~~~~~~~~
-
-The frozen check of ``saury_qkd_eco1`` compares the final database with
-release 1.6's and gives five figures:
-
-* ``cells_added``, cells that release 1.6 does not hold, filler and decap
-  left out;
-* ``cells_removed``, release 1.6 cells that are gone;
-* ``cells_resized``, cells of the same name with another master;
-* ``cells_moved``, cells of the same name at another place;
-* ``nets_rerouted``, nets whose routes differ.
-
-The ECO's configuration bounds each figure as a goal. The bounds are derived
-from the patch's synthesis, which gives the new cones and the dead gates of
-the replaced ones, and the numbers are entered from the first ECO run. They
-count the repair buffers that timing and slew repair put on the new nets,
-the antenna diodes of the router's repair and the neighbouring cells and
-nets that the router moves. Each removed cell is listed under ``except``
-with its reason. The project's own checks run on the ECO build as well: the
-scan flush for the chains, the clock budgets for the new clock leaves and
-the layout checks for the decap share.
+The database ECO that copied the changed cones into release 1.6's layout is
+not used. Its scripts stay in ``eco/eco1`` outside the build and CI, and
+run from the Makefile of commit ``a230f57``.
 
 Mutants that no bench run kills
 -------------------------------
 
 The sign-off mutant draw leaves a few mutants alive. With the index tables'
 control split per table pair, the full draw catches 27 of 30 and the control
-draw 20 of 20, and the first three rows below are the survivors.
+draw 20 of 20, and the first three rows below are the survivors. On
+ECO 1's copies the control draw also leaves the test entry mutant of
+section "Bench and probe at ECO 1".
 The last two rows are the survivors of the earlier draw (26 of 30 and 19
 of 20 at commit ``b7d1f70``), which the present draw does not pick. A new
 survivor of the split, pair B's write count taken from the header, is
