@@ -432,3 +432,12 @@ after placement up to place-3 and after routing from signoff-1 on.
      -
      -
      - ``columns-1.rst``
+   * - eco1-2
+     - ECO 1's patched RTL (three more faults fixed) laid out by the release flow in release 1.6's die and pads, built twice (commit 7b5ec62, and from an empty build at commit 0315063) with the same figures; make signoff of saury_qkd_eco1
+     - +0.712
+     - 0.00
+     - +0.076 (fast, both modes)
+     - 0
+     - router 0; DRC clean; LVS clean; 0 antenna nets; sign-off open on the routing tool row alone (29 of 30 items pass); own clock slew 0.215 ns at worst; own checks pass but the core_clk insertion budget (3.085 ns over 2.50)
+     - 898,511 (55.88%)
+     - ``eco1-2.rst``
