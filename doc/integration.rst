@@ -9,8 +9,8 @@ port timing, clocks and resets, test mode, power and the hand-off views.
 Port behaviour and packets are in the interface note, and the algorithms
 in the specification.
 
-Every figure below comes from run ``closure-13`` of commit ``4cb4c73``, whose
-layout equals that of closure-12.
+Every figure below comes from run ``eco1-2``, the layout of ECO 1's patched
+RTL (commit ``0315063``), which keeps release 1.6's die, pads and pinout.
 
 Pads
 ----
@@ -237,8 +237,8 @@ on every output.
 
 The 10 pF board load lies above the output pad's own Liberty limit, though
 inside its delay tables, so sign-off times the output pads on the tables
-and does not judge their pad-side slew. In run closure-13 the outputs keep
-3.029 ns of setup margin and 6.140 ns of hold margin at the slow corner.
+and does not judge their pad-side slew. In run eco1-2 the outputs keep
+3.118 ns of setup margin and 6.092 ns of hold margin at the slow corner.
 
 Resets and start-up
 -------------------
@@ -348,11 +348,12 @@ The read registers of the key banks and the hash buffer capture 0 while
 capture cycle cannot bring key bits out of the SRAM macros, even with a
 short low pulse on ``test_mode``. The macros themselves are not cleared.
 
-The 16 chains hold 6,646 flops, each chain within one functional domain:
-14 chains of 439 or 440 flops on ``core_clk``, chain 1 of 260 on
-``det_clk`` and chain 13 of 232 on ``host_clk``. The project's scan flush
-check passes a pattern through all 16 chains of the final netlist (run
-closure-13).
+The 16 chains hold 6,666 flops, each chain within one functional domain:
+14 chains of 441 flops on ``core_clk``, chain 1 of 260 on ``det_clk`` and
+chain 12 of 232 on ``host_clk``. The two test entry flops ``test_seen`` and
+``test_ready`` are in no chain. The project's scan flush check passes a
+pattern through all 16 chains of the final netlist, and its key scan finds
+no run of four bytes of a key just read in any register (run eco1-2).
 
 Power
 -----
@@ -380,9 +381,9 @@ ring only.
 
 Full load is the sustained run of the testbench (``test=workload``) from
 215,526 to 305,466 ns, in which sifting, reconciliation and the hash are all
-busy. Sign-off's power check puts the chip at 60.8 mW there, at the typical
-corner, of which 18.98 mW is in the pads (run closure-13). The IR analysis
-leaves the pads' own current out and feeds the remaining 41.8 mW to the grid
+busy. Sign-off's power check puts the chip at 61.6 mW there, at the typical
+corner, of which 18.97 mW is in the pads (run eco1-2). The IR analysis
+leaves the pads' own current out and feeds the remaining 42.7 mW to the grid
 from the supply pads' pins on TopMetal2.
 
 Static IR drop
@@ -391,7 +392,7 @@ Static IR drop
 The specification allows 2% per rail at 1.25 times full-load power, which
 sign-off applies as 1.6% at full-load power.
 
-.. list-table:: Static drop (run closure-13)
+.. list-table:: Static drop (run eco1-2)
    :header-rows: 1
 
    * - Net
@@ -399,13 +400,13 @@ sign-off applies as 1.6% at full-load power.
      - Worst place
      - 1.25 times, scaled
    * - ``VDD``
-     - 3.44 mV (0.287%)
-     - ``clkdelay24070`` at (1198.05, 1194.65)
-     - 4.30 mV (0.36%)
+     - 3.54 mV (0.295%)
+     - ``clkdelay24531`` at (1343.97, 1209.43)
+     - 4.42 mV (0.37%)
    * - ``VSS``
-     - 2.92 mV (0.243%)
-     - ``clkbuf_3_3_0_core_clk_core_regs`` at (1024.56, 1046.67)
-     - 3.65 mV (0.30%)
+     - 3.01 mV (0.251%)
+     - ``ANTENNA_64`` at (1540.08, 1213.38)
+     - 3.76 mV (0.31%)
 
 The full-load figures are sign-off's ``ir`` check. No analysis was run at
 1.25 times full load. The last column is the full-load drop scaled by 1.25,
@@ -419,11 +420,11 @@ Current density
 ``scripts/current_density.py`` scales the branch currents of sign-off's IR
 analysis by 1.25 and divides each by the width of the supply metal, or the
 number of cuts, under it. The limits are the ``DCCURRENTDENSITY`` values of
-the technology LEF. In run closure-13 the check read that run's database and
-the currents of its ``ir`` check, and each of the 984,019 branches was
+the technology LEF. In run eco1-2 the check read that run's database and
+the currents of its ``ir`` check, and each of the 988,354 branches was
 matched to a supply shape or carries under 1 uA.
 
-.. list-table:: Worst branch per layer at 1.25 times full load (run closure-13)
+.. list-table:: Worst branch per layer at 1.25 times full load (run eco1-2)
    :header-rows: 1
 
    * - Layer
@@ -432,53 +433,53 @@ matched to a supply shape or carries under 1 uA.
      - Limit
      - Place (um)
    * - Metal1
-     - 0.32
-     - 0.0595 mA in 0.185 um
+     - 0.29
+     - 0.0748 mA in 0.26 um
      - 1 mA/um
-     - ``VSS`` rail at (1944.06, 1356.52)
+     - ``VDD`` rail at (2132.83, 1511.33)
    * - Via1 to Via4
      - 0.02
-     - 0.0769 mA in 10 cuts
+     - 0.0819 mA in 10 cuts
      - 0.4 mA/cut
-     - ``VSS`` via stack at (1507.6, 1213.38)
+     - ``VSS`` via stack at (1505.82 to 1507.6, 1213.38)
    * - Metal2
-     - 0.02
-     - 0.00947 mA in 0.29 um
+     - 0.01
+     - 0.00855 mA in 0.29 um
      - 2 mA/um
-     - ``VSS`` at (2179.18, 979.02), east of the core
+     - ``VDD`` at (333.245, 1935.36), west of the core
    * - Metal3
      - 0.06
-     - 2.23 mA in 18 um
+     - 2.26 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (309, 1946), west core ring
    * - Metal4
      - 0.06
-     - 1.96 mA in 15.8 um
+     - 1.99 mA in 15.8 um
      - 2 mA/um
      - ``VDD`` at (287.9, 1946), west core ring
    * - Metal5
      - 0.06
-     - 2.23 mA in 18 um
+     - 2.26 mA in 18 um
      - 2 mA/um
      - ``VDD`` at (289, 1946), west core ring
    * - TopVia1
      - 0.03
-     - 0.15 mA in 4 cuts
+     - 0.153 mA in 4 cuts
      - 1.4 mA/cut
      - ``VDD`` at (381.6, 1858.76)
    * - TopMetal1
      - 0.03
-     - 7.89 mA in 18 um
+     - 8.09 mA in 18 um
      - 15 mA/um
      - ``VSS`` ring at (2225, 1437), level with ``u_vss_east1``
    * - TopVia2
      - 0.02
-     - 1.86 mA in 10 cuts
+     - 1.89 mA in 10 cuts
      - 10 mA/cut
      - ``VDD`` at (335.5, 1893.72), west core ring
    * - TopMetal2
      - 0.02
-     - 1.91 mA in 5 um
+     - 1.97 mA in 5 um
      - 16 mA/um
      - ``VDD`` strap at (2115.5, 1214.3)
 
@@ -488,8 +489,10 @@ Hand-off views
 ``make views`` writes the views of the final database into
 ``build/flow/views`` and reads each of them back in a fresh tool session.
 It needs the final database and GDS, so it runs ``make gds`` first when they
-are out of date. ``make signoff`` ends with it. ``FLOW_BUILD`` moves the
-build folder and ``FLOW_THREADS`` sets the threads.
+are out of date. ``FLOW_BUILD`` moves the build folder and
+``FLOW_THREADS`` sets the threads. ``make views-eco1`` writes the same
+views of ECO 1's final database into ``build/eco1/flow/views``, and ``make
+signoff`` ends with it. These are the views to integrate.
 
 .. code-block:: sh
 
@@ -534,10 +537,10 @@ The read-back runs in four sessions, and any failure stops the target:
   netlist with shapes, placed as often as the netlist names it.
 * ``views_pinout.log``: the pinout check of section "Pads".
 
-On closure-13's views the read-back gave 66 ports (70 in the supply
+On the views of run eco1-2 the read-back gave 66 ports (70 in the supply
 netlist), 896 spare cells in 64 clusters (two flops, two multiplexers, six
-gates and four tie cells each), and 52,354 netlist cells of 60 kinds and
-883,453 metal fill cells placed in the GDS. When these checks were added,
+gates and four tie cells each), and 55,028 netlist cells of 61 kinds and
+876,971 metal fill cells placed in the GDS. When these checks were added,
 each was seen to fail on a spoiled copy: a supply netlist with one
 cluster's multiplexers renamed and one spare input cut from its tie cell, a
 shift SDC without its clock, a GDS with the seal ring and one NAND gate
@@ -546,23 +549,21 @@ removed, and a pinout table with two signals of one row swapped.
 Known limits
 ------------
 
-Run closure-13 is not signed off. Its sign-off reads ``SIGNOFF OPEN
-saury_qkd (not signed off): 23 passed; open: bench, coverage, mutants,
-gatesim, routing``. Release 1.6 is commit ``a012890`` on this build. Four
-design faults of the frozen RTL hold the bench, its gate-level runs and the
-reset probe (specification, section "Faults of the frozen RTL"), and the
-coverage and mutant checks judge nothing while they stand.
+Run eco1-2 is not signed off. Its sign-off reads ``SIGNOFF OPEN
+saury_qkd_eco1 (not signed off): 29 passed; open: routing``. The open item
+is the routing check's top-layer item. It counts the 66 signal bond pads
+as signal metal on TopMetal2, because the kit's I/O LEF draws each signal
+pad's pin from Metal2 up to TopMetal2. The project's ``signal_layers``
+check stands in for it and found no wire or via above Metal5 on any of the
+53,860 signal and clock nets.
 
-The open layout item is the routing check's top-layer item. It counts the 66
-signal bond pads as signal metal on TopMetal2, because the kit's I/O LEF
-draws each signal pad's pin from Metal2 up to TopMetal2. The project's
-``signal_layers`` check stands in for it and found no wire or via above
-Metal5 on any of the 51,222 signal and clock nets in run closure-13.
-
-The project's own checks have no miss in run closure-13 but the reset probe. Clock slew is
-0.179 ns at worst against 0.220 ns, core utilization is 55.22% against
-56%, and no cell of the array lies outside its slot. DRC found the layout
-clean on the full deck of 863 rules with density.
+Of the project's own checks, the clock report finds the ``core_clk``
+insertion delay at 3.085 ns at the slow corner, over the specification's
+2.5 ns budget. Timing closes with it, since sign-off's slack includes the
+on-chip variation over the whole insertion. The other own checks pass.
+Clock slew is 0.215 ns at worst against 0.220 ns, core utilization is
+55.88% against 56%, and no cell of the array lies outside its slot. DRC
+found the layout clean on the full deck of 863 rules with density.
 
 The views have limits of their own:
 
@@ -573,7 +574,7 @@ The views have limits of their own:
   at -40 C.
 * Both netlists leave out the physical-only cells: core fillers, decap,
   pad fillers, corners and the 84 bond pads. Sign-off's LVS compared all
-  173,598 instances of the database, these included (run closure-13), so an
+  176,261 instances of the database, these included (run eco1-2), so an
   LVS run on ``saury_qkd_pg.v`` must ignore them.
 * Sign-off's antenna check does not reach the inputs of
   ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate

@@ -1459,8 +1459,8 @@ Reset-domain crossings after ECO 1
 This is the table that ``scripts/reset_crossings.py`` reads for the
 patched netlist (``--title "Reset-domain crossings after ECO 1"``). We wrote
 it from the patch and then ran the query on the patched RTL's synthesis by
-the frozen settings. It found 225 crossings to 1,104 registers, all in the
-table, against 219 to 1,031 in release 1.6. Against the table of release
+the frozen settings. In run eco1-2 it found 225 crossings to 1,107
+registers, all in the table, against 219 to 1,031 in release 1.6. Against the table of release
 1.6, the rows of ``key_rd_ptr`` and of the input FIFO read are changed, two
 rows from ``host_core_rst_n`` itself are new, and no row goes. The added queue entry, counter, marker gate and
 ``det_abandoned`` lie inside ``core_rst_n`` and cross nothing.
@@ -1804,7 +1804,11 @@ Synthesis of the patched RTL gives 40,037 logic cells, 2,126 more than
 release 1.6, most of them the clear gates of the 1,194 reset-less flops
 that can hold key bits. After routing the standard cells take 898,511 um2,
 a utilization of 55.88% against the 56% limit (release 1.6 55.22%, run
-eco1-2).
+eco1-2). The clock tree stage built two more buffer levels on the patched
+netlist, and the ``core_clk`` insertion delay is 3.085 ns at the slow
+corner, over the 2.5 ns budget of section "Budgets" (release 1.6 2.479 ns).
+Setup and hold close with it at sign-off, and the miss stays open until a
+new layout mends it.
 
 The database ECO that copied the changed cones into release 1.6's layout is
 not used. Its scripts stay in ``eco/eco1`` outside the build and CI, and
