@@ -139,8 +139,8 @@ sign-off item passed (29 of 30).
 The clock report finds the ``core_clk`` insertion 0.585 ns over its budget,
 at the array's output register. The tree stage built two more buffer
 levels on the patched netlist than on release 1.6's (7 to 18 against 6 to
-16), and its latency balancing placed chains of up to five delay buffers
-high in the tree. The stage's own estimate read 2.921 ns, but the tree and
+16), and its latency balancing padded every branch up to the host
+decoder's word gate, whose own tree is four to seven levels deep. The stage's own estimate read 2.921 ns, but the tree and
 route stages report the budgets without judging them. Setup and hold at
 sign-off include the larger on-chip variation term and pass. The miss
 stands in the pending list until a new layout mends it. The other own

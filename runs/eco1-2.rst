@@ -203,8 +203,12 @@ stage on the patched netlist built two more levels, and on the path to
 the array's output register its latency balancing put five delay buffers
 in a row after ``clkbuf_2_2_0_core_clk_core`` and one after
 ``clkbuf_3_5_0_core_clk_core``. The stage's estimate had read 2.921 ns,
-which the tree and route stages print but do not judge. The miss stands in
-``signoff/pending``. Mending it needs a new layout, which has not been
+which the tree and route stages print but do not judge. The balancing pads every branch up to
+the latest branch that gets no chain. A one-off OpenROAD query that walks the
+final tree with sign-off's slow extraction (not kept in the tree) finds three registers with no delay cell above
+them, all behind the host decoder's ``u_word_gate`` (``cmd_data`` and
+``cmd_drop`` at 2.64 ns), whose own tree of 29 registers is four to seven
+levels deep. The miss stands in ``signoff/pending``. Mending it needs a new layout, which has not been
 run, and the cause of the deeper tree was not traced to a setting.
 
 ``make views-eco1`` read back 84 pads, 66 ports, 896 spare cells in 64
