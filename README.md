@@ -46,12 +46,12 @@ magenta, cells coloured by unit. The filled GDS is in runs/eco1-2/final.png.
 | reconciliation no slower than the hash | 1,846 against 2,886 cycles | 1,844 against 2,886 cycles (and 2,116 at 128 columns) |
 | planned size 37,912 logic cells at 96 columns (first estimate 31,000) | 37,911 after synthesis | 40,037 after synthesis, the clear gates of test entry included |
 | utilization at most 56% of the frozen square core | met, 55.22% (876,558 um2 of cells); core 1,814.4 um, die 2,534 um | met, 55.88% (898,511 um2 of cells); the same core and die |
-| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | 0.295% (3.54 mV) at 61.6 mW |
-| current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | worst 0.29 of the limit (Metal1), own check |
-| DRC and LVS clean without waiver | both clean | both clean (863 rules; 176,261 instances) |
-| no antenna violation | none | none |
-| decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | 21.6%, no empty site, own check |
-| no cell over 200 um from a spare cluster | 161.0 um at most, own check | 158.3 um at most, own check |
+| static IR drop at most 1.6% at the workload's power | 0.29% (3.44 mV) at 60.8 mW | met, 0.295% (3.54 mV) at 61.6 mW |
+| current density within the LEF's DC limits at 1.25 times | worst 0.32 of the limit (Metal1), own check | met, worst 0.29 of the limit (Metal1), own check |
+| DRC and LVS clean without waiver | both clean | met, both clean (863 rules; 176,261 instances) |
+| no antenna violation | none | met, none |
+| decap at least a fifth of the free area, filler in every other site | 21.8%, no empty site, own check | met, 21.6%, no empty site, own check |
+| no cell over 200 um from a spare cluster | 161.0 um at most, own check | met, 158.3 um at most, own check |
 | clock-pin slew, 150 ps at typical (sign-off); 0.22 ns at every corner (own check) | both met; own check 0.179 ns slow, 0.139 ns typical, 0.112 ns fast | both met; sign-off 133.8 ps; own check 0.215 ns slow, 0.167 ns typical, 0.140 ns fast |
 | clock budgets: core skew 0.5 ns, insertion 2.5 ns, host and detector skew 0.5 ns (own check, slow) | met: 0.382, 2.479, 0.310 and 0.066 ns | missed: core insertion 3.085 ns over 2.5 ns; skew 0.453, host 0.219 and detector 0.067 ns met |
 | port skew at port registers | met in both modes (shift 0.496 ns) | met in both modes (func 0.132 ns at the host port, shift 0.950 ns against 1.5 ns) |
