@@ -208,7 +208,11 @@ the latest branch that gets no chain. A one-off OpenROAD query that walks the
 final tree with sign-off's slow extraction (not kept in the tree) finds three registers with no delay cell above
 them, all behind the host decoder's ``u_word_gate`` (``cmd_data`` and
 ``cmd_drop`` at 2.64 ns), whose own tree of 29 registers is four to seven
-levels deep. The miss stands in ``signoff/pending``. Mending it needs a new layout, which has not been
+levels deep. The gate's registers lie in two groups about 800 um apart
+(``cmd_index`` near (1100, 1550) um, ``cmd_data`` near (1900, 1600) um),
+and ``cmd_data[1]`` and ``cmd_data[9]`` of the east group hang off the west
+group's buffer through two split buffers at y = 1209.6 um, 350 um below
+both. That detour sets the target. The miss stands in ``signoff/pending``. Mending it needs a new layout, which has not been
 run, and the cause of the deeper tree was not traced to a setting.
 
 ``make views-eco1`` read back 84 pads, 66 ports, 896 spare cells in 64
