@@ -212,7 +212,10 @@ levels deep. The gate's registers lie in two groups about 800 um apart
 (``cmd_index`` near (1100, 1550) um, ``cmd_data`` near (1900, 1600) um),
 and ``cmd_data[1]`` and ``cmd_data[9]`` of the east group hang off the west
 group's buffer through two split buffers at y = 1209.6 um, 350 um below
-both. That detour sets the target. The miss stands in ``signoff/pending``. Mending it needs a new layout, which has not been
+both. The two groups sit on either side of the array's exclusive fence
+(x 1185.1 to 1870.1 um, y 1523.3 to 1893.8 um), and the split buffers
+below the hash buffer macro (y 1260.0 to 1479.8 um), so the branch goes
+round both. That detour sets the target. The miss stands in ``signoff/pending``. Mending it needs a new layout, which has not been
 run, and the cause of the deeper tree was not traced to a setting.
 
 ``make views-eco1`` read back 84 pads, 66 ports, 896 spare cells in 64
